@@ -1,0 +1,192 @@
+Thrymr-MXD design review
+========================
+
+Before any design work the plan was reviewed by readers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults they could show, each with its
+failing case (DR-1 to DR-13). The plan was then fixed. A second review of the
+fixed plan found six more cases (SR-1 to SR-6), and the specification was
+fixed again. The fixes stand in `the design document <plan.html>`_ and
+`the interface document <interface.html>`_.
+
+The last column names the testbench run (``+test=NAME``) or the flow run that
+covers each finding. "Pending" means that the run has not landed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - critical
+     - The window holds ``ORDER_DEPTH`` pending stores and another allocate
+       waits. With one notice link the done notices queue behind that
+       allocate, no entry frees, and dispatch stalls for ever. Taking and
+       dropping the allocate instead lets a later load pass the store.
+     - Done notices have their own link, which is always ready. Only
+       allocates wait on ``snot_ready``, and a done follows its accepted
+       allocate.
+     - ``+test=window_full``, pending
+   * - DR-2
+     - critical
+     - An engine reset in mid-traffic empties the window while core stores
+       are still pending, so a load after release passes them. Reads
+       outstanding at the reset return afterwards with tags that a new load
+       of the same tile reuses, and stale rows complete it early.
+     - The L2 drops responses to requests made before the reset. The store
+       path presents every still-pending allocate again after release,
+       before any dispatch entry.
+     - ``+test=reset_engine``, pending
+   * - DR-3
+     - serious
+     - With a synchronizer on ``hresetn`` the slave is still in reset when the
+       fabric starts its first transfer, so a write in the first cycle is
+       lost. ``ahb_hreadyout`` low during reset breaks AHB-Lite.
+     - ``hresetn`` is released in step with ``hclk`` and timed as an input.
+       ``ahb_hreadyout`` is high during reset.
+     - ``+test=reset_ahb``, pending
+   * - DR-4
+     - serious
+     - With ENABLE at 0, an engine reset alone turns the engine on while CTRL
+       still reads 0. An AHB reset alone makes CTRL read 1, and a
+       read-modify-write then turns the engine on. An AHB reset that clears
+       the handshake data during a write delivers a third value.
+     - One copy of the mode, in the engine. CTRL reads return it, it is sent
+       again after an AHB reset, and ``hresetn`` does not clear the
+       handshake data.
+     - ``+test=reset_engine`` and ``+test=reset_ahb``, pending
+   * - DR-5
+     - serious
+     - Link partners leave reset a cycle or two apart, so the first credits
+       reach a side still in reset and are lost. Lost response credits
+       stretch a tile load past 70 cycles, and lost request credits add up
+       to a hang.
+     - Each side sends its first credit no sooner than 4 cycles after its own
+       release, and the partners release within 3 cycles of the block.
+     - ``+test=credits`` and ``+test=workload``, pending
+   * - DR-6
+     - critical
+     - STORE of T0 to lines M to M+63, then LOAD of T1 from the same lines.
+       The tiles differ, so both issue, and the reads reach the L2 before
+       the writes. The reverse order lets a store overtake a load's unsent
+       reads.
+     - The engine orders its own L2 traffic (rule 6, as reworded for SR-1).
+     - ``+test=engine_order``, pending
+   * - DR-7
+     - serious
+     - With a single partner register at the east edge, a COMPUTE on a tile
+       still loading forwards about one row in five, and with both operands
+       loading the second row of a pair leaves in cycle 8, not 4.
+     - A partner store of about five rows, filled from bank reads and from
+       the forward path. The last row of a pair from the L2 is forwarded.
+     - ``+test=forward`` and the ``forward_cycles`` figure of
+       ``+test=workload``, pending
+   * - DR-8
+     - serious
+     - Results returned in scattered row order land in an operand bank about
+       a quarter of the time, so back-to-back COMPUTEs run at about 0.8 pairs
+       a cycle, and load writes lose to both.
+     - Results return in row order as one burst. The operand stream slips at
+       most one cycle per burst. The response buffer has eight rows.
+     - ``+test=banks``, pending
+   * - DR-9
+     - critical
+     - Vertical cut at the lower edge of a 20 um spine: 6,234 wires against
+       6,185 usable tracks, because the response buffer and store staging
+       sat in a band south of the field.
+     - The response buffer and store staging sit on the spine beside the L2
+       pins.
+     - First global route (overflow and congestion map), pending
+   * - DR-10
+     - critical
+     - Horizontal cut at the middle of the macro field: 2,560 row wires
+       against about 2,410 usable tracks on a 20 um spine and M6 over the
+       macros.
+     - Spine about 90 um tall.
+     - First global route (overflow and congestion map), pending
+   * - DR-11
+     - serious
+     - 1,574 east pins and 1,089 L2 pins against 729 pin slots on a 20 um
+       spine. The rest would land in front of macros, and the east port
+       registers would need 91 to 113% of the spine's end.
+     - The 90 um spine holds the row pins at two-track spacing and the port
+       registers.
+     - Floorplan check script (pin sides and spacing) and placed density at
+       the spine's ends, pending
+   * - DR-12
+     - moderate
+     - 9,000 um2 of cells and 25,366 um2 of macros in 190 x 380 um is 47.6%,
+       not 46%, because the scan swap adds about 1,100 um2 after synthesis.
+     - The outline is sized from the area after the scan swap, with taps,
+       about 194 x 388 um.
+     - Utilization script on the placed design, pending
+   * - DR-13
+     - low
+     - The budget after a macro read left out uncertainty and OCV. It is
+       about 720 ps, not 780 ps. No path fails.
+     - Budget corrected.
+     - Placed timing report of macro-to-register paths, pending
+   * - SR-1
+     - critical
+     - A STORE has sent 10 of its 64 writes and all are acknowledged. A
+       younger LOAD of the line of row 20 sees no unacknowledged write and
+       sends its read ahead of that write. A younger STORE can likewise
+       overtake reads that an older LOAD has not sent yet.
+     - Rule 6 reworded. All 64 beats of a LOAD or STORE count as outstanding
+       from its issue until each is sent and answered.
+     - ``+test=engine_order``, pending
+   * - SR-2
+     - critical
+     - A dispatch entry waits while the cluster presents younger allocates,
+       which fill the window. ``disp_ready`` stays low, and the younger
+       stores cannot finish before the entry leaves the store buffer, so no
+       done notice comes and the link hangs.
+     - Second half of rule 1: an allocate is presented only once every older
+       dispatch entry is accepted, also in the replay after reset.
+     - ``+test=window_full`` and ``+test=reset_engine``, pending
+   * - SR-3
+     - critical
+     - A core store to line X is pending when a younger engine STORE to X
+       issues. Only loads were checked, so the engine write can reach the
+       L2 first and the core store's older data is left.
+     - The ordering check holds every engine request, read or write, behind
+       older pending core stores to its line.
+     - ``+test=order``, pending
+   * - SR-4
+     - critical
+     - Two STOREs of one tile overlap. Both use tags ``{1, tile, row}``, so
+       live tags are reused, and where their lines meet the two writes
+       reach the L2 in no defined order.
+     - Rule 6 reworded (as for SR-1). The younger STORE's data is left.
+     - ``+test=engine_order``, pending
+   * - SR-5
+     - serious
+     - Right after an AHB reset, or right after a CTRL write, a CTRL read
+       returns the slave's old copy. A read-modify-write then undoes the
+       engine's mode or the write.
+     - The slave inserts wait states on a CTRL read until its copy is
+       current.
+     - ``+test=reset_ahb`` and ``+test=barrier_ahb``, pending
+   * - SR-6
+     - serious
+     - A short engine reset ends before the slave has seen the engine's
+       snapshot request fall. The engine raises its first request at once.
+       The slave sees the request as still high from the last transfer and
+       takes no new data, and its acknowledge, still high, completes the
+       engine's transfer, so the first snapshot is lost.
+     - After its own reset each sender waits for its acknowledge
+       synchronizer to refill and for the far acknowledge to be low.
+     - ``+test=reset_engine``, pending
+
+The first review also worked these cases through and found that they close
+(hand estimates): the one-cycle ordering check over 32 entries (about 515 ps
+at SS with LVT), the bank-select fan-out over 512 bits (about 240 ps), the
+west-to-east forward stage (about 240 ps), a tile load with a BARRIER behind it
+(acknowledged at about cycle 68), hold at the fast corner with 0 ps minimum
+input delay (about 1,700 endpoints, about 2% of cell area), sequence-number
+wrap-around, a done notice racing a load check (one extra stall cycle), and
+scan gating and chains per domain.

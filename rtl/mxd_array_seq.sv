@@ -12,7 +12,11 @@ module mxd_array_seq (
   input  logic [2:0]   cmp_issue_dst,
   input  logic [2:0]   cmp_issue_src_a,
   input  logic [2:0]   cmp_issue_src_b,
+  input  logic         cmp_issue_same,
   input  logic [511:0] row_valid,
+  input  logic         lsu_row_written,
+  input  logic [2:0]   lsu_row_tile,
+  input  logic [5:0]   lsu_row_index,
 
   // completion to the scoreboard
   output logic         cmp_reads_done,
@@ -65,7 +69,17 @@ module mxd_array_seq (
   output logic         bank_stall_event
 );
 
-  localparam int ROWS = 5;
+  // Rows A and B may each run LEAD rows ahead of the next pair. Every row
+  // obtained for a pair that is not yet scheduled holds an entry, so at most
+  // 2 * LEAD entries are valid before the command is taken and 2 * LEAD - 1
+  // while pairs stream, because a complete head pair is scheduled at once.
+  // A released entry stays closed to captures while its slot may still read
+  // it, at most two entries released with a delay of 3 in the previous cycle.
+  // Eight entries therefore always leave one free for a capture, and no load
+  // row that a waiting pair needs is dropped. LEAD of 3 also leaves time to
+  // read a row that arrived beyond the window from its bank.
+  localparam int LEAD = 3;
+  localparam int ROWS = 8;
   localparam int SRC  = ROWS + 2;
   localparam int PORT = 0;
   localparam int FWD  = 1;
@@ -79,26 +93,46 @@ module mxd_array_seq (
 
   // instruction
   logic        active;
+  logic        issuing;
+  logic        running;
   logic        streaming;
   logic [15:0] op;
   logic [2:0]  dst;
   logic [2:0]  src_a;
   logic [2:0]  src_b;
   logic        same;
+  logic        cur_same;
+  logic        tile_a_match;
+  logic        tile_b_match;
 
-  // pointers: next A row, next B row, next pair to schedule, pairs sent
+  // row pointers and the rows of each source tile held in their banks
   logic [6:0]  next_a;
   logic [6:0]  next_b;
   logic [6:0]  next_pair;
   logic [6:0]  pairs_sent;
+  logic [1:0]  a_ahead;
+  logic [1:0]  b_ahead;
+  logic [63:0] a_rows;
+  logic [63:0] b_rows;
+  logic [63:0] a_rows_next;
+  logic [63:0] b_rows_next;
+  logic [63:0] written_mask;
+  logic        a_row_ready;
+  logic        b_row_ready;
+  logic        a_ready_hold;
+  logic        a_ready_step;
+  logic        b_ready_hold;
+  logic        b_ready_step;
+  logic        a_stepped;
+  logic        b_stepped;
 
   // partner store
   logic [ROWS-1:0]        entry_valid;
   logic [ROWS-1:0]        entry_a;
   logic [ROWS-1:0]        entry_b;
-  logic [ROWS-1:0][5:0]   entry_row;
+  logic [ROWS-1:0][1:0]   entry_offset;
   logic [ROWS-1:0][2:0]   entry_wait;
-  logic [ROWS-1:0][2:0]   entry_release;
+  logic [ROWS-1:0][1:0]   entry_release;
   logic [ROWS-1:0][511:0] entry_data;
   logic [ROWS-1:0]        entry_clock;
   logic [ROWS-1:0]        entry_write;
@@ -106,23 +140,23 @@ module mxd_array_seq (
   logic [ROWS-1:0]        write_from_b;
   logic [ROWS-1:0]        write_from_fwd;
 
-  // read tag pipelines, one-hot entry or zero for a row sent straight on
+  // read tag pipelines, one-hot entry
   logic [3:0][ROWS-1:0]   a_pipe;
   logic [3:0][ROWS-1:0]   b_pipe;
   logic [ROWS-1:0]        fwd_entry;
   logic [511:0]           fwd_row_data;
   logic                   fwd_clock;
 
-  // schedule of pairs by cycles to go
-  slot_t [3:0]  schedule;
+  // schedule of pairs by cycles to go; a delay never exceeds 3
+  slot_t [2:0]  schedule;
   slot_t        new_slot;
-  logic [2:0]   new_delay;
-  logic [2:0]   min_delay;
+  logic [1:0]   new_delay;
+  logic [1:0]   min_delay;
 
   logic         a_left;
   logic         b_left;
-  logic         a_row_ready;
-  logic         b_row_ready;
+  logic         a_room;
+  logic         b_room;
   logic         a_at_pair;
   logic         b_at_pair;
   logic [ROWS-1:0] a_hit;
@@ -131,29 +165,38 @@ module mxd_array_seq (
   logic         b_stored;
   logic [2:0]   a_wait;
   logic [2:0]   b_wait;
+  logic [1:0]   a_need;
+  logic [1:0]   b_need;
+  logic         a_beat;
+  logic         b_beat;
   logic         fwd_a;
   logic         fwd_b;
   logic         fwd_any;
-  logic         fwd_live;
+  logic         cap_a;
+  logic         cap_b;
+  logic         a_have;
+  logic         b_have;
+  logic         pair_ready;
+  logic         pair_go;
+  logic         fwd_direct;
   logic         fwd_store;
-  logic [ROWS-1:0] free_bank;
-  logic [ROWS-1:0] free_fwd;
-  logic [ROWS-1:0] pick_fwd;
+  logic         fwd_taken;
+  logic [ROWS-1:0] free_entry;
   logic [ROWS-1:0] free_after_fwd;
+  logic [ROWS-1:0] pick_fwd;
   logic [ROWS-1:0] pick_a;
-  logic [ROWS-1:0] free_after_a;
   logic [ROWS-1:0] pick_b;
-  logic         a_live_ok;
-  logic         b_live_ok;
+  logic         one_free;
+  logic         two_free;
+  logic         three_free;
+  logic         a_space;
+  logic         b_space;
   logic         a_want;
   logic         b_want;
   logic         same_bank;
   logic         prefer_b;
-  logic         a_live;
-  logic         b_live;
-  logic         a_keep;
-  logic         b_keep;
-  logic         stored_pair;
+  logic         a_advance;
+  logic         b_advance;
   logic [ROWS-1:0] release_entries;
 
   logic         op_clock;
@@ -163,6 +206,8 @@ module mxd_array_seq (
 
   // Accept a compute and offer its command
   assign cmp_issue_ready = ~active;
+  assign issuing         = cmp_issue_valid & ~active;
+  assign running         = active | cmp_issue_valid;
   assign streaming       = active & ~arr_cmd_valid;
 
   always_ff @(posedge clk) begin
@@ -170,7 +215,7 @@ module mxd_array_seq (
       active        <= 1'b0;
       arr_cmd_valid <= 1'b0;
     end else begin
-      if (cmp_issue_valid & ~active) begin
+      if (issuing) begin
         active        <= 1'b1;
         arr_cmd_valid <= 1'b1;
       end else begin
@@ -185,25 +230,74 @@ module mxd_array_seq (
   end
 
   always_ff @(posedge clk) begin
+    if (reset) begin
+      op  <= '0;
+      dst <= '0;
+    end else if (~active) begin
+      op  <= cmp_issue_op;
+      dst <= cmp_issue_dst;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (~active) begin
-      op    <= cmp_issue_op;
-      dst   <= cmp_issue_dst;
       src_a <= cmp_issue_src_a;
       src_b <= cmp_issue_src_b;
-      same  <= (cmp_issue_src_a == cmp_issue_src_b);
+      same  <= cmp_issue_same;
     end
   end
 
   assign arr_cmd_op  = op;
   assign arr_cmd_dst = dst;
 
-  // Start reads and captures while the command waits, but send no pair before it is taken
+  // Copy the row-valid bits of both sources at issue and follow the load writes
+  // The scoreboard clears a tile before a compute behind its load issues,
+  // and no load of a source tile issues while the compute reads it.
+  always_comb begin
+    written_mask = '0;
+    written_mask[lsu_row_index] = lsu_row_written;
+  end
+
+  always_comb begin
+    if (issuing) begin
+      a_rows_next = row_valid[{cmp_issue_src_a, 6'd0} +: 64] |
+                    (lsu_row_tile == cmp_issue_src_a ? written_mask : '0);
+      b_rows_next = row_valid[{cmp_issue_src_b, 6'd0} +: 64] |
+                    (lsu_row_tile == cmp_issue_src_b ? written_mask : '0);
+    end else begin
+      a_rows_next = a_rows | (lsu_row_tile == src_a ? written_mask : '0);
+      b_rows_next = b_rows | (lsu_row_tile == src_b ? written_mask : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_rows <= a_rows_next;
+    b_rows <= b_rows_next;
+  end
+
+  // Look up the rows at both pointers one cycle ahead, for both outcomes of
+  // the grant, which then only selects
+  always_ff @(posedge clk) begin
+    a_ready_hold <= a_rows_next[next_a[5:0]];
+    a_ready_step <= a_rows_next[6'(next_a + 7'd1)];
+    b_ready_hold <= b_rows_next[next_b[5:0]];
+    b_ready_step <= b_rows_next[6'(next_b + 7'd1)];
+    a_stepped    <= a_advance;
+    b_stepped    <= b_advance;
+  end
+
+  // Read row 0 from the issue on, to leave a cycle for a bank conflict
+  // before a beat that completes the first pair can arrive
+  assign a_row_ready = active ? (a_stepped ? a_ready_step : a_ready_hold)
+                              : row_valid[{cmp_issue_src_a, 6'd0}];
+  assign b_row_ready = active ? (b_stepped ? b_ready_step : b_ready_hold)
+                              : row_valid[{cmp_issue_src_b, 6'd0}];
 
   // Find the rows of the next pair in the partner store
   always_comb begin
     for (int e = 0; e < ROWS; e++) begin
-      a_hit[e] = entry_valid[e] & entry_a[e] & (entry_row[e] == next_pair[5:0]);
-      b_hit[e] = entry_valid[e] & entry_b[e] & (entry_row[e] == next_pair[5:0]);
+      a_hit[e] = entry_valid[e] & entry_a[e] & (entry_offset[e] == 2'd0);
+      b_hit[e] = entry_valid[e] & entry_b[e] & (entry_offset[e] == 2'd0);
     end
   end
 
@@ -219,125 +313,152 @@ module mxd_array_seq (
   assign a_stored = |a_hit;
   assign b_stored = |b_hit;
 
+  // A row still in flight from its bank passes the read port one cycle
+  // before it lands in its entry, and a pair can take it there.
+  assign a_need = (a_wait >= 3'd2) ? 2'(a_wait - 3'd1) : 2'd0;
+  assign b_need = (b_wait >= 3'd2) ? 2'(b_wait - 3'd1) : 2'd0;
+
   // Keep every scheduled pair ahead of a new one
   always_comb begin
-    if (schedule[3].valid) begin
-      min_delay = 3'd4;
-    end else if (schedule[2].valid) begin
-      min_delay = 3'd3;
+    if (schedule[2].valid) begin
+      min_delay = 2'd3;
     end else if (schedule[1].valid) begin
-      min_delay = 3'd2;
+      min_delay = 2'd2;
     end else begin
-      min_delay = 3'd1;
+      min_delay = 2'd1;
     end
   end
 
-  assign a_left      = ~next_a[6];
-  assign b_left      = ~next_b[6];
-  assign a_at_pair   = (next_a == next_pair);
-  assign b_at_pair   = (next_b == next_pair);
-  assign a_row_ready = row_valid[{src_a, next_a[5:0]}];
-  assign b_row_ready = row_valid[{src_b, next_b[5:0]}];
+  assign a_left    = ~next_a[6];
+  assign b_left    = ~next_b[6];
+  assign a_room    = (a_ahead != 2'(LEAD));
+  assign b_room    = (b_ahead != 2'(LEAD));
+  assign a_at_pair = (a_ahead == 2'd0);
+  assign b_at_pair = (b_ahead == 2'd0);
 
-  // Capture a load row at the head of either operand
-  assign fwd_a   = active & ctrl_forward_enable & fwd_valid & a_left &
-                   (fwd_tile == src_a) & (fwd_row == next_a[5:0]);
-  assign fwd_b   = active & ctrl_forward_enable & fwd_valid & b_left & ~same &
-                   (fwd_tile == src_b) & (fwd_row == next_b[5:0]);
+  // Capture a load row at the head of either operand, from the issue on
+  assign cur_same     = active ? same : cmp_issue_same;
+  assign tile_a_match = active ? (fwd_tile == src_a) : (fwd_tile == cmp_issue_src_a);
+  assign tile_b_match = active ? (fwd_tile == src_b) : (fwd_tile == cmp_issue_src_b);
+
+  assign a_beat  = running & ctrl_forward_enable & fwd_valid & tile_a_match;
+  assign b_beat  = running & ctrl_forward_enable & fwd_valid & tile_b_match & ~cur_same;
+  assign fwd_a   = a_beat & a_left & a_room & (fwd_row == next_a[5:0]);
+  assign fwd_b   = b_beat & b_left & b_room & (fwd_row == next_b[5:0]);
   assign fwd_any = fwd_a | fwd_b;
+  assign cap_a   = fwd_a & a_at_pair;
+  assign cap_b   = fwd_b & b_at_pair;
 
-  // A captured row goes straight on when its partner is readable next cycle
+  // Schedule the head pair once both rows are stored, in flight or captured
+  assign a_have     = a_stored | cap_a;
+  assign b_have     = cur_same ? a_have : (b_stored | cap_b);
+  assign pair_ready = streaming & ~next_pair[6] & a_have & b_have;
+
   always_comb begin
-    if (same) begin
-      fwd_live = streaming & fwd_a & a_at_pair & (min_delay == 3'd1);
-    end else begin
-      fwd_live = streaming & ((fwd_a & a_at_pair & b_stored & (b_wait <= 3'd1) & (min_delay == 3'd1)) |
-                              (fwd_b & b_at_pair & a_stored & (a_wait <= 3'd1) & (min_delay == 3'd1)));
+    new_delay = min_delay;
+    if (a_need > new_delay) begin
+      new_delay = a_need;
+    end
+    if (b_need > new_delay) begin
+      new_delay = b_need;
     end
   end
+
+  // A captured row goes straight on only with a delay of 1, else it needs an entry
+  assign fwd_direct = pair_ready & (cap_a | cap_b) & (new_delay == 2'd1);
+  assign fwd_store  = fwd_any & ~fwd_direct & one_free;
+  assign fwd_taken  = fwd_direct | fwd_store;
+  assign pair_go    = pair_ready & (~(cap_a | cap_b) | fwd_taken);
 
   // Allocate partner store entries
   always_comb begin
     for (int e = 0; e < ROWS; e++) begin
-      free_bank[e] = ~entry_valid[e];
-      free_fwd[e]  = ~entry_valid[e] & (entry_release[e] <= 3'd1);
+      free_entry[e] = ~entry_valid[e] & (entry_release[e] <= 2'd1);
     end
   end
 
-  assign pick_fwd       = free_fwd & (~free_fwd + ROWS'(1));
-  assign fwd_store      = fwd_any & ~fwd_live & (pick_fwd != '0);
-  assign free_after_fwd = free_bank & ~(fwd_store ? pick_fwd : '0);
+  assign pick_fwd       = free_entry & (~free_entry + ROWS'(1));
+  assign free_after_fwd = free_entry & ~(fwd_any ? pick_fwd : '0);
   assign pick_a         = free_after_fwd & (~free_after_fwd + ROWS'(1));
-  assign free_after_a   = free_after_fwd & ~((a_want & ~a_live_ok) ? pick_a : '0);
-  assign pick_b         = free_after_a & (~free_after_a + ROWS'(1));
-
-  // Request bank reads, straight on when the partner is already stored
-  assign a_live_ok = streaming & (same ? a_at_pair : (a_at_pair & b_stored));
-  assign b_live_ok = streaming & b_at_pair & a_stored;
-
-  assign a_want = active & a_left & a_row_ready & ~fwd_a &
-                  (a_live_ok | (~same & (pick_a != '0)));
-  assign b_want = active & b_left & b_row_ready & ~fwd_b & ~same &
-                  (b_live_ok | (pick_b != '0));
-
-  assign same_bank = (next_a[2:0] == next_b[2:0]);
 
   always_comb begin
-    if (b_live_ok) begin
-      prefer_b = 1'b1;
-    end else if (a_live_ok) begin
-      prefer_b = 1'b0;
-    end else begin
-      prefer_b = (next_b < next_a);
+    pick_b = '0;
+    for (int e = 0; e < ROWS; e++) begin
+      if (free_after_fwd[e]) begin
+        pick_b = ROWS'(1) << e;
+      end
     end
   end
 
+  assign one_free = |free_entry;
+
+  // Count the entries free in the next cycle ahead, taking every request of
+  // this cycle as granted and no entry as released. The count is low by at
+  // most the lost requests and the releases, which only delays a read.
+  always_ff @(posedge clk) begin
+    int free_count;
+    free_count = 0;
+    for (int e = 0; e < ROWS; e++) begin
+      logic stays_free;
+      stays_free = ~entry_valid[e] & (entry_release[e] <= 2'd2) & ~(fwd_any & pick_fwd[e]) &
+                   ~(a_want & pick_a[e]) & ~(b_want & pick_b[e]);
+      free_count = free_count + int'(stays_free);
+    end
+    if (reset) begin
+      two_free   <= 1'b0;
+      three_free <= 1'b0;
+    end else begin
+      two_free   <= (free_count >= 2);
+      three_free <= (free_count >= 3);
+    end
+  end
+
+  // Keep one free entry for a capture and one for the other read, so that
+  // neither request waits for the other
+  assign a_space = two_free;
+  assign b_space = three_free;
+
+  // Request bank reads into the partner store, except for a row being captured
+  assign a_want = running & a_left & a_room & a_row_ready & ~fwd_a & a_space;
+  assign b_want = running & b_left & b_room & b_row_ready & ~fwd_b & ~cur_same & b_space;
+
+  assign same_bank = (next_a[2:0] == next_b[2:0]);
+  assign prefer_b  = (b_ahead < a_ahead);
+
   assign opa_valid = a_want & ~(b_want & same_bank & prefer_b);
-  assign opa_tile  = src_a;
+  assign opa_tile  = active ? src_a : cmp_issue_src_a;
   assign opa_row   = next_a[5:0];
-  assign opa_both  = same;
+  assign opa_both  = cur_same;
   assign opb_valid = b_want & ~(a_want & same_bank & ~prefer_b);
-  assign opb_tile  = src_b;
+  assign opb_tile  = active ? src_b : cmp_issue_src_b;
   assign opb_row   = next_b[5:0];
 
   assign bank_stall_event = (opa_valid & ~opa_grant) | (opb_valid & ~opb_grant);
 
-  assign a_live = opa_grant & a_live_ok;
-  assign b_live = opb_grant & b_live_ok;
-  assign a_keep = opa_grant & ~a_live;
-  assign b_keep = opb_grant & ~b_live;
-
-  // Schedule the next pair
-  assign stored_pair = streaming & ~next_pair[6] & a_stored & b_stored;
-
+  // Select each operand of the new pair
   always_comb begin
     new_slot          = '0;
+    new_slot.valid    = pair_go;
     new_slot.row      = next_pair[5:0];
-    new_delay         = 3'd4;
     release_entries   = '0;
-    if (a_live | b_live) begin
-      new_slot.valid    = 1'b1;
-      new_slot.a_select = a_live ? SRC'(1 << PORT) : {a_hit, 2'b00};
-      new_slot.b_select = (b_live | same) ? SRC'(1 << PORT) : {b_hit, 2'b00};
-      release_entries   = (a_live ? '0 : a_hit) | (b_live ? '0 : b_hit);
-    end else if (fwd_live) begin
-      new_slot.valid    = 1'b1;
-      new_slot.a_select = (fwd_a | same) ? SRC'(1 << FWD) : {a_hit, 2'b00};
-      new_slot.b_select = (fwd_b | same) ? SRC'(1 << FWD) : {b_hit, 2'b00};
-      new_delay         = 3'd1;
-      release_entries   = (fwd_a | same ? '0 : a_hit) | (fwd_b | same ? '0 : b_hit);
-    end else if (stored_pair) begin
-      new_slot.valid    = 1'b1;
+    if (cap_a) begin
+      new_slot.a_select = fwd_direct ? SRC'(1 << FWD) : {pick_fwd, 2'b00};
+    end else if (a_need == new_delay) begin
+      new_slot.a_select = SRC'(1 << PORT);
+    end else begin
       new_slot.a_select = {a_hit, 2'b00};
+    end
+    if (cur_same) begin
+      new_slot.b_select = new_slot.a_select;
+    end else if (cap_b) begin
+      new_slot.b_select = fwd_direct ? SRC'(1 << FWD) : {pick_fwd, 2'b00};
+    end else if (b_need == new_delay) begin
+      new_slot.b_select = SRC'(1 << PORT);
+    end else begin
       new_slot.b_select = {b_hit, 2'b00};
-      new_delay         = min_delay;
-      if (a_wait > new_delay) begin
-        new_delay = a_wait;
-      end
-      if (b_wait > new_delay) begin
-        new_delay = b_wait;
-      end
-      release_entries   = a_hit | b_hit;
+    end
+    if (pair_go) begin
+      release_entries = a_hit | b_hit;
     end
   end
 
@@ -347,31 +468,31 @@ module mxd_array_seq (
     end else begin
       schedule[0] <= schedule[1];
       schedule[1] <= schedule[2];
-      schedule[2] <= schedule[3];
-      schedule[3] <= '0;
-      if (new_slot.valid) begin
-        schedule[new_delay - 3'd1] <= new_slot;
+      schedule[2] <= '0;
+      if (pair_go) begin
+        schedule[new_delay - 2'd1] <= new_slot;
       end
     end
   end
 
   // Advance the pointers
+  assign a_advance = opa_grant | (fwd_a & fwd_taken);
+  assign b_advance = cur_same ? a_advance : (opb_grant | (fwd_b & fwd_taken));
+
   always_ff @(posedge clk) begin
-    if (~active) begin
+    if (~running | cmp_reads_done) begin
       next_a     <= '0;
       next_b     <= '0;
       next_pair  <= '0;
       pairs_sent <= '0;
+      a_ahead    <= '0;
+      b_ahead    <= '0;
     end else begin
-      if (opa_grant | (fwd_a & (fwd_live | fwd_store))) begin
-        next_a <= next_a + 7'd1;
-      end
-      if (opb_grant | (fwd_b & (fwd_live | fwd_store))) begin
-        next_b <= next_b + 7'd1;
-      end
-      if (new_slot.valid) begin
-        next_pair <= next_pair + 7'd1;
-      end
+      next_a    <= next_a + 7'(a_advance);
+      next_b    <= next_b + 7'(b_advance);
+      next_pair <= next_pair + 7'(pair_go);
+      a_ahead   <= a_ahead + 2'(a_advance) - 2'(pair_go);
+      b_ahead   <= b_ahead + 2'(b_advance) - 2'(pair_go);
       if (schedule[0].valid) begin
         pairs_sent <= pairs_sent + 7'd1;
       end
@@ -379,37 +500,30 @@ module mxd_array_seq (
   end
 
   assign cmp_reads_done = schedule[0].valid & (pairs_sent == 7'd63);
-  assign forward_event  = fwd_live | fwd_store;
+  assign forward_event  = fwd_taken;
 
-  // Track every entry: owner, arrival and last read
+  // Track every entry: owner, row, arrival and last read
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_valid <= '0;
-    end else begin
-      for (int e = 0; e < ROWS; e++) begin
-        if ((fwd_store & pick_fwd[e]) | (a_keep & pick_a[e]) | (b_keep & pick_b[e])) begin
-          entry_valid[e] <= 1'b1;
-        end else if (release_entries[e]) begin
-          entry_valid[e] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
+      entry_valid   <= '0;
       entry_release <= '0;
       entry_wait    <= '0;
     end else begin
       for (int e = 0; e < ROWS; e++) begin
-        if (release_entries[e]) begin
-          entry_release[e] <= new_delay - 3'd1;
+        if ((fwd_store & pick_fwd[e] & ~(pair_go & (cap_a | cap_b))) |
+            (opa_grant & pick_a[e]) | (opb_grant & pick_b[e])) begin
+          entry_valid[e] <= 1'b1;
+        end else if (release_entries[e]) begin
+          entry_valid[e] <= 1'b0;
+        end
+        if (release_entries[e] | (fwd_store & pick_fwd[e] & pair_go & (cap_a | cap_b))) begin
+          entry_release[e] <= new_delay - 2'd1;
         end else if (entry_release[e] != '0) begin
-          entry_release[e] <= entry_release[e] - 3'd1;
+          entry_release[e] <= entry_release[e] - 2'd1;
         end
         if (fwd_store & pick_fwd[e]) begin
           entry_wait[e] <= 3'd1;
-        end else if ((a_keep & pick_a[e]) | (b_keep & pick_b[e])) begin
+        end else if ((opa_grant & pick_a[e]) | (opb_grant & pick_b[e])) begin
           entry_wait[e] <= 3'd4;
         end else if (entry_wait[e] != '0) begin
           entry_wait[e] <= entry_wait[e] - 3'd1;
@@ -421,17 +535,19 @@ module mxd_array_seq (
   always_ff @(posedge clk) begin
     for (int e = 0; e < ROWS; e++) begin
       if (fwd_store & pick_fwd[e]) begin
-        entry_a[e]   <= fwd_a | same;
-        entry_b[e]   <= fwd_b | same;
-        entry_row[e] <= fwd_a ? next_a[5:0] : next_b[5:0];
-      end else if (a_keep & pick_a[e]) begin
-        entry_a[e]   <= 1'b1;
-        entry_b[e]   <= 1'b0;
-        entry_row[e] <= next_a[5:0];
-      end else if (b_keep & pick_b[e]) begin
-        entry_a[e]   <= 1'b0;
-        entry_b[e]   <= 1'b1;
-        entry_row[e] <= next_b[5:0];
+        entry_a[e]      <= fwd_a | cur_same;
+        entry_b[e]      <= fwd_b | cur_same;
+        entry_offset[e] <= (fwd_a ? a_ahead : b_ahead) - 2'(pair_go);
+      end else if (opa_grant & pick_a[e]) begin
+        entry_a[e]      <= 1'b1;
+        entry_b[e]      <= cur_same;
+        entry_offset[e] <= a_ahead - 2'(pair_go);
+      end else if (opb_grant & pick_b[e]) begin
+        entry_a[e]      <= 1'b0;
+        entry_b[e]      <= 1'b1;
+        entry_offset[e] <= b_ahead - 2'(pair_go);
+      end else if (pair_go) begin
+        entry_offset[e] <= entry_offset[e] - 2'd1;
       end
     end
   end
@@ -443,8 +559,8 @@ module mxd_array_seq (
       b_pipe    <= '0;
       fwd_entry <= '0;
     end else begin
-      a_pipe    <= {a_pipe[2:0], (a_keep ? pick_a : ROWS'(0))};
-      b_pipe    <= {b_pipe[2:0], (b_keep ? pick_b : ROWS'(0))};
+      a_pipe    <= {a_pipe[2:0], (opa_grant ? pick_a : ROWS'(0))};
+      b_pipe    <= {b_pipe[2:0], (opb_grant ? pick_b : ROWS'(0))};
       fwd_entry <= fwd_store ? pick_fwd : '0;
     end
   end
@@ -452,7 +568,7 @@ module mxd_array_seq (
   // Register the captured row
   mxd_clock_gate u_gate_fwd (
     .clk         (clk),
-    .enable      (fwd_live | fwd_store),
+    .enable      (fwd_taken),
     .test_enable (test_enable),
     .gated_clock (fwd_clock)
   );
@@ -511,14 +627,17 @@ module mxd_array_seq (
     end
     arr_opa_data <= a_row;
     arr_opb_data <= b_row;
-    arr_op_row   <= schedule[0].row;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       arr_op_valid <= 1'b0;
+      arr_op_row   <= '0;
     end else begin
       arr_op_valid <= schedule[0].valid;
+      if (schedule[0].valid) begin
+        arr_op_row <= schedule[0].row;
+      end
     end
   end
 

@@ -26,13 +26,10 @@ module mxd_crossbar (
   output logic [511:0]      load_data,
 
   // operand rows to the east edge
-  output logic              opa_valid,
   output logic [511:0]      opa_data,
-  output logic              opb_valid,
   output logic [511:0]      opb_data,
 
   // store row to the L2 request register
-  output logic              store_valid,
   output logic [511:0]      store_data
 );
 
@@ -203,18 +200,6 @@ module mxd_crossbar (
 
   always_ff @(posedge store_clock) begin
     store_data <= ch2_s_valid ? ch2_s : ch1_s;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      opa_valid   <= 1'b0;
-      opb_valid   <= 1'b0;
-      store_valid <= 1'b0;
-    end else begin
-      opa_valid   <= ch1_a_valid | ch2_a_valid;
-      opb_valid   <= ch1_b_valid | ch2_b_valid;
-      store_valid <= ch1_s_valid | ch2_s_valid;
-    end
   end
 
   // Carry the result row to the banks

@@ -36,7 +36,8 @@ module mxd_ingress #(
   output logic         done_valid,
   output logic [15:0]  done_seq,
   input  logic         window_full,
-  input  logic [5:0]   window_count
+  input  logic [5:0]   window_count,
+  input  logic         window_free
 );
 
   logic disp_accept;
@@ -107,8 +108,10 @@ module mxd_ingress #(
 
   // Reserve window entries for notices not yet counted by the window
   // The window counts an allocate on the edge that takes it from the
-  // link register, so two notices can be in flight beyond its count.
-  assign window_claimed = 7'(window_count) + 7'(alloc_valid) + 7'(snot_accept);
+  // link register, so two notices can be in flight beyond its count. An
+  // entry freed by a done notice in this cycle is counted as free already,
+  // so that the ready rises in the second cycle after the notice.
+  assign window_claimed = 7'(window_count) + 7'(alloc_valid) + 7'(snot_accept) - 7'(window_free);
   assign window_room    = window_claimed < 7'(ORDER_DEPTH);
 
   always_ff @(posedge clk) begin

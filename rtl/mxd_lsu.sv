@@ -35,7 +35,7 @@ module mxd_lsu (
   input  logic         l2_rsp_valid,
   input  logic         l2_rsp_write,
   input  logic         l2_rsp_error,
-  input  logic [9:0]   l2_rsp_tag,
+  input  logic [8:0]   l2_rsp_tag,
   input  logic [511:0] l2_rsp_data,
   output logic         l2_rsp_credit,
 
@@ -81,14 +81,31 @@ module mxd_lsu (
   state_t        state;
   logic          op_store;
   logic [2:0]    op_tile;
-  logic [37:0]   op_line;
   logic [15:0]   op_stride;
   logic [15:0]   op_seq;
-  logic [5:0]    op_row;
   logic          may_start;
+
+  // check stage: the row whose line is in the ordering check
+  logic          check_valid;
+  logic [37:0]   check_row_line;
+  logic [37:0]   check_next_line;
+  logic [5:0]    check_row;
+  logic          check_pass;
+  logic          check_move;
+
+  // send queue: rows that have passed the check
+  logic [1:0][37:0] queue_line;
+  logic [1:0][5:0]  queue_row;
+  logic [1:0]    queue_count;
+  logic          queue_head;
+  logic          queue_tail;
+  logic          send_valid;
+  logic [37:0]   send_line;
+  logic [5:0]    send_row;
   logic          can_request;
   logic          send_read;
   logic          send_store;
+  logic          send_any;
   logic          last_row;
 
   logic [6:0]    reads_pending;
@@ -111,14 +128,18 @@ module mxd_lsu (
   logic [2:0]    buffer_head;
   logic [2:0]    buffer_tail;
   logic [3:0]    buffer_count;
+  logic [3:0]    buffer_count_next;
   logic          buffer_empty;
+  logic          data_direct;
+  logic [8:0]    head_tag;
+  logic [8:0]    head_tag_hold;
+  logic [8:0]    head_tag_step;
   logic          buffer_push;
   logic          buffer_pop;
   logic          direct_write;
 
   logic          written_stage;
   logic [2:0]    written_tile;
-  logic [5:0]    written_row;
   logic [7:0][5:0] rows_written;
   logic [5:0]    acks_received;
 
@@ -138,10 +159,11 @@ module mxd_lsu (
   assign may_start = op_store ? (reads_pending == '0 && writes_pending == '0)
                               : (writes_pending == '0);
 
-  assign can_request = (state == SEND) & (req_credits != '0) & ~check_hold;
+  assign can_request = send_valid & (req_credits != '0);
   assign send_read   = can_request & ~op_store;
   assign send_store  = st_grant;
-  assign last_row    = (op_row == 6'd63);
+  assign send_any    = send_read | send_store;
+  assign last_row    = (send_row == 6'd63);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -162,7 +184,7 @@ module mxd_lsu (
           state <= SEND;
         end
         SEND: begin
-          if ((send_read | send_store) & last_row) begin
+          if (send_any & last_row) begin
             state <= IDLE;
           end
         end
@@ -177,24 +199,78 @@ module mxd_lsu (
     if (state == IDLE) begin
       op_store  <= lsu_issue_store;
       op_tile   <= lsu_issue_tile;
-      op_line   <= lsu_issue_line;
       op_stride <= lsu_issue_stride;
       op_seq    <= lsu_issue_seq;
-      op_row    <= '0;
-    end else if (send_read | send_store) begin
-      op_line <= op_line + 38'(op_stride);
-      op_row  <= op_row + 6'd1;
     end
   end
 
-  // Check each line against the window
+  // Check each line against the window a cycle before it is sent
+  // A row that has passed stays clear, because every entry allocated after
+  // the start is younger and entries only leave the window. The next line
+  // is added ahead, so the check result only selects.
   assign check_start = (state == START);
   assign check_seq   = op_seq;
-  assign check_line  = op_line;
+  assign check_line  = check_row_line;
+  assign check_pass  = check_valid & ~check_hold;
+  assign check_move  = check_pass & (queue_count != 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      check_valid <= 1'b0;
+    end else if (state == START) begin
+      check_valid <= 1'b1;
+    end else if (check_move & (check_row == 6'd63)) begin
+      check_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      check_row_line  <= lsu_issue_line;
+      check_next_line <= lsu_issue_line + 38'(lsu_issue_stride);
+      check_row       <= '0;
+    end else if (check_move) begin
+      check_row_line  <= check_next_line;
+      check_next_line <= check_next_line + 38'(op_stride);
+      check_row       <= check_row + 6'd1;
+    end
+  end
+
+  // Queue two checked rows, so that neither the check result nor a store
+  // grant reaches the other stage's enables. The free tail slot is loaded
+  // in every cycle, and only the count says whether it holds a row.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_count <= '0;
+      queue_head  <= 1'b0;
+      queue_tail  <= 1'b0;
+    end else begin
+      queue_count <= queue_count + 2'(check_move) - 2'(send_any);
+      if (check_move) begin
+        queue_tail <= ~queue_tail;
+      end
+      if (send_any) begin
+        queue_head <= ~queue_head;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if ((queue_count != 2'd2) & (queue_tail == 1'(i))) begin
+        queue_line[i] <= check_row_line;
+        queue_row[i]  <= check_row;
+      end
+    end
+  end
+
+  assign send_valid = (queue_count != '0);
+  assign send_line  = queue_line[queue_head];
+  assign send_row   = queue_row[queue_head];
 
   assign st_valid = can_request & op_store;
   assign st_tile  = op_tile;
-  assign st_row   = op_row;
+  assign st_row   = send_row;
 
   // Count request credits
   always_ff @(posedge clk) begin
@@ -217,8 +293,8 @@ module mxd_lsu (
   end
 
   always_ff @(posedge clk) begin
-    store_stage_line[0] <= op_line;
-    store_stage_tag[0]  <= {op_tile, op_row};
+    store_stage_line[0] <= send_line;
+    store_stage_tag[0]  <= {op_tile, send_row};
     store_stage_line[1] <= store_stage_line[0];
     store_stage_tag[1]  <= store_stage_tag[0];
     store_stage_line[2] <= store_stage_line[1];
@@ -230,24 +306,23 @@ module mxd_lsu (
     if (reset) begin
       l2_req_valid <= 1'b0;
       l2_req_write <= 1'b0;
+      l2_req_line  <= '0;
+      l2_req_tag   <= '0;
     end else begin
       l2_req_valid <= send_read | store_stage_valid[2];
       l2_req_write <= store_stage_valid[2];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (store_stage_valid[2]) begin
-      l2_req_line <= store_stage_line[2];
-      l2_req_tag  <= {1'b1, store_stage_tag[2]};
-    end else if (send_read) begin
-      l2_req_line <= op_line;
-      l2_req_tag  <= {1'b0, op_tile, op_row};
+      if (store_stage_valid[2]) begin
+        l2_req_line <= store_stage_line[2];
+        l2_req_tag  <= {1'b1, store_stage_tag[2]};
+      end else if (send_read) begin
+        l2_req_line <= send_line;
+        l2_req_tag  <= {1'b0, op_tile, send_row};
+      end
     end
   end
 
   assign beat_event        = l2_req_valid;
-  assign order_stall_event = (state == SEND) & (req_credits != '0) & check_hold;
+  assign order_stall_event = check_valid & check_hold & ~send_valid & (req_credits != '0);
 
   // Count requests not yet answered
   always_ff @(posedge clk) begin
@@ -272,7 +347,7 @@ module mxd_lsu (
   always_ff @(posedge clk) begin
     rsp_write <= l2_rsp_write;
     rsp_error <= l2_rsp_error;
-    rsp_tag   <= l2_rsp_tag[8:0];
+    rsp_tag   <= l2_rsp_tag;
   end
 
   mxd_clock_gate u_gate_rsp (
@@ -297,13 +372,14 @@ module mxd_lsu (
   assign fwd_data  = rsp_data;
 
   // Write the oldest load row, from the buffer or the input register
-  assign buffer_empty = (buffer_count == '0);
+  // The empty flag and the head tag are registered, and the data select
+  // has its own copy of the flag, to keep the 512-bit mux off the requests.
   assign direct_write = buffer_empty & rsp_read;
 
   assign ld_valid = ~buffer_empty | rsp_read;
-  assign ld_tile  = buffer_empty ? rsp_tag[8:6] : buffer_tag[buffer_head][8:6];
-  assign ld_row   = buffer_empty ? rsp_tag[5:0] : buffer_tag[buffer_head][5:0];
-  assign ld_data  = buffer_empty ? rsp_data : buffer_data[buffer_head];
+  assign ld_tile  = buffer_empty ? rsp_tag[8:6] : head_tag[8:6];
+  assign ld_row   = buffer_empty ? rsp_tag[5:0] : head_tag[5:0];
+  assign ld_data  = data_direct ? rsp_data : buffer_data[buffer_head];
 
   assign buffer_pop  = ~buffer_empty & ld_grant;
   assign buffer_push = rsp_read & ~(direct_write & ld_grant);
@@ -329,11 +405,15 @@ module mxd_lsu (
     assign buffer_tag[i]  = row_tag;
   end
 
+  assign buffer_count_next = buffer_count + 4'(buffer_push) - 4'(buffer_pop);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       buffer_head  <= '0;
       buffer_tail  <= '0;
       buffer_count <= '0;
+      buffer_empty <= 1'b1;
+      data_direct  <= 1'b1;
     end else begin
       if (buffer_pop) begin
         buffer_head <= buffer_head + 3'd1;
@@ -341,8 +421,22 @@ module mxd_lsu (
       if (buffer_push) begin
         buffer_tail <= buffer_tail + 3'd1;
       end
-      buffer_count <= buffer_count + 4'(buffer_push) - 4'(buffer_pop);
+      buffer_count <= buffer_count_next;
+      buffer_empty <= (buffer_count_next == '0);
+      data_direct  <= (buffer_count_next == '0);
     end
+  end
+
+  // Form the tag of the next head for both outcomes of the pop
+  always_comb begin
+    logic [2:0] head_step;
+    head_step     = buffer_head + 3'd1;
+    head_tag_hold = (buffer_push & (buffer_tail == buffer_head)) ? rsp_tag : buffer_tag[buffer_head];
+    head_tag_step = (buffer_push & (buffer_tail == head_step)) ? rsp_tag : buffer_tag[head_step];
+  end
+
+  always_ff @(posedge clk) begin
+    head_tag <= buffer_pop ? head_tag_step : head_tag_hold;
   end
 
   // Report rows written and whole tiles loaded
@@ -354,7 +448,7 @@ module mxd_lsu (
       rows_written    <= '0;
     end else begin
       written_stage   <= ld_valid & ld_grant;
-      lsu_row_written <= written_stage;
+      lsu_row_written <= ld_valid & ld_grant;
       lsu_load_done   <= written_stage & (rows_written[written_tile] == 6'd63);
       if (written_stage) begin
         rows_written[written_tile] <= rows_written[written_tile] + 6'd1;
@@ -364,9 +458,8 @@ module mxd_lsu (
 
   always_ff @(posedge clk) begin
     written_tile  <= ld_tile;
-    written_row   <= ld_row;
-    lsu_row_tile  <= written_tile;
-    lsu_row_index <= written_row;
+    lsu_row_tile  <= ld_tile;
+    lsu_row_index <= ld_row;
     lsu_load_tile <= written_tile;
   end
 

@@ -16,6 +16,7 @@ module mxd_order_window #(
   // occupancy
   output logic        window_full,
   output logic [5:0]  window_count,
+  output logic        window_free,
   output logic        notice_error,
 
   // line check of the load-store unit
@@ -53,6 +54,7 @@ module mxd_order_window #(
 
   assign alloc_take = alloc_valid & |alloc_select;
   assign done_take  = done_valid & |done_match;
+  assign window_free = done_take;
 
   // Compare ages in serial-number arithmetic
   always_comb begin

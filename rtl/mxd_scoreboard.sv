@@ -33,6 +33,7 @@ module mxd_scoreboard (
   output logic [2:0]   cmp_issue_dst,
   output logic [2:0]   cmp_issue_src_a,
   output logic [2:0]   cmp_issue_src_b,
+  output logic         cmp_issue_same,
   output logic [511:0] row_valid,
   input  logic         cmp_reads_done,
   input  logic         cmp_write_done,
@@ -207,6 +208,7 @@ module mxd_scoreboard (
       cmp_issue_dst   <= tile;
       cmp_issue_src_a <= src_a;
       cmp_issue_src_b <= src_b;
+      cmp_issue_same  <= (src_a == src_b);
     end
   end
 

@@ -110,6 +110,7 @@ module thrymr_mxd #(
   logic [15:0]  done_seq;
   logic         window_full;
   logic [5:0]   window_count;
+  logic         window_free;
   logic         head_valid;
   logic [127:0] head_entry;
   logic [15:0]  head_seq;
@@ -142,7 +143,8 @@ module thrymr_mxd #(
     .done_valid      (done_valid),
     .done_seq        (done_seq),
     .window_full     (window_full),
-    .window_count    (window_count)
+    .window_count    (window_count),
+    .window_free     (window_free)
   );
 
   mxd_cmd_queue u_cmd_queue (
@@ -175,6 +177,7 @@ module thrymr_mxd #(
     .done_seq     (done_seq),
     .window_full  (window_full),
     .window_count (window_count),
+    .window_free  (window_free),
     .notice_error (notice_error),
     .check_start  (check_start),
     .check_seq    (check_seq),
@@ -204,6 +207,7 @@ module thrymr_mxd #(
   logic [2:0]   cmp_issue_dst;
   logic [2:0]   cmp_issue_src_a;
   logic [2:0]   cmp_issue_src_b;
+  logic         cmp_issue_same;
   logic [511:0] row_valid;
   logic         cmp_reads_done;
   logic         cmp_write_done;
@@ -239,6 +243,7 @@ module thrymr_mxd #(
     .cmp_issue_dst    (cmp_issue_dst),
     .cmp_issue_src_a  (cmp_issue_src_a),
     .cmp_issue_src_b  (cmp_issue_src_b),
+    .cmp_issue_same   (cmp_issue_same),
     .row_valid        (row_valid),
     .cmp_reads_done   (cmp_reads_done),
     .cmp_write_done   (cmp_write_done),
@@ -294,7 +299,7 @@ module thrymr_mxd #(
     .l2_rsp_valid      (l2_rsp_valid),
     .l2_rsp_write      (l2_rsp_write),
     .l2_rsp_error      (l2_rsp_error),
-    .l2_rsp_tag        (l2_rsp_tag),
+    .l2_rsp_tag        (l2_rsp_tag[8:0]),
     .l2_rsp_data       (l2_rsp_data),
     .l2_rsp_credit     (lsu_rsp_credit),
     .check_start       (check_start),
@@ -348,7 +353,11 @@ module thrymr_mxd #(
     .cmp_issue_dst       (cmp_issue_dst),
     .cmp_issue_src_a     (cmp_issue_src_a),
     .cmp_issue_src_b     (cmp_issue_src_b),
+    .cmp_issue_same      (cmp_issue_same),
     .row_valid           (row_valid),
+    .lsu_row_written     (lsu_row_written),
+    .lsu_row_tile        (lsu_row_tile),
+    .lsu_row_index       (lsu_row_index),
     .cmp_reads_done      (cmp_reads_done),
     .cmp_write_done      (cmp_write_done),
     .cmp_write_tile      (cmp_write_tile),
@@ -459,10 +468,6 @@ module thrymr_mxd #(
   // Crossbar
   // Its store row register is the L2 request data register, loaded in the
   // cycle that the load-store unit registers the request.
-  logic crossbar_opa_valid;
-  logic crossbar_opb_valid;
-  logic crossbar_store_valid;
-
   mxd_crossbar u_crossbar (
     .clk         (clk),
     .reset       (reset),
@@ -479,11 +484,8 @@ module thrymr_mxd #(
     .ld_grant    (ld_grant),
     .ld_data     (ld_data),
     .load_data   (load_data),
-    .opa_valid   (crossbar_opa_valid),
     .opa_data    (opa_data),
-    .opb_valid   (crossbar_opb_valid),
     .opb_data    (opb_data),
-    .store_valid (crossbar_store_valid),
     .store_data  (l2_req_data)
   );
 
@@ -532,12 +534,12 @@ module thrymr_mxd #(
   assign arr_cmd_valid  = array_cmd_valid && !reset;
   assign arr_op_valid   = array_op_valid && !reset;
 
-  // Ignore the transfer size, the scan inputs and the crossbar valids
+  // Ignore the transfer size, the scan inputs and the response tag's write bit
   // Every access is a word, the scan chains are stitched after placement,
-  // and the sequencers time their own rows.
+  // and responses are classified by l2_rsp_write.
   logic unused_inputs;
 
-  assign unused_inputs = ^{ahb_hsize, scan_in, crossbar_opa_valid, crossbar_opb_valid, crossbar_store_valid};
+  assign unused_inputs = ^{ahb_hsize, scan_in, l2_rsp_tag[9]};
 
   assign scan_out = '0;
 

@@ -117,14 +117,6 @@ module mxd_array_seq (
   logic [63:0] a_rows_next;
   logic [63:0] b_rows_next;
   logic [63:0] written_mask;
-  logic        a_row_ready;
-  logic        b_row_ready;
-  logic        a_ready_hold;
-  logic        a_ready_step;
-  logic        b_ready_hold;
-  logic        b_ready_step;
-  logic        a_stepped;
-  logic        b_stepped;
 
   // partner store
   logic [ROWS-1:0]        entry_valid;
@@ -181,22 +173,29 @@ module mxd_array_seq (
   logic         fwd_direct;
   logic         fwd_store;
   logic         fwd_taken;
+  logic         delay_one;
   logic [ROWS-1:0] free_entry;
   logic [ROWS-1:0] free_after_fwd;
   logic [ROWS-1:0] pick_fwd;
   logic [ROWS-1:0] pick_a;
   logic [ROWS-1:0] pick_b;
   logic         one_free;
-  logic         two_free;
-  logic         three_free;
-  logic         a_space;
-  logic         b_space;
-  logic         a_want;
-  logic         b_want;
-  logic         same_bank;
-  logic         prefer_b;
+  logic         a_granted;
+  logic         b_granted;
   logic         a_advance;
   logic         b_advance;
+  logic         active_next;
+  logic [6:0]   next_a_step;
+  logic [6:0]   next_b_step;
+  logic         a_ready_hold;
+  logic         a_ready_step;
+  logic         b_ready_hold;
+  logic         b_ready_step;
+  logic [1:0]   two_free;
+  logic [1:0]   three_free;
+  logic [15:0]  request_a;
+  logic [15:0]  request_b;
+  logic [3:0]   request_select;
   logic [ROWS-1:0] release_entries;
 
   logic         op_clock;
@@ -275,24 +274,6 @@ module mxd_array_seq (
     b_rows <= b_rows_next;
   end
 
-  // Look up the rows at both pointers one cycle ahead, for both outcomes of
-  // the grant, which then only selects
-  always_ff @(posedge clk) begin
-    a_ready_hold <= a_rows_next[next_a[5:0]];
-    a_ready_step <= a_rows_next[6'(next_a + 7'd1)];
-    b_ready_hold <= b_rows_next[next_b[5:0]];
-    b_ready_step <= b_rows_next[6'(next_b + 7'd1)];
-    a_stepped    <= a_advance;
-    b_stepped    <= b_advance;
-  end
-
-  // Read row 0 from the issue on, to leave a cycle for a bank conflict
-  // before a beat that completes the first pair can arrive
-  assign a_row_ready = active ? (a_stepped ? a_ready_step : a_ready_hold)
-                              : row_valid[{cmp_issue_src_a, 6'd0}];
-  assign b_row_ready = active ? (b_stepped ? b_ready_step : b_ready_hold)
-                              : row_valid[{cmp_issue_src_b, 6'd0}];
-
   // Find the rows of the next pair in the partner store
   always_comb begin
     for (int e = 0; e < ROWS; e++) begin
@@ -365,10 +346,19 @@ module mxd_array_seq (
   end
 
   // A captured row goes straight on only with a delay of 1, else it needs an entry
-  assign fwd_direct = pair_ready & (cap_a | cap_b) & (new_delay == 2'd1);
+  // The pair is written from the delay and the free entry, both from flops,
+  // rather than from the capture outcome, to keep it off the capture compare.
+  always_comb begin
+    logic [ROWS-1:0] late;
+    for (int e = 0; e < ROWS; e++) begin
+      late[e] = entry_wait[e] >= 3'd3;
+    end
+    delay_one = ~schedule[2].valid & ~schedule[1].valid & ~|((a_hit | b_hit) & late);
+  end
+  assign fwd_direct = pair_ready & (cap_a | cap_b) & delay_one;
   assign fwd_store  = fwd_any & ~fwd_direct & one_free;
   assign fwd_taken  = fwd_direct | fwd_store;
-  assign pair_go    = pair_ready & (~(cap_a | cap_b) | fwd_taken);
+  assign pair_go    = pair_ready & (~(cap_a | cap_b) | one_free | delay_one);
 
   // Allocate partner store entries
   always_comb begin
@@ -394,44 +384,108 @@ module mxd_array_seq (
 
   // Count the entries free in the next cycle ahead, taking every request of
   // this cycle as granted and no entry as released. The count is low by at
-  // most the lost requests and the releases, which only delays a read.
-  always_ff @(posedge clk) begin
-    int free_count;
-    free_count = 0;
-    for (int e = 0; e < ROWS; e++) begin
-      logic stays_free;
-      stays_free = ~entry_valid[e] & (entry_release[e] <= 2'd2) & ~(fwd_any & pick_fwd[e]) &
-                   ~(a_want & pick_a[e]) & ~(b_want & pick_b[e]);
-      free_count = free_count + int'(stays_free);
-    end
-    if (reset) begin
-      two_free   <= 1'b0;
-      three_free <= 1'b0;
-    end else begin
-      two_free   <= (free_count >= 2);
-      three_free <= (free_count >= 3);
+  // most the lost requests and the releases, which only delays a read. Both
+  // outcomes of a capture are counted, which then only selects.
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      logic [ROWS-1:0] taken_fwd;
+      logic [ROWS-1:0] left;
+      logic [ROWS-1:0] taken_a;
+      logic [ROWS-1:0] taken_b;
+      int              free_count;
+      taken_fwd = (f == 1) ? pick_fwd : '0;
+      left      = free_entry & ~taken_fwd;
+      taken_a   = left & (~left + ROWS'(1));
+      taken_b   = '0;
+      for (int e = 0; e < ROWS; e++) begin
+        if (left[e]) begin
+          taken_b = ROWS'(1) << e;
+        end
+      end
+      free_count = 0;
+      for (int e = 0; e < ROWS; e++) begin
+        logic stays_free;
+        stays_free = ~entry_valid[e] & (entry_release[e] <= 2'd2) & ~taken_fwd[e] &
+                     ~(opa_valid & taken_a[e]) & ~(opb_valid & taken_b[e]);
+        free_count = free_count + int'(stays_free);
+      end
+      two_free[f]   = (free_count >= 2);
+      three_free[f] = (free_count >= 3);
     end
   end
 
-  // Keep one free entry for a capture and one for the other read, so that
-  // neither request waits for the other
-  assign a_space = two_free;
-  assign b_space = three_free;
+  // Register the bank read requests, chosen from the pointers of the next cycle
+  // Every outcome of the grants, the pair and the capture is evaluated from
+  // flops, and those late signals only select, so the arbiter sees flops
+  // alone. A request for a row that is captured in the same cycle stays out,
+  // and its grant is dropped below.
+  assign active_next  = issuing | (active & ~cmp_reads_done);
+  assign next_a_step  = next_a + 7'd1;
+  assign next_b_step  = next_b + 7'd1;
 
-  // Request bank reads into the partner store, except for a row being captured
-  assign a_want = running & a_left & a_room & a_row_ready & ~fwd_a & a_space;
-  assign b_want = running & b_left & b_room & b_row_ready & ~fwd_b & ~cur_same & b_space;
+  // Look the rows up in the registered copies and compare the row written in
+  // this cycle on its own, to keep the written mask off the row selects
+  always_comb begin
+    logic [63:0] a_known;
+    logic [63:0] b_known;
+    logic        a_written;
+    logic        b_written;
+    a_known      = issuing ? row_valid[{cmp_issue_src_a, 6'd0} +: 64] : a_rows;
+    b_known      = issuing ? row_valid[{cmp_issue_src_b, 6'd0} +: 64] : b_rows;
+    a_written    = lsu_row_written & (lsu_row_tile == (issuing ? cmp_issue_src_a : src_a));
+    b_written    = lsu_row_written & (lsu_row_tile == (issuing ? cmp_issue_src_b : src_b));
+    a_ready_hold = a_known[next_a[5:0]] | (a_written & (lsu_row_index == next_a[5:0]));
+    a_ready_step = a_known[next_a_step[5:0]] | (a_written & (lsu_row_index == next_a_step[5:0]));
+    b_ready_hold = b_known[next_b[5:0]] | (b_written & (lsu_row_index == next_b[5:0]));
+    b_ready_step = b_known[next_b_step[5:0]] | (b_written & (lsu_row_index == next_b_step[5:0]));
+  end
 
-  assign same_bank = (next_a[2:0] == next_b[2:0]);
-  assign prefer_b  = (b_ahead < a_ahead);
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      logic       step_a;
+      logic       step_b;
+      logic       paired;
+      logic       captured;
+      logic [1:0] ahead_a;
+      logic [1:0] ahead_b;
+      logic       want_a;
+      logic       want_b;
+      logic       one_bank;
+      logic       favour_b;
+      {step_a, step_b, paired, captured} = 4'(c);
+      ahead_a  = a_ahead + 2'(step_a) - 2'(paired);
+      ahead_b  = b_ahead + 2'(step_b) - 2'(paired);
+      want_a   = active_next & (step_a ? (next_a < 7'd63) : ~next_a[6]) & (ahead_a != 2'(LEAD)) &
+                 (step_a ? a_ready_step : a_ready_hold) & two_free[captured];
+      want_b   = active_next & (step_b ? (next_b < 7'd63) : ~next_b[6]) & (ahead_b != 2'(LEAD)) &
+                 (step_b ? b_ready_step : b_ready_hold) & ~cur_same & three_free[captured];
+      one_bank = (3'(next_a[2:0] + 3'(step_a)) == 3'(next_b[2:0] + 3'(step_b)));
+      favour_b = (ahead_b < ahead_a);
+      request_a[c] = want_a & ~(want_b & one_bank & favour_b);
+      request_b[c] = want_b & ~(want_a & one_bank & ~favour_b);
+    end
+  end
 
-  assign opa_valid = a_want & ~(b_want & same_bank & prefer_b);
-  assign opa_tile  = active ? src_a : cmp_issue_src_a;
+  assign request_select = {a_advance, b_advance, pair_go, fwd_any};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      opa_valid <= 1'b0;
+      opb_valid <= 1'b0;
+    end else begin
+      opa_valid <= request_a[request_select];
+      opb_valid <= request_b[request_select];
+    end
+  end
+
+  assign opa_tile  = src_a;
   assign opa_row   = next_a[5:0];
-  assign opa_both  = cur_same;
-  assign opb_valid = b_want & ~(a_want & same_bank & ~prefer_b);
-  assign opb_tile  = active ? src_b : cmp_issue_src_b;
+  assign opa_both  = same;
+  assign opb_tile  = src_b;
   assign opb_row   = next_b[5:0];
+
+  assign a_granted = opa_grant & ~fwd_a;
+  assign b_granted = opb_grant & ~fwd_b;
 
   assign bank_stall_event = (opa_valid & ~opa_grant) | (opb_valid & ~opb_grant);
 
@@ -476,9 +530,10 @@ module mxd_array_seq (
   end
 
   // Advance the pointers
-  assign a_advance = opa_grant | (fwd_a & fwd_taken);
-  assign b_advance = cur_same ? a_advance : (opb_grant | (fwd_b & fwd_taken));
+  assign a_advance = a_granted | (fwd_a & fwd_taken);
+  assign b_advance = cur_same ? a_advance : (b_granted | (fwd_b & fwd_taken));
 
+  // Form both pointer steps ahead, so that the late advance only selects
   always_ff @(posedge clk) begin
     if (~running | cmp_reads_done) begin
       next_a     <= '0;
@@ -488,8 +543,8 @@ module mxd_array_seq (
       a_ahead    <= '0;
       b_ahead    <= '0;
     end else begin
-      next_a    <= next_a + 7'(a_advance);
-      next_b    <= next_b + 7'(b_advance);
+      next_a    <= a_advance ? next_a_step : next_a;
+      next_b    <= b_advance ? next_b_step : next_b;
       next_pair <= next_pair + 7'(pair_go);
       a_ahead   <= a_ahead + 2'(a_advance) - 2'(pair_go);
       b_ahead   <= b_ahead + 2'(b_advance) - 2'(pair_go);
@@ -511,7 +566,7 @@ module mxd_array_seq (
     end else begin
       for (int e = 0; e < ROWS; e++) begin
         if ((fwd_store & pick_fwd[e] & ~(pair_go & (cap_a | cap_b))) |
-            (opa_grant & pick_a[e]) | (opb_grant & pick_b[e])) begin
+            (a_granted & pick_a[e]) | (b_granted & pick_b[e])) begin
           entry_valid[e] <= 1'b1;
         end else if (release_entries[e]) begin
           entry_valid[e] <= 1'b0;
@@ -523,7 +578,7 @@ module mxd_array_seq (
         end
         if (fwd_store & pick_fwd[e]) begin
           entry_wait[e] <= 3'd1;
-        end else if ((opa_grant & pick_a[e]) | (opb_grant & pick_b[e])) begin
+        end else if ((a_granted & pick_a[e]) | (b_granted & pick_b[e])) begin
           entry_wait[e] <= 3'd4;
         end else if (entry_wait[e] != '0) begin
           entry_wait[e] <= entry_wait[e] - 3'd1;
@@ -532,23 +587,26 @@ module mxd_array_seq (
     end
   end
 
+  // Select each new offset first and take the pair off last, because the pair
+  // is the latest of the controls
   always_ff @(posedge clk) begin
     for (int e = 0; e < ROWS; e++) begin
+      logic [1:0] offset;
+      offset = entry_offset[e];
       if (fwd_store & pick_fwd[e]) begin
-        entry_a[e]      <= fwd_a | cur_same;
-        entry_b[e]      <= fwd_b | cur_same;
-        entry_offset[e] <= (fwd_a ? a_ahead : b_ahead) - 2'(pair_go);
-      end else if (opa_grant & pick_a[e]) begin
-        entry_a[e]      <= 1'b1;
-        entry_b[e]      <= cur_same;
-        entry_offset[e] <= a_ahead - 2'(pair_go);
-      end else if (opb_grant & pick_b[e]) begin
-        entry_a[e]      <= 1'b0;
-        entry_b[e]      <= 1'b1;
-        entry_offset[e] <= b_ahead - 2'(pair_go);
-      end else if (pair_go) begin
-        entry_offset[e] <= entry_offset[e] - 2'd1;
+        entry_a[e] <= fwd_a | cur_same;
+        entry_b[e] <= fwd_b | cur_same;
+        offset     = fwd_a ? a_ahead : b_ahead;
+      end else if (a_granted & pick_a[e]) begin
+        entry_a[e] <= 1'b1;
+        entry_b[e] <= cur_same;
+        offset     = a_ahead;
+      end else if (b_granted & pick_b[e]) begin
+        entry_a[e] <= 1'b0;
+        entry_b[e] <= 1'b1;
+        offset     = b_ahead;
       end
+      entry_offset[e] <= pair_go ? offset - 2'd1 : offset;
     end
   end
 
@@ -559,8 +617,8 @@ module mxd_array_seq (
       b_pipe    <= '0;
       fwd_entry <= '0;
     end else begin
-      a_pipe    <= {a_pipe[2:0], (opa_grant ? pick_a : ROWS'(0))};
-      b_pipe    <= {b_pipe[2:0], (opb_grant ? pick_b : ROWS'(0))};
+      a_pipe    <= {a_pipe[2:0], (a_granted ? pick_a : ROWS'(0))};
+      b_pipe    <= {b_pipe[2:0], (b_granted ? pick_b : ROWS'(0))};
       fwd_entry <= fwd_store ? pick_fwd : '0;
     end
   end

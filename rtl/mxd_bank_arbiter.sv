@@ -49,15 +49,21 @@ module mxd_bank_arbiter (
   logic [7:0] opb_hit;
   logic [7:0] ld_hit;
   logic [7:0] st_hit;
-  logic [7:0] busy_aged;
-  logic [7:0] busy_operand;
   logic [7:0] busy_load;
   logic [2:0] ld_lost;
   logic [2:0] st_lost;
   logic       ld_aged;
   logic       st_aged;
-  logic       ld_first;
-  logic       st_first;
+  logic       ld_on_res;
+  logic       st_on_res;
+  logic       st_on_ld;
+  logic       opa_on_res;
+  logic       opa_on_ld;
+  logic       opa_on_st;
+  logic       opb_on_res;
+  logic       opb_on_ld;
+  logic       opb_on_st;
+  logic       opb_on_opa;
 
   // Decode each request to its bank
   always_comb begin
@@ -70,27 +76,36 @@ module mxd_bank_arbiter (
     end
   end
 
+  // Compare the banks of every pair of requests
+  assign ld_on_res  = res_valid & ld_valid  & (ld_row[2:0]  == res_row[2:0]);
+  assign st_on_res  = res_valid & st_valid  & (st_row[2:0]  == res_row[2:0]);
+  assign st_on_ld   = ld_valid  & st_valid  & (st_row[2:0]  == ld_row[2:0]);
+  assign opa_on_res = res_valid & opa_valid & (opa_row[2:0] == res_row[2:0]);
+  assign opa_on_ld  = ld_valid  & opa_valid & (opa_row[2:0] == ld_row[2:0]);
+  assign opa_on_st  = st_valid  & opa_valid & (opa_row[2:0] == st_row[2:0]);
+  assign opb_on_res = res_valid & opb_valid & (opb_row[2:0] == res_row[2:0]);
+  assign opb_on_ld  = ld_valid  & opb_valid & (opb_row[2:0] == ld_row[2:0]);
+  assign opb_on_st  = st_valid  & opb_valid & (opb_row[2:0] == st_row[2:0]);
+  assign opb_on_opa = opa_valid & opb_valid & (opb_row[2:0] == opa_row[2:0]);
+
   // Rank a load or store that lost four cycles running above the operands
   assign ld_aged = (ld_lost == 3'(AGE_LIMIT));
   assign st_aged = (st_lost == 3'(AGE_LIMIT));
 
-  assign ld_first = ld_aged & ld_valid & ~|(ld_hit & res_hit);
-  assign st_first = st_aged & st_valid & ~|(st_hit & (res_hit | (ld_first ? ld_hit : 8'h00)));
+  // Grant the highest request on each bank
+  // The order is result, aged load, aged store, operand A, operand B, load,
+  // store. A request that loses to a higher one on its bank takes nothing
+  // from the ones below it, so each grant needs only the bank comparisons.
+  assign opa_grant = opa_valid & ~opa_on_res & ~(ld_aged & opa_on_ld) & ~(st_aged & opa_on_st);
+  assign opb_grant = opb_valid & ~opb_on_res & ~(ld_aged & opb_on_ld) & ~(st_aged & opb_on_st) &
+                     ~opb_on_opa;
+  assign ld_grant  = ld_valid & ~ld_on_res &
+                     (ld_aged | (~(st_aged & st_on_ld) & ~opa_on_ld & ~opb_on_ld));
+  assign st_grant  = st_valid & ~st_on_res & ~(ld_aged & st_on_ld) &
+                     (st_aged | (~st_on_ld & ~opa_on_st & ~opb_on_st));
 
-  assign busy_aged = res_hit | (ld_first ? ld_hit : 8'h00) | (st_first ? st_hit : 8'h00);
-
-  // Grant the operand reads
-  assign opa_grant = opa_valid & ~|(opa_hit & busy_aged);
-  assign opb_grant = opb_valid & ~|(opb_hit & (busy_aged | (opa_grant ? opa_hit : 8'h00)));
-
-  assign busy_operand = busy_aged | (opa_grant ? opa_hit : 8'h00) | (opb_grant ? opb_hit : 8'h00);
-
-  // Grant the load write, then the store read
-  assign ld_grant = ld_first | (ld_valid & ~ld_aged & ~|(ld_hit & busy_operand));
-
-  assign busy_load = busy_operand | (ld_grant ? ld_hit : 8'h00);
-
-  assign st_grant = st_first | (st_valid & ~st_aged & ~|(st_hit & busy_load));
+  assign busy_load = res_hit | (opa_grant ? opa_hit : 8'h00) | (opb_grant ? opb_hit : 8'h00) |
+                     (ld_grant ? ld_hit : 8'h00);
 
   // Count consecutive losses
   always_ff @(posedge clk) begin

@@ -87,11 +87,15 @@ module mxd_lsu (
 
   // check stage: the row whose line is in the ordering check
   logic          check_valid;
+  logic          check_ready;
+  logic          check_hold_seen;
   logic [37:0]   check_row_line;
   logic [37:0]   check_next_line;
   logic [5:0]    check_row;
-  logic          check_pass;
   logic          check_move;
+  logic [15:0]   line_low;
+  logic          line_carry;
+  logic [21:0]   line_high_step;
 
   // send queue: rows that have passed the check
   logic [1:0][37:0] queue_line;
@@ -204,15 +208,27 @@ module mxd_lsu (
     end
   end
 
-  // Check each line against the window a cycle before it is sent
-  // A row that has passed stays clear, because every entry allocated after
-  // the start is younger and entries only leave the window. The next line
-  // is added ahead, so the check result only selects.
+  // Check each line against the window a cycle before it moves to the queue
+  // The window compares the line that the check stage holds next, and the
+  // result is registered before it steers the check and queue registers. A
+  // registered pass stays valid, because every entry allocated after the
+  // start is younger and entries only leave the window. A registered hold
+  // can be one cycle stale, which only delays the row.
   assign check_start = (state == START);
   assign check_seq   = op_seq;
-  assign check_line  = check_row_line;
-  assign check_pass  = check_valid & ~check_hold;
-  assign check_move  = check_pass & (queue_count != 2'd2);
+  assign check_move  = check_valid & check_ready & ~check_hold_seen & (queue_count != 2'd2);
+  assign check_line  = check_move ? check_next_line : check_row_line;
+
+  // Compare from the cycle after the start, once the older bits are set
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      check_ready     <= 1'b0;
+      check_hold_seen <= 1'b0;
+    end else begin
+      check_ready     <= check_valid & ~(check_move & (check_row == 6'd63));
+      check_hold_seen <= check_hold;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -224,15 +240,25 @@ module mxd_lsu (
     end
   end
 
+  // Add the stride to the low half and select the high half by its carry
+  assign {line_carry, line_low} = {1'b0, check_next_line[15:0]} + {1'b0, op_stride};
+  assign line_high_step         = check_next_line[37:16] + 22'd1;
+
+  // Step the next line once in START and then with every move, so that the
+  // adder has no select on its inputs
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       check_row_line  <= lsu_issue_line;
-      check_next_line <= lsu_issue_line + 38'(lsu_issue_stride);
+      check_next_line <= lsu_issue_line;
       check_row       <= '0;
-    end else if (check_move) begin
-      check_row_line  <= check_next_line;
-      check_next_line <= check_next_line + 38'(op_stride);
-      check_row       <= check_row + 6'd1;
+    end else begin
+      if (check_move) begin
+        check_row_line <= check_next_line;
+        check_row      <= check_row + 6'd1;
+      end
+      if (check_move | (state == START)) begin
+        check_next_line <= {line_carry ? line_high_step : check_next_line[37:16], line_low[15:0]};
+      end
     end
   end
 
@@ -322,7 +348,8 @@ module mxd_lsu (
   end
 
   assign beat_event        = l2_req_valid;
-  assign order_stall_event = check_valid & check_hold & ~send_valid & (req_credits != '0);
+  assign order_stall_event = check_valid & check_ready & check_hold_seen & ~send_valid &
+                             (req_credits != '0);
 
   // Count requests not yet answered
   always_ff @(posedge clk) begin

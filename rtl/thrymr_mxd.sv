@@ -1,7 +1,7 @@
 // Thrymr-MXD top
 
 module thrymr_mxd #(
-  parameter int ORDER_DEPTH = 32
+  parameter int ORDER_DEPTH = 16
 ) (
   // clocks and resets
   input  logic         clk,

@@ -2,7 +2,7 @@
 
 lassign $argv out_dir order_depth
 if {$out_dir eq ""} { error "usage: gatesyn tools/synth.tcl OUT_DIR \[ORDER_DEPTH\]" }
-if {$order_depth eq ""} { set order_depth 32 }
+if {$order_depth eq ""} { set order_depth 16 }
 file mkdir $out_dir
 set_thread_count 8
 puts "synth: ORDER_DEPTH=$order_depth into $out_dir"

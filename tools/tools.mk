@@ -8,7 +8,7 @@ EQUIV   ?= eqcheck
 SIGNOFF ?= signoff
 
 DESIGN      ?= thrymr_mxd
-ORDER_DEPTH ?= 32
+ORDER_DEPTH ?= 16
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 SDC_FILES   := $(wildcard constraints/*.sdc)
 

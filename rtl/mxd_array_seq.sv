@@ -93,6 +93,7 @@ module mxd_array_seq (
 
   // instruction
   logic        active;
+  logic        fwd_active;
   logic        issuing;
   logic        running;
   logic        streaming;
@@ -102,6 +103,9 @@ module mxd_array_seq (
   logic [2:0]  src_b;
   logic        same;
   logic        cur_same;
+  logic        active_copy;
+  logic        same_copy;
+  logic        cur_same_copy;
   logic        tile_a_match;
   logic        tile_b_match;
 
@@ -166,9 +170,13 @@ module mxd_array_seq (
   logic         fwd_any;
   logic         cap_a;
   logic         cap_b;
-  logic         a_have;
-  logic         b_have;
   logic         pair_ready;
+  logic [1:0]   fwd_select;
+  logic [3:0]   case_ready;
+  logic [3:0]   case_direct;
+  logic [3:0]   case_store;
+  logic [3:0]   case_taken;
+  logic [3:0]   case_pair;
   logic         pair_go;
   logic         fwd_direct;
   logic         fwd_store;
@@ -206,7 +214,7 @@ module mxd_array_seq (
   // Accept a compute and offer its command
   assign cmp_issue_ready = ~active;
   assign issuing         = cmp_issue_valid & ~active;
-  assign running         = active | cmp_issue_valid;
+  assign running         = fwd_active | cmp_issue_valid;
   assign streaming       = active & ~arr_cmd_valid;
 
   always_ff @(posedge clk) begin
@@ -228,6 +236,20 @@ module mxd_array_seq (
     end
   end
 
+  // Keep copies of active and same for the pair and request decisions
+  // These start the longest paths, and active itself drives every enable of
+  // the sequencer. The synthesis script keeps every register, so the copies
+  // stay apart.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fwd_active  <= 1'b0;
+      active_copy <= 1'b0;
+    end else begin
+      fwd_active  <= active_next;
+      active_copy <= active_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       op  <= '0;
@@ -240,9 +262,10 @@ module mxd_array_seq (
 
   always_ff @(posedge clk) begin
     if (~active) begin
-      src_a <= cmp_issue_src_a;
-      src_b <= cmp_issue_src_b;
-      same  <= cmp_issue_same;
+      src_a     <= cmp_issue_src_a;
+      src_b     <= cmp_issue_src_b;
+      same      <= cmp_issue_same;
+      same_copy <= cmp_issue_same;
     end
   end
 
@@ -318,22 +341,19 @@ module mxd_array_seq (
   assign b_at_pair = (b_ahead == 2'd0);
 
   // Capture a load row at the head of either operand, from the issue on
-  assign cur_same     = active ? same : cmp_issue_same;
-  assign tile_a_match = active ? (fwd_tile == src_a) : (fwd_tile == cmp_issue_src_a);
-  assign tile_b_match = active ? (fwd_tile == src_b) : (fwd_tile == cmp_issue_src_b);
+  assign cur_same      = fwd_active ? same : cmp_issue_same;
+  assign cur_same_copy = active_copy ? same_copy : cmp_issue_same;
+  assign tile_a_match  = fwd_active ? (fwd_tile == src_a) : (fwd_tile == cmp_issue_src_a);
+  assign tile_b_match  = fwd_active ? (fwd_tile == src_b) & ~same
+                                    : (fwd_tile == cmp_issue_src_b) & ~cmp_issue_same;
 
   assign a_beat  = running & ctrl_forward_enable & fwd_valid & tile_a_match;
-  assign b_beat  = running & ctrl_forward_enable & fwd_valid & tile_b_match & ~cur_same;
+  assign b_beat  = running & ctrl_forward_enable & fwd_valid & tile_b_match;
   assign fwd_a   = a_beat & a_left & a_room & (fwd_row == next_a[5:0]);
   assign fwd_b   = b_beat & b_left & b_room & (fwd_row == next_b[5:0]);
   assign fwd_any = fwd_a | fwd_b;
   assign cap_a   = fwd_a & a_at_pair;
   assign cap_b   = fwd_b & b_at_pair;
-
-  // Schedule the head pair once both rows are stored, in flight or captured
-  assign a_have     = a_stored | cap_a;
-  assign b_have     = cur_same ? a_have : (b_stored | cap_b);
-  assign pair_ready = streaming & ~next_pair[6] & a_have & b_have;
 
   always_comb begin
     new_delay = min_delay;
@@ -355,10 +375,43 @@ module mxd_array_seq (
     end
     delay_one = ~schedule[2].valid & ~schedule[1].valid & ~|((a_hit | b_hit) & late);
   end
-  assign fwd_direct = pair_ready & (cap_a | cap_b) & delay_one;
-  assign fwd_store  = fwd_any & ~fwd_direct & one_free;
-  assign fwd_taken  = fwd_direct | fwd_store;
-  assign pair_go    = pair_ready & (~(cap_a | cap_b) | one_free | delay_one);
+
+  // Schedule the head pair once both rows are stored, in flight or captured
+  // Every outcome is formed for each value of the two forward matches, which
+  // are the latest inputs here and then only select.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic match_a;
+      logic match_b;
+      logic take_a;
+      logic take_b;
+      logic have_a;
+      logic have_b;
+      logic ready;
+      logic direct;
+      logic store;
+      {match_a, match_b} = 2'(c);
+      take_a = match_a & a_at_pair;
+      take_b = match_b & b_at_pair;
+      have_a = a_stored | take_a;
+      have_b = cur_same_copy ? have_a : (b_stored | take_b);
+      ready  = streaming & ~next_pair[6] & have_a & have_b;
+      direct = ready & (take_a | take_b) & delay_one;
+      store  = (match_a | match_b) & ~direct & one_free;
+      case_ready[c]  = ready;
+      case_direct[c] = direct;
+      case_store[c]  = store;
+      case_taken[c]  = direct | store;
+      case_pair[c]   = ready & (~(take_a | take_b) | one_free | delay_one);
+    end
+  end
+
+  assign fwd_select = {fwd_a, fwd_b};
+  assign pair_ready = case_ready[fwd_select];
+  assign fwd_direct = case_direct[fwd_select];
+  assign fwd_store  = case_store[fwd_select];
+  assign fwd_taken  = case_taken[fwd_select];
+  assign pair_go    = case_pair[fwd_select];
 
   // Allocate partner store entries
   always_comb begin
@@ -424,24 +477,36 @@ module mxd_array_seq (
   assign next_b_step  = next_b + 7'd1;
 
   // Look the rows up in the registered copies and compare the row written in
-  // this cycle on its own, to keep the written mask off the row selects
+  // this cycle on its own, to keep the written mask off the row selects.
+  // The pointers are cleared before an issue, so an issuing compute looks up
+  // rows 0 and 1 alone rather than a whole tile of row-valid bits.
   always_comb begin
-    logic [63:0] a_known;
-    logic [63:0] b_known;
-    logic        a_written;
-    logic        b_written;
-    a_known      = issuing ? row_valid[{cmp_issue_src_a, 6'd0} +: 64] : a_rows;
-    b_known      = issuing ? row_valid[{cmp_issue_src_b, 6'd0} +: 64] : b_rows;
-    a_written    = lsu_row_written & (lsu_row_tile == (issuing ? cmp_issue_src_a : src_a));
-    b_written    = lsu_row_written & (lsu_row_tile == (issuing ? cmp_issue_src_b : src_b));
-    a_ready_hold = a_known[next_a[5:0]] | (a_written & (lsu_row_index == next_a[5:0]));
-    a_ready_step = a_known[next_a_step[5:0]] | (a_written & (lsu_row_index == next_a_step[5:0]));
-    b_ready_hold = b_known[next_b[5:0]] | (b_written & (lsu_row_index == next_b[5:0]));
-    b_ready_step = b_known[next_b_step[5:0]] | (b_written & (lsu_row_index == next_b_step[5:0]));
+    logic       a_written;
+    logic       b_written;
+    a_written = lsu_row_written & (lsu_row_tile == (issuing ? cmp_issue_src_a : src_a));
+    b_written = lsu_row_written & (lsu_row_tile == (issuing ? cmp_issue_src_b : src_b));
+    if (issuing) begin
+      a_ready_hold = row_valid[{cmp_issue_src_a, 6'd0}] | (a_written & (lsu_row_index == 6'd0));
+      a_ready_step = row_valid[{cmp_issue_src_a, 6'd1}] | (a_written & (lsu_row_index == 6'd1));
+      b_ready_hold = row_valid[{cmp_issue_src_b, 6'd0}] | (b_written & (lsu_row_index == 6'd0));
+      b_ready_step = row_valid[{cmp_issue_src_b, 6'd1}] | (b_written & (lsu_row_index == 6'd1));
+    end else begin
+      a_ready_hold = a_rows[next_a[5:0]] | (a_written & (lsu_row_index == next_a[5:0]));
+      a_ready_step = a_rows[next_a_step[5:0]] | (a_written & (lsu_row_index == next_a_step[5:0]));
+      b_ready_hold = b_rows[next_b[5:0]] | (b_written & (lsu_row_index == next_b[5:0]));
+      b_ready_step = b_rows[next_b_step[5:0]] | (b_written & (lsu_row_index == next_b_step[5:0]));
+    end
   end
 
+  // Index the requests by the forward matches and the grants, the latest
+  // inputs, and form the pointer steps of each case from them
   always_comb begin
     for (int c = 0; c < 16; c++) begin
+      logic       match_a;
+      logic       match_b;
+      logic       grant_a;
+      logic       grant_b;
+      logic       taken;
       logic       step_a;
       logic       step_b;
       logic       paired;
@@ -452,13 +517,18 @@ module mxd_array_seq (
       logic       want_b;
       logic       one_bank;
       logic       favour_b;
-      {step_a, step_b, paired, captured} = 4'(c);
+      {match_a, match_b, grant_a, grant_b} = 4'(c);
+      taken    = case_taken[{match_a, match_b}];
+      step_a   = (grant_a & ~match_a) | (match_a & taken);
+      step_b   = cur_same_copy ? step_a : ((grant_b & ~match_b) | (match_b & taken));
+      paired   = case_pair[{match_a, match_b}];
+      captured = match_a | match_b;
       ahead_a  = a_ahead + 2'(step_a) - 2'(paired);
       ahead_b  = b_ahead + 2'(step_b) - 2'(paired);
       want_a   = active_next & (step_a ? (next_a < 7'd63) : ~next_a[6]) & (ahead_a != 2'(LEAD)) &
                  (step_a ? a_ready_step : a_ready_hold) & two_free[captured];
       want_b   = active_next & (step_b ? (next_b < 7'd63) : ~next_b[6]) & (ahead_b != 2'(LEAD)) &
-                 (step_b ? b_ready_step : b_ready_hold) & ~cur_same & three_free[captured];
+                 (step_b ? b_ready_step : b_ready_hold) & ~cur_same_copy & three_free[captured];
       one_bank = (3'(next_a[2:0] + 3'(step_a)) == 3'(next_b[2:0] + 3'(step_b)));
       favour_b = (ahead_b < ahead_a);
       request_a[c] = want_a & ~(want_b & one_bank & favour_b);
@@ -466,7 +536,7 @@ module mxd_array_seq (
     end
   end
 
-  assign request_select = {a_advance, b_advance, pair_go, fwd_any};
+  assign request_select = {fwd_a, fwd_b, opa_grant, opb_grant};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -546,8 +616,16 @@ module mxd_array_seq (
       next_a    <= a_advance ? next_a_step : next_a;
       next_b    <= b_advance ? next_b_step : next_b;
       next_pair <= next_pair + 7'(pair_go);
-      a_ahead   <= a_ahead + 2'(a_advance) - 2'(pair_go);
-      b_ahead   <= b_ahead + 2'(b_advance) - 2'(pair_go);
+      if (a_advance & ~pair_go) begin
+        a_ahead <= a_ahead + 2'd1;
+      end else if (~a_advance & pair_go) begin
+        a_ahead <= a_ahead - 2'd1;
+      end
+      if (b_advance & ~pair_go) begin
+        b_ahead <= b_ahead + 2'd1;
+      end else if (~b_advance & pair_go) begin
+        b_ahead <= b_ahead - 2'd1;
+      end
       if (schedule[0].valid) begin
         pairs_sent <= pairs_sent + 7'd1;
       end

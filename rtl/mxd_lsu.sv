@@ -454,16 +454,21 @@ module mxd_lsu (
     end
   end
 
-  // Form the tag of the next head for both outcomes of the pop
+  // Form the tag of the next head for both outcomes of the load grant
+  // The grant comes last, from the bank arbiter, and only selects.
   always_comb begin
     logic [2:0] head_step;
     head_step     = buffer_head + 3'd1;
-    head_tag_hold = (buffer_push & (buffer_tail == buffer_head)) ? rsp_tag : buffer_tag[buffer_head];
-    head_tag_step = (buffer_push & (buffer_tail == head_step)) ? rsp_tag : buffer_tag[head_step];
+    head_tag_hold = (rsp_read & (buffer_tail == buffer_head)) ? rsp_tag : buffer_tag[buffer_head];
+    if (buffer_empty) begin
+      head_tag_step = buffer_tag[buffer_head];
+    end else begin
+      head_tag_step = (rsp_read & (buffer_tail == head_step)) ? rsp_tag : buffer_tag[head_step];
+    end
   end
 
   always_ff @(posedge clk) begin
-    head_tag <= buffer_pop ? head_tag_step : head_tag_hold;
+    head_tag <= ld_grant ? head_tag_step : head_tag_hold;
   end
 
   // Report rows written and whole tiles loaded

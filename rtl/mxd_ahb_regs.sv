@@ -323,9 +323,9 @@ module mxd_ahb_regs (
   end
 
   // Run the data phase
-  // A CTRL read waits until the copy is current. A CTRL write waits for
-  // the mode handshake, and is dropped if the engine enters reset first,
-  // so that a held engine reset cannot hang the bus.
+  // A CTRL read waits until the copy is current. A CTRL write waits until
+  // the mode handshake is free, so a second write during an engine reset
+  // waits until the engine has left it and taken the first.
   always_ff @(posedge hclk) begin
     if (ahb_reset) begin
       ahb_hreadyout      <= 1'b1;
@@ -350,9 +350,6 @@ module mxd_ahb_regs (
       end
       if (dphase_ctrl_write && mode_send_ready) begin
         ahb_hreadyout <= 1'b1;
-      end else if (dphase_ctrl_write && in_reset_seen) begin
-        ahb_hreadyout     <= 1'b1;
-        dphase_ctrl_write <= 1'b0;
       end
     end
   end

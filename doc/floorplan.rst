@@ -1,0 +1,226 @@
+Floorplan
+=========
+
+The block is a rectangle twice as tall as it is wide. Four columns of four
+``fakeram7_64x256`` tile-bank macros fill the south two thirds, split by a
+horizontal spine that carries the row datapath from the L2 pins on the west
+edge to the array pins on the east edge. The control band with the two
+``fakeregfile_64x64`` command-queue macros lies above the macro field. The
+layout scripts in ``flow/`` build this floorplan from the netlist, and
+``make floorplan`` runs them. The settings, stage by stage, are in
+``flow/config.tcl``.
+
+.. code-block:: text
+
+          north: AHB, clk, hclk, rst_n, hresetn, scan
+      +--------------------------------------------------+
+      | queue (west)      control band                   |
+      |--------------------------------------------------|
+      | strip | C0 | ch1 | C1 || C2 | ch2 | C3    rows 3, 2 |
+      |--------------------------------------------------|
+   L2 |  spine                                           | array
+      |--------------------------------------------------|
+      | strip | C0 | ch1 | C1 || C2 | ch2 | C3    rows 1, 0 |
+      +--------------------------------------------------+
+
+Outline
+-------
+
+The outline is sized so that standard cells, taps and macros cover 46% of
+the core on the placed design. The script sums the netlist's cell area with
+every ``DFFHQN`` flop counted at the size of its ``SDFH`` scan twin, scales it
+by the growth that repair adds during placement, adds the macros and an
+estimate of the taps, and solves for the die width at an aspect ratio of 1:2
+with a core margin of 2.16 um. The width is rounded up to 0.27 um, so that
+both sides fall on the site and row grid. The derivation is printed in the
+floorplan log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Term
+     - Value
+   * - Standard cells after the scan swap
+     - 13,092 um2
+   * - Placement growth (placed cell area over swapped netlist area)
+     - 1.32
+   * - Macros, 16 + 2
+     - 25,366 um2
+   * - Taps and end caps, estimated
+     - 272 um2
+   * - Die
+     - 219.24 x 438.48 um
+   * - Core
+     - 214.92 x 434.16 um
+
+The growth factor is measured, not assumed. The first placement of the
+synthesized netlist at a growth of 1.04 reached 50.2% (17,333 um2 of placed
+cells against 13,127 um2 after the swap), so the factor was set to 1.32. Once
+the outline is frozen, set ``FROZEN_DIE_WIDTH`` and the derivation is only
+printed beside it.
+
+Macro field
+-----------
+
+The columns run C0, ch1, C1, C2, ch2, C3 from west to east. C0 and C2 are
+mirrored (MY) so that their pins face east, and C1 and C3 are placed R0 so that
+theirs face west. Each channel therefore holds the pins of both halves of its
+banks. Bank k of 0 to 3 sits in macro row k of ch1 and bank k of 4 to 7 in row
+k-4 of ch2, the low half in the west column. The script finds the macros by
+master and takes the bank index and half from the hierarchical name.
+
+C3 is placed flush with the east core edge. Each channel is as wide as the core
+allows within 20 to 28 um, and C1 and C2 stand back to back with a placement
+blockage over the gap between them. Width left over goes to strips beside the
+outer columns if such a strip can hold a tapped row (14 um plus the halo),
+else to the blocked gap. At the present outline the channels are 27.66 um
+wide and the 24.6 um left over forms a strip west of C0.
+
+Macro positions are on a grid of 0.432 um in x and 2.16 um in y. The y grid is
+a multiple of both the row height (0.27 um) and the M4 pitch (0.048 um), so the
+macros' M4 pins lie on tracks. Rows 0 and 1 sit on the south core edge, and
+rows 2 and 3 sit above a spine of 90 um, which rounds up to 91.44 um. The
+control band takes the rest of the height, 154.1 um at the present outline.
+Macros carry a halo of 2.16 um in x and 1.08 um in y, and row pieces narrower
+than 14 um are dropped, so that every row keeps a tap.
+
+Pins
+----
+
+The row pins stand on the spine at two-track spacing on M4 (0.096 um) and M6
+(0.128 um). Tracks that an M6 power strap closes are skipped. Data pins of
+the buses on one edge are interleaved bit by bit, with the control pins in
+the middle of the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 15 15
+
+   * - Pins
+     - Edge and stretch
+     - Pins
+     - Slots
+   * - ``l2_*``
+     - west, spine
+     - 1,089
+     - 1,578
+   * - ``arr_*`` rows
+     - east, spine
+     - 1,553
+     - 1,578
+   * - ``disp_*``, ``snot_*``
+     - west, control band (M4)
+     - 236
+     - 1,583
+   * - ``arr_cmd_*``
+     - east, control band (M4)
+     - 21
+     - 1,583
+   * - scan, clocks and resets, AHB
+     - north (M5)
+     - 34, 4, 86
+     - 621, 145, 828
+
+The east spine is 98% full. The slots come to about 17.7 per micron of spine,
+so the 1,553 array row pins need 88 um of it, and with the halos a spine of
+about 90 um is the shortest that holds them at two-track spacing.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 20 20
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, also over the macros to their M4 supply pins
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 10.8
+   * - M7
+     - straps
+     - 0.544
+     - 21.6
+   * - M8
+     - mesh
+     - 1.6
+     - 43.2
+   * - M9
+     - mesh, supply pins of the block
+     - 1.6
+     - 43.2
+
+Vias from M6 to M7 use a cut pitch of 0.078 um and vias from M8 to M9 a cut
+pitch of 0.114 um, because the default via arrays break the kit's cut
+spacing. Signal routing uses M2 to M7, and clock routing M4 to M7.
+
+Scan
+----
+
+After the floorplan every ``DFFHQN`` flop is replaced by the ``SDFH`` cell of
+the same drive, under the same name, with its SE pin on ``scan_en``. The
+reset synchronizer (``u_reset_sync``) keeps its flops and stays off the
+chains. After global placement the flops are sorted into their clock domains
+by tracing each clock pin back through clock gates and buffers, ordered along
+a serpentine of 10.8 um stripes, and cut into 15 chains on ``clk`` and one on
+``hclk`` whose lengths differ by one flop at most. A chain runs from
+``scan_in[i]`` to ``scan_out[i]`` and never ends on the first stage of a
+synchronizer. ``SDFH`` has only an inverted output, so every flop of a chain
+inverts. The stitching stage writes the order of each chain to
+``build/flow/scan_chains.txt``.
+
+Checks
+------
+
+``make check-floorplan`` holds the placed DEF and ``flow/config.tcl`` to the
+floorplan and scan targets: utilization, aspect ratio, macro columns,
+orientations and bank slots, channel widths, the spine, the blocked gap,
+halos, row strips, pin sides, stretches, layers and spacing, supply pins,
+routing layers, and the chains (count, coverage, domains, balance, scan
+enables of flops and clock gates, chain ends). It exits non-zero on any miss.
+``make check-floorplan-bad`` shows that a mirrored C1 macro is rejected.
+
+Results
+-------
+
+The figures come from ``make groute`` on the netlist synthesized at
+``ORDER_DEPTH`` 16 (68,102 cells). Timing is at the slow corner with
+placement parasitics and ideal clocks. It rests on the typical-only SRAM
+views, so these are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Figure
+     - Value
+   * - Utilization, placed
+     - 45.74%
+   * - Setup WNS / TNS after placement
+     - +0.065 ns / 0
+   * - Setup WNS / TNS at global route
+     - -0.075 ns / -0.598 ns
+   * - Global-route overflow
+     - 8,857 tracks, 6.8% of the die above capacity
+   * - ``make check-floorplan``
+     - 25 passed, 0 failed
+
+The overflow lies over C2 and in ch2 beside macro rows 2 and 3, and over C2
+beside rows 0 and 1, mostly on M6 over the macros. Most of the nets that cross
+C2 there are outputs of the crossbar's channel read registers running east and
+west at the height of the macro rows. Fencing those registers into the spine
+made the overflow worse on an earlier netlist (52,445 tracks with a fence under
+each channel, against 10,612 without), so the fences were taken out. The
+overflow is still open.

@@ -1,0 +1,104 @@
+# Layout settings
+
+# Design and paths
+set DESIGN thrymr_mxd
+set PLATFORM $::env(FLOW_HOME)/platforms/asap7
+set BUILD [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set NETLIST [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/$DESIGN.v"}]
+set SDC [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/${DESIGN}_flow.sdc"}]
+
+# Libraries, slow corner
+set TECH_LEF $PLATFORM/lef/asap7_tech_1x_201209.lef
+set CELL_LEFS [list \
+  $PLATFORM/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $PLATFORM/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $PLATFORM/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set MACRO_LEFS [list $PLATFORM/lef/fakeram7_64x256.lef $PLATFORM/lef/fakeregfile_64x64.lef]
+set LIBS {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
+                 OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz
+                 SEQ_${vt}_SS_nldm_220123.lib} {
+    lappend LIBS $PLATFORM/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+set MACRO_LIBS [list $PLATFORM/lib/NLDM/fakeram7_64x256.lib $PLATFORM/lib/NLDM/fakeregfile_64x64.lib]
+
+# Outline
+set TARGET_UTILIZATION 0.46
+set ASPECT 2.0
+set CORE_MARGIN 2.16
+set OUTLINE_GRID 0.27
+set TAP_DISTANCE 25
+set TAP_MASTER TAPCELL_ASAP7_75t_R
+
+# Repair buffers and sizing come on top of the swapped netlist's area. The
+# factor is the placed cell area over the swapped area of an earlier placement.
+set PLACE_GROWTH 1.32
+
+# Fixed outline once frozen, die width in um; 0 derives it from the netlist.
+set FROZEN_DIE_WIDTH 0
+
+# Macro field
+set BANK_MACRO fakeram7_64x256
+set QUEUE_MACRO fakeregfile_64x64
+set SPINE_HEIGHT 90.0
+set CHANNEL_MIN 20.0
+set CHANNEL_MAX 28.0
+set PAIR_GAP 1.08
+set MACRO_GRID_X 0.432
+set MACRO_GRID_Y 2.16
+set HALO_X 2.16
+set HALO_Y 1.08
+set MIN_STRIP 14.0
+set QUEUE_OFFSET_X 20.0
+set QUEUE_GAP 4.32
+
+# Pins
+set SPINE_LAYERS {M4 M6}
+set BAND_LAYER M4
+set NORTH_LAYER M5
+set PIN_TRACKS 2
+
+# Power grid
+set RAIL_WIDTH 0.018
+set M5_WIDTH 0.12
+set M5_SPACING 0.072
+set M5_PITCH 5.4
+set M6_WIDTH 0.288
+set M6_SPACING 0.096
+set M6_PITCH 10.8
+set M7_WIDTH 0.544
+set M7_SPACING 0.544
+set M7_PITCH 21.6
+set M8_WIDTH 1.6
+set M8_SPACING 1.6
+set M8_PITCH 43.2
+set M9_WIDTH 1.6
+set M9_SPACING 1.6
+set M9_PITCH 43.2
+set M8_RESISTANCE 8.4e-3
+set M9_RESISTANCE 8.9e-3
+
+# Routing layers
+set SIGNAL_LAYERS M2-M7
+set CLOCK_LAYERS M4-M7
+set LAYER_ADJUSTMENT 0.25
+
+# Scan
+set SCAN_CHAINS 16
+set SCAN_CLOCKS {clk 15 hclk 1}
+set SCAN_SOURCE DFFHQN*
+set SCAN_TARGET SDFH
+set SCAN_EXCLUDE {u_reset_sync.* *.u_reset_sync.*}
+set SCAN_SYNC {*_sync.stage*}
+set SCAN_STRIPE 10.8
+
+# Placement and repair
+# SLVT is held back for closure after the clock tree, where its share is watched.
+set DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* *_SL}
+set PLACE_DENSITY 0.60
+# Timing-driven placement gave 42 ps more slack than plain placement for 3% more cell area.
+set PLACE_TIMING_DRIVEN 1
+set PLACE_REPAIR_TIMING 1
+set SETUP_MARGIN 0

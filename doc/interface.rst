@@ -563,9 +563,12 @@ Rule 1
    older sequence number has been accepted, or in the same cycle. It presents
    an allocate notice only once every dispatch entry with an older sequence
    number has been accepted, or in the same cycle. The replay after an engine
-   reset follows the same order. A LOAD or STORE therefore finds every older
-   pending core store in the ordering window, and the window never fills with
-   stores younger than a waiting dispatch entry.
+   reset follows the same order. After an engine reset a pending store's
+   done notice comes only after its replayed allocate notice. A done notice
+   presented while the engine is in reset is ignored, and that store no longer
+   counts as pending. A LOAD or STORE therefore finds every older pending core
+   store in the ordering window, and the window never fills with stores
+   younger than a waiting dispatch entry.
 
 Rule 2
    ``disp_ready`` is low when the command queue (64 entries) is full, when the
@@ -582,9 +585,13 @@ Rule 3
    for the block. A done notice whose sequence number matches no valid entry
    sets ERROR.NOTICE and changes nothing.
 
-The window holds ``ORDER_DEPTH`` entries. It is 32 until the first synthesis
-count is recorded, and it will be set within 16 to 48. STATUS.WINDOW_COUNT
-shows the occupancy.
+The window holds ``ORDER_DEPTH`` entries, 16 in this design (the parameter
+may be set within 16 to 48). STATUS.WINDOW_COUNT shows the occupancy.
+
+An allocate notice accepted in a cycle counts against every LOAD or STORE that
+issues after that cycle, even one whose dispatch entry was accepted in the same
+cycle. A done notice ends the hold of its store on every request. Core stores
+to one line must reach the L2 in sequence order.
 
 Only a BARRIER is acknowledged, by a one-cycle pulse on ``disp_ack_valid``
 with its sequence number on ``disp_ack_seq``. The cluster must take every
@@ -853,8 +860,10 @@ are ignored.
 The partners of the dispatch, notice, L2 and array links reset with ``rst_n``
 and must release within 3 cycles of R. After release the store path presents
 the allocate notice of every store that is still pending again, before any
-dispatch entry. The L2 drops every response to a request made before the
-reset, and the array returns no result of a command sent before it.
+dispatch entry. The L2 performs or drops every request made before the
+reset, and drops its response, before the block leaves reset (``rst_n`` is held
+low until it has done so). The array returns no result of a command sent
+before it.
 
 ``disp_ready`` and ``snot_ready`` are low up to R, may rise at the first
 ``clk`` edge after R, and, with nothing else holding them low, are high by the

@@ -170,10 +170,14 @@ The partner store at the east end of the spine holds operand rows that are
 ready before their pair, whether read ahead from a bank or captured from the
 forward path as they pass. The last row of a pair to arrive from the L2 is
 forwarded and leaves with its partner in cycle 4, so a COMPUTE on a tile that
-is still loading runs at one pair a cycle. The partner store needs about five
-rows, one for each stage of the operand path, because a row read ahead waits
-at most that long for its partner. A single partner register forwarded only
-about one row in five.
+is still loading runs at one pair a cycle. The plan sized the store at five
+rows, one for each stage of the operand path. It holds eight as built. Captures
+start in the COMPUTE's issue cycle, before the command handshake, and each
+operand may run at most three rows ahead of the next pair. Up to six entries
+then hold rows before the command is taken and two more can be briefly
+blocked, so a forwarded row always finds an entry and is never dropped to a
+later bank read. A single partner register forwarded only about one row in
+five.
 
 Tile load
 ~~~~~~~~~
@@ -216,7 +220,7 @@ Area depends most on the ordering window. The specification allows
    * - Crossbar, bank muxes, row registers
      - 7,000
      - 18,000
-   * - Partner store, five rows
+   * - Partner store, five rows (eight as built)
      - 2,600
      - 3,500
    * - Response buffer, eight rows
@@ -241,10 +245,14 @@ Area depends most on the ordering window. The specification allows
      - 19,100
      - 56,000
 
-The estimate at 32 entries is about 56,000 cells, above the specification's
-50,000. ``ORDER_DEPTH`` is 32 until the first synthesis count is recorded.
-It is then set within 16 to 48 to come nearest 50,000 cells. If the count is
-still off, the planned size is corrected, and nothing is padded or cut.
+This estimate at 32 entries was about 56,000 cells, above the
+specification's 50,000. The first synthesis of the whole RTL counted 68,570
+cells at 16 entries, 72,781 at 32 and 77,037 at 48 (runs/synthesis.rst), so
+``ORDER_DEPTH`` is set to 16, the nearest to 50,000. The planned size is
+corrected to about 68,600 cells after synthesis. Each 16 entries cost about
+4,200 cells, the partner store holds eight rows (see Forwarding), and about
+12,900 inverters restore the polarity of registers built on the kit's
+inverting scan-ready flop. Nothing was padded or cut.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -61,3 +61,11 @@ equiv-synth: $(SYNTH_NETLIST)
 
 equiv: $(FLOW_NETLIST)
 	$(call equiv_run,flow,$(FLOW_NETLIST))
+
+# Fail early when a tool is missing
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(SIGNOFF); do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is missing"; exit 1; }; \
+	done
+	@echo "tools: all found"

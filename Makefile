@@ -96,3 +96,17 @@ check-floorplan-bad:
 
 clean:
 	rm -rf $(FLOW_BUILD)
+
+# Check the placed design's constraints, macros and supplies
+check-placed: $(FLOW_BUILD)/5_3_place.odb
+	$(PNR) -exit -threads $(LAYOUT_THREADS) flow/check_placed.tcl > $(FLOW_BUILD)/check_placed.log 2>&1 \
+	  || { grep "check:" $(FLOW_BUILD)/check_placed.log; exit 1; }
+	@grep "check:" $(FLOW_BUILD)/check_placed.log
+
+# Show that the check rejects a design with an unclocked domain
+check-placed-bad: $(FLOW_BUILD)/5_3_place.odb
+	@if FLOW_SDC=tests/cases/flow_sdc_without_hclk.sdc $(PNR) -exit -threads $(LAYOUT_THREADS) \
+	    flow/check_placed.tcl > $(FLOW_BUILD)/check_placed_bad.log 2>&1; then \
+	  echo "check-placed-bad: the check passed a design with hclk unclocked"; exit 1; fi
+	@grep "FAIL unconstrained" $(FLOW_BUILD)/check_placed_bad.log
+	@echo "check-placed-bad: the unclocked domain was rejected"

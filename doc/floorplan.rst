@@ -42,17 +42,17 @@ floorplan log.
    * - Term
      - Value
    * - Standard cells after the scan swap
-     - 13,092 um2
+     - 12,818 um2
    * - Placement growth (placed cell area over swapped netlist area)
      - 1.32
    * - Macros, 16 + 2
      - 25,366 um2
    * - Taps and end caps, estimated
-     - 272 um2
+     - 270 um2
    * - Die
-     - 219.24 x 438.48 um
+     - 218.43 x 436.86 um
    * - Core
-     - 214.92 x 434.16 um
+     - 214.11 x 432.54 um
 
 The growth factor is measured, not assumed. The first placement of the
 synthesized netlist at a growth of 1.04 reached 50.2% (17,333 um2 of placed
@@ -75,15 +75,34 @@ allows within 20 to 28 um, and C1 and C2 stand back to back with a placement
 blockage over the gap between them. Width left over goes to strips beside the
 outer columns if such a strip can hold a tapped row (14 um plus the halo),
 else to the blocked gap. At the present outline the channels are 27.66 um
-wide and the 24.6 um left over forms a strip west of C0.
+wide and the 23.8 um left over forms a strip west of C0.
 
 Macro positions are on a grid of 0.432 um in x and 2.16 um in y. The y grid is
 a multiple of both the row height (0.27 um) and the M4 pitch (0.048 um), so the
 macros' M4 pins lie on tracks. Rows 0 and 1 sit on the south core edge, and
 rows 2 and 3 sit above a spine of 90 um, which rounds up to 91.44 um. The
-control band takes the rest of the height, 154.1 um at the present outline.
+control band takes the rest of the height, 152.5 um at the present outline.
 Macros carry a halo of 2.16 um in x and 1.08 um in y, and row pieces narrower
 than 14 um are dropped, so that every row keeps a tap.
+
+Channel width
+-------------
+
+A channel is sized from the wires that leave a bank pair at its mouth on
+the spine. The two banks of a pair can both be read in one cycle (operand A
+on row r and B on row r-1 often fall in one pair), so both read rows cross
+the mouth, 1,024 wires. The pair shares one write row of 512 wires, because
+the arbiter grants at most one write to a pair in a cycle. With addresses,
+enables and the clock, the demand comes to about 1,560 wires.
+
+A channel of width w offers vertical tracks on M3, M5 and M7 at pitches of
+0.036, 0.048 and 0.064 um, which is about 64 tracks per micron, or 48 after
+the 25% global-route adjustment and about 45 once the M5 and M7 straps are
+taken out. The widest channel that the plan allows, 28 um, gives about
+1,250 tracks, so the rest of a pair's wires must climb to M5 and M7 over the
+neighbouring macros, which offer about 27 tracks per micron of macro width.
+The channels are therefore set as wide as the plan allows, and the M6 over
+the macro rows takes the jogs onto the macros.
 
 Pins
 ----
@@ -196,9 +215,10 @@ Results
 -------
 
 The figures come from ``make groute`` on the netlist synthesized at
-``ORDER_DEPTH`` 16 (68,102 cells). Timing is at the slow corner with
-placement parasitics and ideal clocks. It rests on the typical-only SRAM
-views, so these are estimates.
+``ORDER_DEPTH`` 16 with shared write rows for each bank pair (65,821 cells),
+run C in the congestion record of the ``runs`` folder. Timing is at the slow
+corner with global-route parasitics and ideal clocks. It rests on the
+typical-only SRAM views, so these are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -207,20 +227,20 @@ views, so these are estimates.
    * - Figure
      - Value
    * - Utilization, placed
-     - 45.74%
+     - 45.31%
+   * - Cells, placed (taps and buffers included)
+     - 111,054
    * - Setup WNS / TNS after placement
-     - +0.065 ns / 0
+     - +0.089 ns / 0
    * - Setup WNS / TNS at global route
-     - -0.075 ns / -0.598 ns
+     - +0.000 ns / 0
    * - Global-route overflow
-     - 8,857 tracks, 6.8% of the die above capacity
+     - 12,032 tracks, 6.2% of the die above capacity
    * - ``make check-floorplan``
      - 25 passed, 0 failed
 
-The overflow lies over C2 and in ch2 beside macro rows 2 and 3, and over C2
-beside rows 0 and 1, mostly on M6 over the macros. Most of the nets that cross
-C2 there are outputs of the crossbar's channel read registers running east and
-west at the height of the macro rows. Fencing those registers into the spine
-made the overflow worse on an earlier netlist (52,445 tracks with a fence under
-each channel, against 10,612 without), so the fences were taken out. The
-overflow is still open.
+The overflow beside macro rows 2 and 3 in ch2 and over C2 fell, but the
+horizontal tracks in the middle of the spine, over C1 and C2, now hold most
+of it (M2, M4 and M6). The overflow is still open. Fences or inclusive
+regions that hold the spine's row registers to its ends, and soft blockages
+over the channels, each made it worse, so the flow uses neither.

@@ -77,7 +77,9 @@ module mxd_bank_arbiter (
   end
 
   // Compare the banks of every pair of requests
-  assign ld_on_res  = res_valid & ld_valid  & (ld_row[2:0]  == res_row[2:0]);
+  // A load write yields to a result write anywhere in its bank pair, because
+  // the two banks of a pair share one write row.
+  assign ld_on_res  = res_valid & ld_valid  & (ld_row[2:1]  == res_row[2:1]);
   assign st_on_res  = res_valid & st_valid  & (st_row[2:0]  == res_row[2:0]);
   assign st_on_ld   = ld_valid  & st_valid  & (st_row[2:0]  == ld_row[2:0]);
   assign opa_on_res = res_valid & opa_valid & (opa_row[2:0] == res_row[2:0]);

@@ -10,20 +10,23 @@ module mxd_crossbar (
   input  logic [7:0]        bank_read_b,
   input  logic [7:0]        bank_read_s,
 
-  // gated bank outputs
-  input  logic [7:0][511:0] bank_rd_a,
-  input  logic [7:0][511:0] bank_rd_b,
-  input  logic [7:0][511:0] bank_rd_s,
+  // bank read rows and their port tags, in the macro output cycle
+  input  logic [7:0][511:0] bank_read_data,
+  input  logic [7:0]        bank_tag_a,
+  input  logic [7:0]        bank_tag_b,
+  input  logic [7:0]        bank_tag_s,
+
+  // write rows, one for each pair of banks, in the macro access cycle
+  input  logic [7:0]        bank_write_result,
+  output logic [3:0][511:0] pair_write_data,
 
   // result write source
   input  logic              res_valid,
   input  logic [511:0]      res_data,
-  output logic [511:0]      result_data,
 
   // load write source
   input  logic              ld_grant,
   input  logic [511:0]      ld_data,
-  output logic [511:0]      load_data,
 
   // operand rows to the east edge
   output logic [511:0]      opa_data,
@@ -32,6 +35,10 @@ module mxd_crossbar (
   // store row to the L2 request register
   output logic [511:0]      store_data
 );
+
+  logic [7:0][511:0] rd_a;
+  logic [7:0][511:0] rd_b;
+  logic [7:0][511:0] rd_s;
 
   logic         ch1_a_read;
   logic         ch2_a_read;
@@ -45,6 +52,8 @@ module mxd_crossbar (
   logic         ch2_b_valid;
   logic         ch1_s_valid;
   logic         ch2_s_valid;
+  logic [511:0] result_data;
+  logic [511:0] load_data;
   logic [511:0] ch1_a;
   logic [511:0] ch2_a;
   logic [511:0] ch1_b;
@@ -80,6 +89,13 @@ module mxd_crossbar (
       ch1_s_read  <= |bank_read_s[3:0];
       ch2_s_read <= |bank_read_s[7:4];
     end
+  end
+
+  // Gate each bank row onto the port its tag names
+  for (genvar k = 0; k < 8; k++) begin : g_gate
+    assign rd_a[k] = bank_read_data[k] & {512{bank_tag_a[k]}};
+    assign rd_b[k] = bank_read_data[k] & {512{bank_tag_b[k]}};
+    assign rd_s[k] = bank_read_data[k] & {512{bank_tag_s[k]}};
   end
 
   // Merge each channel into its register
@@ -126,27 +142,27 @@ module mxd_crossbar (
   );
 
   always_ff @(posedge ch1_a_clock) begin
-    ch1_a <= bank_rd_a[0] | bank_rd_a[1] | bank_rd_a[2] | bank_rd_a[3];
+    ch1_a <= rd_a[0] | rd_a[1] | rd_a[2] | rd_a[3];
   end
 
   always_ff @(posedge ch2_a_clock) begin
-    ch2_a <= bank_rd_a[4] | bank_rd_a[5] | bank_rd_a[6] | bank_rd_a[7];
+    ch2_a <= rd_a[4] | rd_a[5] | rd_a[6] | rd_a[7];
   end
 
   always_ff @(posedge ch1_b_clock) begin
-    ch1_b <= bank_rd_b[0] | bank_rd_b[1] | bank_rd_b[2] | bank_rd_b[3];
+    ch1_b <= rd_b[0] | rd_b[1] | rd_b[2] | rd_b[3];
   end
 
   always_ff @(posedge ch2_b_clock) begin
-    ch2_b <= bank_rd_b[4] | bank_rd_b[5] | bank_rd_b[6] | bank_rd_b[7];
+    ch2_b <= rd_b[4] | rd_b[5] | rd_b[6] | rd_b[7];
   end
 
   always_ff @(posedge ch1_s_clock) begin
-    ch1_s <= bank_rd_s[0] | bank_rd_s[1] | bank_rd_s[2] | bank_rd_s[3];
+    ch1_s <= rd_s[0] | rd_s[1] | rd_s[2] | rd_s[3];
   end
 
   always_ff @(posedge ch2_s_clock) begin
-    ch2_s <= bank_rd_s[4] | bank_rd_s[5] | bank_rd_s[6] | bank_rd_s[7];
+    ch2_s <= rd_s[4] | rd_s[5] | rd_s[6] | rd_s[7];
   end
 
   always_ff @(posedge clk) begin
@@ -224,6 +240,14 @@ module mxd_crossbar (
 
   always_ff @(posedge load_clock) begin
     load_data <= ld_data;
+  end
+
+  // Select the write row of each bank pair
+  // The arbiter grants at most one write to a pair in a cycle, so the pair
+  // shares one row, and the row takes the result when either bank writes one.
+  for (genvar p = 0; p < 4; p++) begin : g_pair
+    assign pair_write_data[p] = (bank_write_result[2 * p] | bank_write_result[2 * p + 1]) ?
+                                result_data : load_data;
   end
 
 endmodule

@@ -440,28 +440,27 @@ module thrymr_mxd #(
   );
 
   // Tile banks
-  logic [511:0]      result_data;
-  logic [511:0]      load_data;
-  logic [7:0][511:0] bank_rd_a;
-  logic [7:0][511:0] bank_rd_b;
-  logic [7:0][511:0] bank_rd_s;
+  logic [3:0][511:0] pair_write_data;
+  logic [7:0][511:0] bank_read_data;
+  logic [7:0]        bank_tag_a;
+  logic [7:0]        bank_tag_b;
+  logic [7:0]        bank_tag_s;
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
     mxd_tile_bank u_tile_bank (
-      .clk          (clk),
-      .reset        (reset),
-      .ce           (bank_ce[k]),
-      .we           (bank_we[k]),
-      .addr         (bank_addr[k]),
-      .write_result (bank_write_result[k]),
-      .read_a       (bank_read_a[k]),
-      .read_b       (bank_read_b[k]),
-      .read_s       (bank_read_s[k]),
-      .result_data  (result_data),
-      .load_data    (load_data),
-      .rd_a         (bank_rd_a[k]),
-      .rd_b         (bank_rd_b[k]),
-      .rd_s         (bank_rd_s[k])
+      .clk        (clk),
+      .reset      (reset),
+      .ce         (bank_ce[k]),
+      .we         (bank_we[k]),
+      .addr       (bank_addr[k]),
+      .read_a     (bank_read_a[k]),
+      .read_b     (bank_read_b[k]),
+      .read_s     (bank_read_s[k]),
+      .write_data (pair_write_data[k / 2]),
+      .read_data  (bank_read_data[k]),
+      .read_tag_a (bank_tag_a[k]),
+      .read_tag_b (bank_tag_b[k]),
+      .read_tag_s (bank_tag_s[k])
     );
   end
 
@@ -469,24 +468,25 @@ module thrymr_mxd #(
   // Its store row register is the L2 request data register, loaded in the
   // cycle that the load-store unit registers the request.
   mxd_crossbar u_crossbar (
-    .clk         (clk),
-    .reset       (reset),
-    .test_enable (scan_en),
-    .bank_read_a (bank_read_a),
-    .bank_read_b (bank_read_b),
-    .bank_read_s (bank_read_s),
-    .bank_rd_a   (bank_rd_a),
-    .bank_rd_b   (bank_rd_b),
-    .bank_rd_s   (bank_rd_s),
-    .res_valid   (res_valid),
-    .res_data    (res_data),
-    .result_data (result_data),
-    .ld_grant    (ld_grant),
-    .ld_data     (ld_data),
-    .load_data   (load_data),
-    .opa_data    (opa_data),
-    .opb_data    (opb_data),
-    .store_data  (l2_req_data)
+    .clk               (clk),
+    .reset             (reset),
+    .test_enable       (scan_en),
+    .bank_read_a       (bank_read_a),
+    .bank_read_b       (bank_read_b),
+    .bank_read_s       (bank_read_s),
+    .bank_read_data    (bank_read_data),
+    .bank_tag_a        (bank_tag_a),
+    .bank_tag_b        (bank_tag_b),
+    .bank_tag_s        (bank_tag_s),
+    .bank_write_result (bank_write_result),
+    .pair_write_data   (pair_write_data),
+    .res_valid         (res_valid),
+    .res_data          (res_data),
+    .ld_grant          (ld_grant),
+    .ld_data           (ld_data),
+    .opa_data          (opa_data),
+    .opb_data          (opb_data),
+    .store_data        (l2_req_data)
   );
 
   // AHB slave and mode registers

@@ -549,7 +549,8 @@ COMPUTE when its 64th result row is written into the tile file.
 Instructions issue in sequence order and may finish out of order. Every
 instruction sees the tile file exactly as it would if the instructions ran one
 at a time in sequence order. The scoreboard delays issue to keep this, and
-the timing of the delays is free.
+the timing of the delays is free. Queued BARRIERs and unknown opcodes that
+have no unfinished older instruction retire one a cycle.
 
 Dispatch and store notices
 --------------------------

@@ -1066,6 +1066,18 @@ module thrymr_mxd_tb;
       expect_reg(addr, expected, mask, what);
     endtask
 
+    // disp_ready follows the ENABLE bit that CTRL reads back, with nothing queued
+    task automatic check_enable_matches(bit [31:0] mode, string what);
+      int highs = 0;
+      tick(8);
+      repeat (16) begin
+        @(posedge clk);
+        highs += s_disp_ready;
+      end
+      if (highs != (mode[0] ? 16 : 0))
+        fail($sformatf("%s: CTRL reads %08h, disp_ready high in %0d of 16 cycles", what, mode, highs));
+    endtask
+
     task automatic set_ctrl(bit [1:0] value);
       bit [31:0] data;
       ahb_write(REG_CTRL, 32'(value));
@@ -1410,6 +1422,28 @@ module thrymr_mxd_tb;
       bit [31:0] stalls_after;
 
       load_all_tiles();
+
+      note("allocate and dispatch of its LOAD or STORE in one cycle, queue empty");
+      for (int k = 0; k < 6; k++) begin
+        int row = k < 2 ? 0 : rand_range(1, 63);
+        base = fresh_region();
+        older = push_core(base + 38'(row), 1, 0);
+        load = k % 2 ? push_store(k, base, 1) : push_load(k, base, 1);
+        wait_taken(load);
+        if (load.accept_cycle != older.accept_cycle)
+          fail($sformatf("%s taken in cycle %0d, its older allocate in cycle %0d", load.name(), load.accept_cycle,
+                         older.accept_cycle));
+        for (int wait_cycles = 0; wait_cycles < 400 && load.n_requested < row; wait_cycles++) @(posedge clk);
+        tick(30);
+        if (load.n_requested != row)
+          fail($sformatf("%s sent %0d rows with the store to row %0d pending", load.name(), load.n_requested, row));
+        older.hold = 0;
+        wait_for(load);
+        drain("same-cycle allocate");
+        if (k % 2) check_line(base + 38'(row), load.prod_t.value[row], "STORE over a same-cycle core store");
+        else if (load.value[row] != older.data) fail("LOAD missed a core store allocated in its dispatch cycle");
+      end
+
       ahb_read(REG_ORDER_STALL_COUNT, stalls_before);
 
       note("LOAD behind an older pending core store");
@@ -1632,6 +1666,102 @@ module thrymr_mxd_tb;
         drain("held row");
       end
 
+      note({label, ": B row held by a core store, A ready"});
+      begin
+        bit [37:0] base = fresh_region();
+        CoreStore  core = push_core(base + 3, 1);
+        void'(push_load(2, base, 1));
+        compute = push_compute(3, 6, 2);
+        tick(60);
+        if (compute.n_pairs > 3) fail("operand row 3 sent before its held B row");
+        core.hold = 0;
+        drain("held B row");
+      end
+
+      note({label, ": A loaded fast, B held mid-way"});
+      begin
+        bit [37:0] base_b = fresh_region();
+        CoreStore  core;
+        Instr      load_a;
+        l2.in_order = 1;
+        l2.latency_min = 1;
+        l2.latency_max = 1;
+        load_a = push_load(4, fresh_region(), 1);
+        core = push_core(base_b + 9, 1);
+        void'(push_load(5, base_b, 1));
+        compute = push_compute(6, 4, 5);
+        wait_for(load_a);
+        tick(40);
+        if (compute.n_pairs > 9) fail("operand row 9 sent before its held B row");
+        l2.in_order = 0;
+        l2.latency_min = 2;
+        l2.latency_max = 30;
+        core.hold = 0;
+        drain("B held mid-way");
+      end
+
+      note({label, ": B rows late and out of order"});
+      l2.in_order = 0;
+      l2.latency_min = 1;
+      l2.latency_max = 2;
+      begin
+        Instr load_a = push_load(0, fresh_region(), 1);
+        while (load_a.n_requested < 64) @(posedge clk);
+        l2.latency_min = 5;
+        l2.latency_max = 60;
+        void'(push_load(7, fresh_region(), 2));
+        void'(push_compute(2, 0, 7));
+        void'(push_compute(3, 6, 7));
+        drain("B late");
+      end
+      l2.latency_min = 2;
+      l2.latency_max = 8;
+
+      // The older LOAD answers slowly and the younger fast, so each pair
+      // waits for both rows and the younger one's row arrives first.
+      for (int order = 0; order < 2; order++) begin
+        Instr slow_load;
+        note($sformatf("%s: both rows missing, %s row first", label, order ? "B" : "A"));
+        l2.in_order = 0;
+        l2.latency_min = 90;
+        l2.latency_max = 140;
+        slow_load = push_load(order ? 0 : 7, fresh_region(), 1);
+        void'(push_load(order ? 7 : 0, fresh_region(), 1));
+        void'(push_compute(3, 0, 7));
+        while (slow_load.n_requested < 64) @(posedge clk);
+        l2.latency_min = 1;
+        l2.latency_max = 3;
+        drain("both rows missing");
+      end
+      l2.latency_min = 2;
+      l2.latency_max = 8;
+
+      note({label, ": two loading sources at random speeds"});
+      for (int k = 0; k < 16; k++) begin
+        int   tile_a = rand_range(0, 3);
+        int   tile_b = 4 + rand_range(0, 3);
+        Instr first;
+        if (k % 2) begin
+          int swap = tile_a;
+          tile_a = tile_b;
+          tile_b = swap;
+        end
+        l2.in_order = chance(30);
+        l2.latency_min = rand_range(1, 40);
+        l2.latency_max = l2.latency_min + rand_range(0, 60);
+        first = push_load(tile_b, fresh_region(), chance(70) ? 16'd1 : 16'd0);
+        void'(push_load(tile_a, fresh_region(), 1));
+        void'(push_compute(rand_range(0, 7) == tile_a ? tile_b : tile_a, tile_a, tile_b));
+        if (chance(50)) void'(push_compute(7 - tile_a, tile_b, tile_a));
+        while (first.n_requested < rand_range(0, 64)) @(posedge clk);
+        l2.latency_min = rand_range(1, 20);
+        l2.latency_max = l2.latency_min + rand_range(0, 40);
+        drain("random speeds");
+      end
+      l2.in_order = 0;
+      l2.latency_min = 2;
+      l2.latency_max = 8;
+
       note({label, ": slow beats"});
       l2.in_order = 0;
       l2.latency_min = 5;
@@ -1835,6 +1965,31 @@ module thrymr_mxd_tb;
       drain("tag reuse");
       check_rows(load, store_b.prod_t, "LOAD after two STOREs");
 
+      note("STOREs from two tiles to one line set, LOAD into a third tile");
+      l2.latency_min = 20;
+      l2.latency_max = 60;
+      base = fresh_region();
+      store = push_store(0, base, 1);
+      store_b = push_store(1, base, 1);
+      load = push_load(2, base, 1);
+      drain("two STOREs, third tile");
+      check_rows(load, store_b.prod_t, "LOAD into a third tile after two STOREs");
+
+      note("one tile stored twice while its first writes are outstanding");
+      base = fresh_region();
+      store = push_store(3, base, 1);
+      store_b = push_store(3, base + 16, 1);
+      store_c = push_store(3, base + 16, 1);
+      load = push_load(4, base, 1);
+      drain("tile stored twice");
+      for (int r = 0; r < 64; r++) begin
+        bit [511:0] expected = r < 16 ? store.prod_t.value[r] : store_c.prod_t.value[r - 16];
+        check_line(base + 38'(r), expected, "tile stored twice");
+        if (load.value[r] != expected) fail($sformatf("LOAD after a tile stored twice, row %0d wrong", r));
+      end
+      l2.latency_min = 2;
+      l2.latency_max = 12;
+
       note("STORE, unrelated work, then LOAD of its lines");
       base = fresh_region();
       store = push_store(6, base, 2);
@@ -1859,6 +2014,55 @@ module thrymr_mxd_tb;
 
       random_traffic(1000);
       finish_checks(2'b11);
+    endtask
+
+    // Fill the window with held stores in a shuffled line order and dispatch
+    // a LOAD or STORE with them, so that every entry is older than it. The
+    // stores are then released in the instruction's row order, which makes
+    // the request of each row meet its store while that store is pending.
+    task automatic window_entry_round(int depth, bit engine_store, int round);
+      bit [37:0] base = fresh_region();
+      int        order [$];
+      CoreStore  stores [$];
+      CoreStore  by_row [int];
+      Instr      instr;
+      int        tile = 1 + round % 3;
+
+      for (int k = 0; k < depth; k++) order.push_back(k);
+      for (int k = depth - 1; k > 0; k--) begin
+        int pick = rand_range(0, k);
+        int swap = order[k];
+        order[k] = order[pick];
+        order[pick] = swap;
+      end
+      foreach (order[k]) begin
+        CoreStore store = push_core(base + 38'(64 * order[k]), 1, 0);
+        stores.push_back(store);
+        by_row[order[k]] = store;
+      end
+      instr = engine_store ? push_store(tile, base, 64) : push_load(tile, base, 64);
+      wait_taken(instr, 60 + depth);
+      if (instr.accept_cycle != stores[depth - 1].accept_cycle)
+        fail($sformatf("%s taken in cycle %0d, last allocate in cycle %0d", instr.name(), instr.accept_cycle,
+                       stores[depth - 1].accept_cycle));
+
+      for (int row = 0; row < depth; row++) begin
+        int start = cycle;
+        while (instr.n_requested < row) begin
+          @(posedge clk);
+          if (cycle - start > 200) fail($sformatf("%s stuck before row %0d", instr.name(), row));
+        end
+        tick(rand_range(3, 8));
+        if (instr.n_requested != row)
+          fail($sformatf("%s sent row %0d while the store to its line is pending", instr.name(), row));
+        by_row[row].hold = 0;
+      end
+      drain("window entries");
+      for (int row = 0; row < depth; row++) begin
+        if (engine_store) check_line(base + 38'(64 * row), instr.prod_t.value[row], "STORE over a window store");
+        else if (instr.value[row] != by_row[row].data)
+          fail($sformatf("%s row %0d missed the core store", instr.name(), row));
+      end
     endtask
 
     // full window with allocates waiting
@@ -1918,6 +2122,9 @@ module thrymr_mxd_tb;
       for (int k = 0; k < 6; k++)
         if (load.value[3 * k] != waiting[k].data) fail($sformatf("LOAD row %0d missed the core store", 3 * k));
       window_depth = 0;
+
+      note("every window entry holds a store older than a LOAD or STORE");
+      for (int round = 0; round < 4; round++) window_entry_round(depth, round % 2, round);
 
       note("done notices alongside waiting allocates, both link orders");
       done_min = 1;
@@ -2051,6 +2258,34 @@ module thrymr_mxd_tb;
       ahb_write(REG_ERROR, 32'h1);
       expect_reg(REG_ERROR, 32'h0, '1, "ERROR.OPCODE cleared");
 
+      note("queued BARRIERs and unknown opcodes retire one a cycle");
+      for (int round = 0; round < 2; round++) begin
+        Instr queued [$];
+        Instr first = null;
+        l2.hold = 1;
+        load = push_load(1, fresh_region(), 1);
+        for (int k = 0; k < 48; k++) begin
+          bit unknown = round == 1 && k > 0 && chance(30);
+          queued.push_back(unknown ? push_unknown(chance(50) ? 0 : rand_range(5, 15)) : push_barrier());
+        end
+        foreach (queued[k]) wait_taken(queued[k]);
+        tick(10);
+        l2.hold = 0;
+        foreach (queued[k]) wait_for(queued[k]);
+        foreach (queued[k]) begin
+          if (queued[k].kind != OP_BARRIER) continue;
+          if (first == null) first = queued[k];
+          else if (queued[k].finish_cycle - first.finish_cycle != queued[k].pos - first.pos)
+            fail($sformatf("%s acknowledged %0d cycles after %s, %0d entries apart", queued[k].name(),
+                           queued[k].finish_cycle - first.finish_cycle, first.name(), queued[k].pos - first.pos));
+        end
+        note($sformatf("%0d queued entries retired in %0d cycles", queued.size(),
+                       queued[queued.size() - 1].finish_cycle - first.finish_cycle + 1));
+      end
+      htick(17);
+      ahb_write(REG_ERROR, 32'h1);
+      expected_error = 0;
+
       note("done notice that matches nothing");
       core = push_core(fresh_region() + 9, 1);
       wait_allocated(core);
@@ -2173,6 +2408,32 @@ module thrymr_mxd_tb;
       expect_settled(REG_BEAT_COUNT, beats_since_reset, '1, "BEAT_COUNT counts from the reset");
       expect_reg(REG_INSTR_COUNT, retired_since_reset, '1, "INSTR_COUNT counts from the reset");
 
+      note("STORE cut by an engine reset, then a core store and a LOAD of its line");
+      for (int k = 0; k < 3; k++) begin
+        Instr     store;
+        CoreStore core;
+        int       row = 5 + 17 * k;
+        l2.latency_min = 40;
+        l2.latency_max = 90;
+        base = fresh_region();
+        store = push_store(0, base, 1);
+        while (store.n_requested < row + 8) @(posedge clk);
+        if (store.n_answered >= store.n_requested) fail("bench L2 answered every write before the reset");
+        engine_reset(4 + k);
+        l2.latency_min = 2;
+        l2.latency_max = 20;
+        core = push_core(base + 38'(row), 0, 3);
+        if (k == 0) begin
+          wait_allocated(core);
+          while (!core.done) @(posedge clk);
+        end
+        load = push_load(1, base, 1);
+        wait_for(load);
+        if (!core.done) fail("LOAD finished before the older core store was done");
+        if (load.value[row] != core.data)
+          fail($sformatf("LOAD row %0d after the reset missed the core store", row));
+      end
+
       note("engine reset while notices wait on a full window of replays");
       l2.latency_min = 2;
       l2.latency_max = 30;
@@ -2215,6 +2476,48 @@ module thrymr_mxd_tb;
       tick(8);
       if (s_disp_ready) fail("disp_ready high after ENABLE at 0 landed");
       set_ctrl(2'b11);
+      skip_ready_rise_check = 0;
+
+      note("CTRL writes before, during and after short engine resets");
+      skip_ready_rise_check = 1;
+      for (int k = 0; k < 30; k++) begin
+        bit [1:0] value = 2'(k % 3);
+        int       timing = (k / 3) % 3;
+        real      offset = 0.53 * real'(k) + 0.17 * real'(seed % 7);
+        AhbXfer   write_x;
+        while (offset >= 8.0) offset -= 8.0;
+        case (timing)
+          0: begin
+            write_x = ahb_push(1, REG_CTRL, 32'(value));
+            ahb_wait(write_x);
+            #(offset);
+            rst_request = 4 + k % 3;
+          end
+          1: begin
+            write_x = ahb_push(1, REG_CTRL, 32'(value));
+            while (!write_x.started) @(posedge hclk);
+            #(offset);
+            rst_request = 4 + k % 3;
+          end
+          default: begin
+            rst_request = 4 + k % 3;
+            while (rst_n !== 1'b0) @(posedge clk);
+            #(offset + 2.0 * real'(k % 4));
+            write_x = ahb_push(1, REG_CTRL, 32'(value));
+          end
+        endcase
+        while (engine_reset_busy()) @(posedge clk);
+        ahb_wait(write_x, 1000);
+        if (write_x.aborted) fail("CTRL write aborted without hresetn");
+        poll_reg(REG_STATUS, 0, 32'h2, 60, "IN_RESET after a short reset");
+        ahb_read(REG_CTRL, data);
+        if (data != CTRL_RESET && data != 32'(value))
+          fail($sformatf("CTRL %08h after a reset met a write of %0h (timing %0d)", data, value, timing));
+        check_enable_matches(data, $sformatf("write of %0h, timing %0d", value, timing));
+        set_ctrl(2'b11);
+      end
+      load = push_load(2, fresh_region(), 1);
+      wait_for(load);
       skip_ready_rise_check = 0;
 
       note("ENABLE at 0, then rst_n alone");

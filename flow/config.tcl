@@ -34,7 +34,7 @@ set TAP_MASTER TAPCELL_ASAP7_75t_R
 
 # Repair buffers and sizing come on top of the swapped netlist's area. The
 # factor is the placed cell area over the swapped area of an earlier placement.
-set PLACE_GROWTH 1.32
+set PLACE_GROWTH 1.25
 
 # Fixed outline once frozen, die width in um; 0 derives it from the netlist.
 set FROZEN_DIE_WIDTH 0
@@ -42,7 +42,9 @@ set FROZEN_DIE_WIDTH 0
 # Macro field
 set BANK_MACRO fakeram7_64x256
 set QUEUE_MACRO fakeregfile_64x64
-set SPINE_HEIGHT 90.0
+# The spine is taller than the plan's 90 um because global route at 91 um
+# overflowed by 12,032 tracks, mostly horizontal in the spine's middle.
+set SPINE_HEIGHT 140.0
 set CHANNEL_MIN 20.0
 set CHANNEL_MAX 28.0
 set PAIR_GAP 1.08

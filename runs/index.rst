@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner and
+rests on the typical-only SRAM views, so it is an estimate until sign-off
+extracts the routed layout. Hold is not timed before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2, cells + macros)
+   * - `First synthesis, ORDER_DEPTH 16 <synthesis.rst>`_
+     - d8a3c25
+     - synthesis
+     - -41.7
+     - -267
+     - not timed
+     - n/a
+     - n/a
+     - 11,560 + 25,366
+   * - `First placement <congestion.rst>`_
+     - bba3a71
+     - global route
+     - -74.6
+     - -598
+     - not timed
+     - 8,857
+     - not run
+     - 17,354 + 25,366
+   * - `Shared write rows <congestion.rst>`_
+     - 8c7cbed
+     - global route
+     - +0.1
+     - 0
+     - not timed
+     - 12,032
+     - not run
+     - not recorded
+   * - `Spine 140 um <spine_height.rst>`_
+     - see commit log
+     - global route
+     - +49.2
+     - 0
+     - not timed
+     - 1,078
+     - not run
+     - 16,362 + 25,366

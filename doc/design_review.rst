@@ -10,7 +10,8 @@ fixed again. The fixes stand in `the design document <plan.html>`_ and
 `the interface document <interface.html>`_.
 
 The last column names the testbench run (``+test=NAME``) or the flow run that
-covers each finding. "Pending" means that the run has not landed yet.
+covers each finding, with its result at commit 879a71f or later. "Pending"
+means that the run has not landed yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ covers each finding. "Pending" means that the run has not landed yet.
      - Done notices have their own link, which is always ready. Only
        allocates wait on ``snot_ready``, and a done follows its accepted
        allocate.
-     - ``+test=window_full``, pending
+     - ``+test=window`` (all sixteen entries held, more allocates waiting, loads and stores of their lines), passes
    * - DR-2
      - critical
      - An engine reset in mid-traffic empties the window while core stores
@@ -40,7 +41,7 @@ covers each finding. "Pending" means that the run has not landed yet.
      - The L2 drops responses to requests made before the reset. The store
        path presents every still-pending allocate again after release,
        before any dispatch entry.
-     - ``+test=reset_engine``, pending
+     - ``+test=engine_reset``, passes
    * - DR-3
      - serious
      - With a synchronizer on ``hresetn`` the slave is still in reset when the
@@ -48,7 +49,7 @@ covers each finding. "Pending" means that the run has not landed yet.
        lost. ``ahb_hreadyout`` low during reset breaks AHB-Lite.
      - ``hresetn`` is released in step with ``hclk`` and timed as an input.
        ``ahb_hreadyout`` is high during reset.
-     - ``+test=reset_ahb``, pending
+     - ``+test=ahb_reset`` (CTRL write and read in the first cycle after release), passes
    * - DR-4
      - serious
      - With ENABLE at 0, an engine reset alone turns the engine on while CTRL
@@ -58,7 +59,7 @@ covers each finding. "Pending" means that the run has not landed yet.
      - One copy of the mode, in the engine. CTRL reads return it, it is sent
        again after an AHB reset, and ``hresetn`` does not clear the
        handshake data.
-     - ``+test=reset_engine`` and ``+test=reset_ahb``, pending
+     - ``+test=engine_reset`` and ``+test=ahb_reset``, pass
    * - DR-5
      - serious
      - Link partners leave reset a cycle or two apart, so the first credits
@@ -67,7 +68,7 @@ covers each finding. "Pending" means that the run has not landed yet.
        to a hang.
      - Each side sends its first credit no sooner than 4 cycles after its own
        release, and the partners release within 3 cycles of the block.
-     - ``+test=credits`` and ``+test=workload``, pending
+     - ``+test=credits`` (skewed releases, credits counted, then a full tile load) and ``+test=workload``, pass
    * - DR-6
      - critical
      - STORE of T0 to lines M to M+63, then LOAD of T1 from the same lines.
@@ -75,7 +76,7 @@ covers each finding. "Pending" means that the run has not landed yet.
        the writes. The reverse order lets a store overtake a load's unsent
        reads.
      - The engine orders its own L2 traffic (rule 6, as reworded for SR-1).
-     - ``+test=engine_order``, pending
+     - ``+test=own_order``, passes
    * - DR-7
      - serious
      - With a single partner register at the east edge, a COMPUTE on a tile
@@ -84,7 +85,8 @@ covers each finding. "Pending" means that the run has not landed yet.
      - A partner store of about five rows, filled from bank reads and from
        the forward path. The last row of a pair from the L2 is forwarded.
      - ``+test=forward`` and the ``forward_cycles`` figure of
-       ``+test=workload``, pending
+       ``+test=workload`` (3 cycles), pass. The store holds eight rows as
+       built.
    * - DR-8
      - serious
      - Results returned in scattered row order land in an operand bank about
@@ -92,7 +94,7 @@ covers each finding. "Pending" means that the run has not landed yet.
        a cycle, and load writes lose to both.
      - Results return in row order as one burst. The operand stream slips at
        most one cycle per burst. The response buffer has eight rows.
-     - ``+test=banks``, pending
+     - ``+test=conflicts`` (0.925 pairs a cycle), passes
    * - DR-9
      - critical
      - Vertical cut at the lower edge of a 20 um spine: 6,234 wires against
@@ -100,14 +102,18 @@ covers each finding. "Pending" means that the run has not landed yet.
        sat in a band south of the field.
      - The response buffer and store staging sit on the spine beside the L2
        pins.
-     - First global route (overflow and congestion map), pending
+     - First global route (runs/congestion.rst): the channels overflowed
+       until each bank pair shared one write row and each bank sent one read
+       row. Open until detailed routing.
    * - DR-10
      - critical
      - Horizontal cut at the middle of the macro field: 2,560 row wires
        against about 2,410 usable tracks on a 20 um spine and M6 over the
        macros.
-     - Spine about 90 um tall.
-     - First global route (overflow and congestion map), pending
+     - Spine about 90 um tall, raised to 140 um as built.
+     - Global route (runs/spine_height.rst): at 91 um the spine's middle
+       overflowed by 12,032 tracks; at 140 um overflow is 1,078. Open until
+       detailed routing.
    * - DR-11
      - serious
      - 1,574 east pins and 1,089 L2 pins against 729 pin slots on a 20 um
@@ -115,21 +121,21 @@ covers each finding. "Pending" means that the run has not landed yet.
        registers would need 91 to 113% of the spine's end.
      - The 90 um spine holds the row pins at two-track spacing and the port
        registers.
-     - Floorplan check script (pin sides and spacing) and placed density at
-       the spine's ends, pending
+     - Floorplan check script (pin sides and spacing), passes; placed
+       density at the spine's ends not measured
    * - DR-12
      - moderate
      - 9,000 um2 of cells and 25,366 um2 of macros in 190 x 380 um is 47.6%,
        not 46%, because the scan swap adds about 1,100 um2 after synthesis.
      - The outline is sized from the area after the scan swap, with taps,
        about 194 x 388 um.
-     - Utilization script on the placed design, pending
+     - Floorplan check script on the placed design: 45.98%, passes
    * - DR-13
      - low
      - The budget after a macro read left out uncertainty and OCV. It is
        about 720 ps, not 780 ps. No path fails.
      - Budget corrected.
-     - Placed timing report of macro-to-register paths, pending
+     - Placed timing report (WNS +77 ps overall, estimate); macro-to-register paths not reported apart, pending
    * - SR-1
      - critical
      - A STORE has sent 10 of its 64 writes and all are acknowledged. A
@@ -138,7 +144,7 @@ covers each finding. "Pending" means that the run has not landed yet.
        overtake reads that an older LOAD has not sent yet.
      - Rule 6 reworded. All 64 beats of a LOAD or STORE count as outstanding
        from its issue until each is sent and answered.
-     - ``+test=engine_order``, pending
+     - ``+test=own_order`` (a LOAD held mid-way by a core store while a younger STORE to its lines waits), passes
    * - SR-2
      - critical
      - A dispatch entry waits while the cluster presents younger allocates,
@@ -147,7 +153,7 @@ covers each finding. "Pending" means that the run has not landed yet.
        done notice comes and the link hangs.
      - Second half of rule 1: an allocate is presented only once every older
        dispatch entry is accepted, also in the replay after reset.
-     - ``+test=window_full`` and ``+test=reset_engine``, pending
+     - ``+test=window`` and ``+test=engine_reset``, pass
    * - SR-3
      - critical
      - A core store to line X is pending when a younger engine STORE to X
@@ -155,14 +161,14 @@ covers each finding. "Pending" means that the run has not landed yet.
        L2 first and the core store's older data is left.
      - The ordering check holds every engine request, read or write, behind
        older pending core stores to its line.
-     - ``+test=order``, pending
+     - ``+test=ordering`` and ``+test=window`` (engine STOREs held behind older core stores), pass
    * - SR-4
      - critical
      - Two STOREs of one tile overlap. Both use tags ``{1, tile, row}``, so
        live tags are reused, and where their lines meet the two writes
        reach the L2 in no defined order.
      - Rule 6 reworded (as for SR-1). The younger STORE's data is left.
-     - ``+test=engine_order``, pending
+     - ``+test=own_order`` (STOREs of two tiles and of one tile three times to the same lines), passes
    * - SR-5
      - serious
      - Right after an AHB reset, or right after a CTRL write, a CTRL read
@@ -170,7 +176,7 @@ covers each finding. "Pending" means that the run has not landed yet.
        engine's mode or the write.
      - The slave inserts wait states on a CTRL read until its copy is
        current.
-     - ``+test=reset_ahb`` and ``+test=barrier_ahb``, pending
+     - ``+test=ahb_reset`` and ``+test=registers``, pass
    * - SR-6
      - serious
      - A short engine reset ends before the slave has seen the engine's
@@ -180,7 +186,7 @@ covers each finding. "Pending" means that the run has not landed yet.
        engine's transfer, so the first snapshot is lost.
      - After its own reset each sender waits for its acknowledge
        synchronizer to refill and for the far acknowledge to be low.
-     - ``+test=reset_engine``, pending
+     - ``+test=engine_reset`` (short engine resets across CTRL writes) and ``+test=ahb_reset``, pass
 
 The first review also worked these cases through and found that they close
 (hand estimates): the one-cycle ordering check over 32 entries (about 515 ps

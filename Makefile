@@ -110,3 +110,131 @@ check-placed-bad: $(FLOW_BUILD)/5_3_place.odb
 	  echo "check-placed-bad: the check passed a design with hclk unclocked"; exit 1; fi
 	@grep "FAIL unconstrained" $(FLOW_BUILD)/check_placed_bad.log
 	@echo "check-placed-bad: the unclocked domain was rejected"
+
+# Clock tree, routing and the final layout
+FINISH_COMMON  := $(FLOW_COMMON) flow/config_finish.tcl flow/corners.tcl
+FINISH_STAGES  := 7_cts 8_route 9_final
+ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE     ?= python3
+GDS_ALLOW_EMPTY ?= fakeram.*|fakeregfile.*
+
+INPUTS_7_cts   := $(FINISH_COMMON) flow/cts.tcl $(SDC_FILES) $(FLOW_BUILD)/5_3_place.odb
+INPUTS_8_route := $(FINISH_COMMON) flow/route.tcl $(SDC_FILES) $(FLOW_BUILD)/7_cts.odb
+INPUTS_9_final := $(FINISH_COMMON) flow/finish.tcl $(SDC_FILES) $(FLOW_BUILD)/8_route.odb
+
+SCRIPT_7_cts   := flow/cts.tcl
+SCRIPT_8_route := flow/route.tcl
+SCRIPT_9_final := flow/finish.tcl
+
+.PHONY: cts route final gds views clock-report own-checks own-checks-bad signoff
+
+cts: $(FLOW_BUILD)/7_cts.odb
+route: $(FLOW_BUILD)/8_route.odb
+final: $(FLOW_BUILD)/final.def
+gds: $(FLOW_BUILD)/final.gds
+views: $(FLOW_BUILD)/views/$(DESIGN)_slow.lib $(FLOW_BUILD)/views/$(DESIGN)_fast.lib
+clock-report: $(FLOW_BUILD)/clock_report.txt
+
+$(FLOW_BUILD)/7_cts.hash: $(FLOW_BUILD)/5_3_place.odb
+$(FLOW_BUILD)/8_route.hash: $(FLOW_BUILD)/7_cts.odb
+$(FLOW_BUILD)/9_final.hash: $(FLOW_BUILD)/8_route.odb
+
+$(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(FINISH_STAGES))): $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.hash
+	@echo "flow: stage $*"
+	@rm -f $@
+	@start=$$(date +%s); \
+	 $(PNR) -exit -threads $(LAYOUT_THREADS) $(SCRIPT_$*) > $(FLOW_BUILD)/$*.log 2>&1; status=$$?; \
+	 echo "flow: stage $* took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	 if [ $$status -ne 0 ] || [ ! -f $@ ]; then tail -20 $(FLOW_BUILD)/$*.log; rm -f $@; exit 1; fi
+
+.SECONDARY: $(addprefix $(FLOW_BUILD)/,$(addsuffix .hash,$(FINISH_STAGES)))
+
+# Files written with the final stage
+$(FLOW_BUILD)/8_route.def $(FLOW_BUILD)/8_route.hold_cells: $(FLOW_BUILD)/8_route.odb
+	@test -f $@
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/9_final.odb
+	@test -f $@
+
+# Stream the final layout with the cells' layouts; the SRAM views have none
+$(FLOW_BUILD)/final.gds: scripts/gds_merge.py $(FLOW_BUILD)/final.def
+	@rm -f $@
+	@start=$$(date +%s); \
+	 $(PYTHON_EXE) scripts/gds_merge.py --def $(FLOW_BUILD)/final.def --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+	   --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	   $(foreach vt,L R SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	   --lef $(ASAP7_DIR)/lef/fakeram7_64x256.lef --lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef \
+	   $(foreach vt,L R SL,--gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	   --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@ > $(FLOW_BUILD)/gds.log 2>&1; status=$$?; \
+	 echo "flow: gds took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	 if [ $$status -ne 0 ] || [ ! -s $@ ]; then tail -20 $(FLOW_BUILD)/gds.log; rm -f $@; exit 1; fi
+
+# Timing views, one session a corner, and the abstract
+$(FLOW_BUILD)/views/$(DESIGN)_%.lib: flow/views.tcl flow/config_finish.tcl $(SDC_FILES) $(FLOW_BUILD)/final.spef
+	@mkdir -p $(@D)
+	@rm -f $@
+	@start=$$(date +%s); \
+	 VIEW_CORNER=$* $(PNR) -exit -threads $(LAYOUT_THREADS) flow/views.tcl > $(FLOW_BUILD)/views_$*.log 2>&1; status=$$?; \
+	 echo "flow: $* views took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	 if [ $$status -ne 0 ] || [ ! -s $@ ]; then tail -20 $(FLOW_BUILD)/views_$*.log; rm -f $@; exit 1; fi
+
+# Clock latencies, skew and slew at both corners on the extracted layout
+$(FLOW_BUILD)/clock_report.txt: scripts/clock_report.tcl $(FINISH_COMMON) $(SDC_FILES) $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef
+	@rm -f $@
+	@$(PNR) -exit -threads $(LAYOUT_THREADS) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/clock_report.log; rm -f $@; exit 1; }
+	@test -s $@
+
+# Utilization, aspect and scan on the routed layout before fill, then the
+# threshold-voltage, hold-buffer and clock targets
+own-checks: $(FLOW_BUILD)/8_route.def $(FLOW_BUILD)/8_route.hold_cells $(FLOW_BUILD)/final.def $(FLOW_BUILD)/clock_report.txt
+	@status=0; \
+	 python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/8_route.def --config flow/config.tcl || status=1; \
+	 python3 scripts/check_targets.py --def $(FLOW_BUILD)/final.def --config flow/config_finish.tcl \
+	   --hold-cells $(FLOW_BUILD)/8_route.hold_cells --clock-report $(FLOW_BUILD)/clock_report.txt || status=1; \
+	 exit $$status
+
+# Show that the target check rejects too much SLVT, too many hold buffers and a wide clock
+own-checks-bad:
+	@mkdir -p $(FLOW_BUILD)
+	@if python3 scripts/check_targets.py --def tests/cases/targets_bad.def --config flow/config_finish.tcl \
+	    --hold-cells tests/cases/targets_bad.hold_cells --clock-report tests/cases/clock_report_bad.txt \
+	    > $(FLOW_BUILD)/targets_bad.log 2>&1; then \
+	  cat $(FLOW_BUILD)/targets_bad.log; echo "own-checks-bad: the check passed a bad layout"; exit 1; fi
+	@for item in "slvt share" "hold buffers" "clk slow skew" "clk fast slew" "hclk fast"; do \
+	  grep "^FAIL $$item" $(FLOW_BUILD)/targets_bad.log || { \
+	    cat $(FLOW_BUILD)/targets_bad.log; echo "own-checks-bad: no failure on $$item"; exit 1; }; \
+	done
+	@echo "own-checks-bad: each planted miss was rejected"
+
+# Rebuild the layout to GDS, then run sign-off and the own checks, each timed.
+# A step after a failed layout is not run and counts as failed.
+SIGNOFF_STEPS   := layout sign-off xcheck scan-shift check-floorplan own-checks
+SIGNOFF_SUMMARY := $(FLOW_BUILD)/signoff_summary.txt
+
+signoff:
+	@mkdir -p $(FLOW_BUILD)
+	@: > $(SIGNOFF_SUMMARY); status=0; layout=PASS; \
+	 for step in $(SIGNOFF_STEPS); do \
+	   case $$step in \
+	     layout) command="$(MAKE) gds views" ;; \
+	     sign-off) command="$(SIGNOFF) run signoff/$(DESIGN).toml" ;; \
+	     xcheck) command="$(MAKE) xcheck" ;; \
+	     scan-shift) command="$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt" ;; \
+	     check-floorplan) command="$(MAKE) check-floorplan" ;; \
+	     own-checks) command="$(MAKE) own-checks" ;; \
+	   esac; \
+	   if [ $$layout = FAIL ]; then \
+	     echo "signoff: $$step NOT RUN, the layout failed" | tee -a $(SIGNOFF_SUMMARY); status=1; continue; fi; \
+	   echo "signoff: $$step: $$command"; \
+	   start=$$(date +%s); \
+	   if $$command > $(FLOW_BUILD)/signoff_$$step.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	   [ $$step = layout ] && layout=$$result; \
+	   echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s, log $(FLOW_BUILD)/signoff_$$step.log" \
+	     | tee -a $(SIGNOFF_SUMMARY); \
+	 done; \
+	 exit $$status
+
+# Run the protocol model checks, outside CI
+.PHONY: model
+model:
+	bash model/run_models.sh

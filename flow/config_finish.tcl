@@ -1,0 +1,61 @@
+# Layout settings after placement
+
+source [file join [file dirname [info script]] config.tcl]
+
+# Corners
+# The SRAM views are typical only and serve both corners, derated in the SDC.
+set CORNERS {slow fast}
+set CORNER_TAG(slow) SS
+set CORNER_TAG(fast) FF
+set RC_RULES $PLATFORM/rcx_patterns.rules
+
+# Clock tree
+# Estimate clock wires on M5 (19 ohm/um) rather than the platform's 51 ohm/um average.
+set CTS_WIRE_LAYER M5
+set CTS_BUFFERS {BUFx12_ASAP7_75t_L}
+set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_L
+set CTS_MAX_SKEW 25
+set CTS_CLUSTER_SIZE 24
+set CTS_CLUSTER_DIAMETER 40
+set MACRO_CLOCK_PINS {clk rclk wclk}
+set MACRO_CLOCK_BUFFER BUFx12_ASAP7_75t_L
+set MACRO_PARENT_BUFFER BUFx16f_ASAP7_75t_L
+
+# Repair after the tree
+set CTS_SETUP_MARGIN 0
+# Hold is repaired at both corners with a few ps in hand for routing.
+set HOLD_MARGIN 10
+set HOLD_BUFFER_PERCENT 10
+
+# Routing
+set ROUTE_BOTTOM_LAYER M2
+set ROUTE_TOP_LAYER M7
+set ANTENNA_MARGIN 10
+# Stop detailed routing after 25 minutes and keep what it has, so that a
+# congested database still reaches the final stage.
+set ROUTE_TIME_LIMIT 1500
+set ROUTE_HOLD_MARGIN 5
+
+# Fill
+# Fill after routing uses empty fillers only, because decap cells carry M1
+# that can break spacing to the router's wires. Each gap takes the fillers of
+# its neighbours' threshold voltage, so all three are listed.
+set FILL_CELLS {}
+foreach vt {L R SL} {
+  lappend FILL_CELLS FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set FINAL_REMOVE_CELLS [concat $FILL_CELLS $TAP_MASTER]
+
+# Targets of the own checks
+set SLVT_MAX_PCT 25.0
+set HOLD_AREA_MAX_PCT 10.0
+set CLOCK_SLEW_MAX 90.0
+set CLOCK_SPREAD_PCT 5.0
+set CLOCK_SPREAD_MIN 30.0
+# The specification sets no insertion limit. Half the engine period only
+# catches a broken tree.
+set CLOCK_INSERTION_MAX {clk 535 hclk 535}
+set SRAM_CLOCK_OFFSET_MAX 60.0
+
+# Views
+set VIEW_SDC constraints/${DESIGN}_func.sdc

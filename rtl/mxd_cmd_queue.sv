@@ -142,9 +142,32 @@ module mxd_cmd_queue (
   // Select the head
   // A copy of the head index selects the decoded fields (bits 14:0), so
   // that the wide select does not load the issue decision.
-  assign head_valid         = (buffer_count != '0);
-  assign head_entry[14:0]   = buffer_entry[decode_head][14:0];
-  assign head_entry[127:15] = buffer_entry[buffer_head][127:15];
-  assign head_seq           = buffer_seq[buffer_head];
+  // The ring indices never reach 3, so 3 reads slot 0 rather than past the end.
+  assign head_valid = (buffer_count != '0);
+
+  always_comb begin
+    case (decode_head)
+      2'd1:    head_entry[14:0] = buffer_entry[1][14:0];
+      2'd2:    head_entry[14:0] = buffer_entry[2][14:0];
+      default: head_entry[14:0] = buffer_entry[0][14:0];
+    endcase
+  end
+
+  always_comb begin
+    case (buffer_head)
+      2'd1: begin
+        head_entry[127:15] = buffer_entry[1][127:15];
+        head_seq           = buffer_seq[1];
+      end
+      2'd2: begin
+        head_entry[127:15] = buffer_entry[2][127:15];
+        head_seq           = buffer_seq[2];
+      end
+      default: begin
+        head_entry[127:15] = buffer_entry[0][127:15];
+        head_seq           = buffer_seq[0];
+      end
+    endcase
+  end
 
 endmodule

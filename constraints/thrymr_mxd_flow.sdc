@@ -7,11 +7,15 @@ create_clock -name hclk -period 4000 [get_ports hclk]
 source constraints/thrymr_mxd_func_ports.sdc
 
 # Scan controls
-# Leave scan_en and test_mode free, so that repair also sees the shift paths.
-budget {scan_en test_mode} $engine 0
+# Hold test_mode low, as in the functional mode. Its only load is the reset
+# synchronizer's bypass, and left free it put the tree's latency into a
+# bound from the port to every ready and valid output.
+set_case_analysis 0 [get_ports test_mode]
 
-# scan_en and test_mode change only between modes, but here they reach both
-# clock domains and, through the reset bypass, the ready and valid outputs.
-# Bound them to one engine period rather than to the nearest edges of two
-# asynchronous clocks.
-set_max_delay $engine_period -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+# Leave scan_en free, so that repair also sees the shift paths.
+budget scan_en $engine 0
+
+# scan_en changes only between modes, but here it reaches both clock
+# domains. Bound it to one engine period rather than to the nearest edges
+# of two asynchronous clocks.
+set_max_delay $engine_period -ignore_clock_latency -from [get_ports scan_en]

@@ -33,8 +33,9 @@ set TAP_DISTANCE 25
 set TAP_MASTER TAPCELL_ASAP7_75t_R
 
 # Repair buffers and sizing come on top of the swapped netlist's area. The
-# factor is the placed cell area over the swapped area of an earlier placement.
-set PLACE_GROWTH 1.25
+# factor is the placed cell area over the swapped area of an earlier placement,
+# raised so that the tree and hold buffers leave the routed layout near 46%.
+set PLACE_GROWTH 1.28
 
 # Fixed outline once frozen, die width in um; 0 derives it from the netlist.
 set FROZEN_DIE_WIDTH 0

@@ -729,6 +729,12 @@ sent, or for row 0 after the command was accepted. The figure is the largest
 ``(cycle of arr_op_valid) - (cycle of the completing beat)`` over waiting
 pairs. The workload run prints it as ``FIGURE forward_cycles N``.
 
+A COMPUTE that issues while an older COMPUTE is still sending operand pairs
+starts taking forwarded rows only once the older one has at most three pairs
+left to send. Its rows that arrive before then are read from the banks. Its
+command is taken only after the older one's last pair, so none of those rows
+completes a waiting pair.
+
 With FORWARD_ENABLE at 0 the rows are read from the banks after they are
 written. The array sees the same data either way, and only the timing
 differs. You can change FORWARD_ENABLE at any time, also in the middle of a
@@ -827,12 +833,19 @@ CTRL
 A CTRL read returns the engine's mode, including every earlier CTRL write that
 has taken effect. The slave inserts wait states until its copy is current,
 which is needed after ``hresetn``, after each CTRL write, and after the engine
-leaves reset. While IN_RESET is 1 a CTRL read returns 0x3 without wait states.
+leaves reset.
 
 A CTRL write reaches the engine through a handshake. Its data phase has wait
 states while the previous CTRL write is still being delivered. It takes effect
 in the engine no later than 4 ``clk`` cycles after its data phase ends, while
 the engine is out of reset.
+
+While IN_RESET reads 1, CTRL accesses never wait, so that an engine reset of
+any length cannot hold the bus. A CTRL write then completes at once and its
+value becomes the pending mode, a later write replacing an earlier one. The
+slave delivers the pending mode once the engine has left reset, where it takes
+effect whole. A CTRL read while IN_RESET reads 1 returns the pending mode if a
+write is pending or still being delivered, and 0x3 otherwise.
 
 While the engine is out of reset, wait states on a CTRL access end no later
 than 20 ``hclk`` cycles after the latest of three events: the release of
@@ -872,10 +885,9 @@ second. An entry offered from R on is taken in the first cycle in which its
 ready is high.
 
 The AHB side keeps running. STATUS.IN_RESET reads 1, and CTRL reads return
-0x3. A CTRL write that meets an engine reset takes effect whole after the
-reset or not at all. Software waits for IN_RESET to read 0 before it writes
-CTRL after an engine reset. A second CTRL write during the reset waits until
-the engine has left it.
+0x3, or the pending mode (see CTRL). A CTRL write that meets an engine reset
+takes effect whole after the reset or not at all, and the last CTRL write made
+while IN_RESET reads 1 is the one that takes effect.
 
 AHB reset alone
 ~~~~~~~~~~~~~~~

@@ -188,6 +188,70 @@ means that the run has not landed yet.
        synchronizer to refill and for the far acknowledge to be low.
      - ``+test=engine_reset`` (short engine resets across CTRL writes) and ``+test=ahb_reset``, pass
 
+A third review read the requirements and the plan after the changes that
+implementation brought (the 140 um spine, shared write rows, one read row per
+bank, the eight-row partner store, ``ORDER_DEPTH`` 16, the registered
+ordering hold, CTRL writes during an engine reset). It ran no flow and read no
+RTL. Its findings are AR-1 to AR-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - AR-1
+     - serious
+     - Software reads IN_RESET as 0, the engine reset starts, and software
+       writes CTRL twice. The second write waits for the engine, so a reset
+       of 1 us holds the AHB bus for about 250 wait states, and for ever if
+       the reset is released from the same fabric.
+     - CTRL accesses never wait while IN_RESET reads 1. A write goes to a
+       pending mode, the last one wins, and the slave delivers it after the
+       reset.
+     - ``+test=engine_reset`` (writes during a 500-cycle reset), pending
+   * - AR-2
+     - serious
+     - A second COMPUTE issues while the first streams, and its source rows
+       arrive early. Its captures fill the partner store, so a waiting pair
+       of the first leaves after 5 to 7 cycles, not 4.
+     - A COMPUTE takes forwarded rows only once the older one has at most
+       three pairs left. Its earlier rows are read from the banks.
+     - ``+test=forward`` (second COMPUTE with early rows), pending
+   * - AR-3
+     - moderate
+     - Every depth from 16 to 48 is over 50,000 cells, so "nearest 50,000"
+       always picks 16, which halves the store rate that the notice link
+       sustains for a given allocate-to-done latency.
+     - None. The plan's rule sets the depth by size, and no figure for the
+       cluster's store rate or its L2 visibility latency is given. The
+       parameter stays open to 32 or 48 if such a figure asks for it.
+     - runs/synthesis.rst
+   * - AR-4
+     - moderate
+     - A CTRL write during the reset takes effect at R+3, but IN_RESET still
+       reads 1 until about R+11, so a CTRL read in between returns 0x3.
+     - A CTRL read while IN_RESET reads 1 returns the pending mode if a write
+       is pending or being delivered.
+     - ``+test=engine_reset``, pending
+   * - AR-5
+     - low
+     - With shared write rows, a load row beside a result burst slips up to
+       three cycles, not one.
+     - The plan states three. The response buffer's two spare rows absorb two
+       of them, and the beat stream loses a cycle per such burst. The tile
+       load figure is measured without bursts.
+     - ``+test=conflicts`` and ``+test=workload``, pass
+   * - AR-6
+     - low
+     - The plan still gave a 90 um spine, a 194 x 388 um outline, a write mux
+       per bank and a five-row partner store.
+     - The plan and the floorplan document were brought up to date.
+     - this table's commit
+
 The first review also worked these cases through and found that they close
 (hand estimates): the one-cycle ordering check over 32 entries (about 515 ps
 at SS with LVT), the bank-select fan-out over 512 bits (about 240 ps), the

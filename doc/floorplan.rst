@@ -80,8 +80,10 @@ wide and the 23.8 um left over forms a strip west of C0.
 Macro positions are on a grid of 0.432 um in x and 2.16 um in y. The y grid is
 a multiple of both the row height (0.27 um) and the M4 pitch (0.048 um), so the
 macros' M4 pins lie on tracks. Rows 0 and 1 sit on the south core edge, and
-rows 2 and 3 sit above a spine of 90 um, which rounds up to 91.44 um. The
-control band takes the rest of the height, 152.5 um at the present outline.
+rows 2 and 3 sit above a spine of 140 um, which rounds up to 140.4 um. The
+control band takes the rest of the height, about 100 um at the present
+outline. The spine was 90 um at first, and global route then overflowed in
+its middle (runs/spine_height.rst).
 Macros carry a halo of 2.16 um in x and 1.08 um in y, and row pieces narrower
 than 14 um are dropped, so that every row keeps a tap.
 
@@ -141,9 +143,11 @@ the middle of the spine.
      - 34, 4, 86
      - 621, 145, 828
 
-The east spine is 98% full. The slots come to about 17.7 per micron of spine,
-so the 1,553 array row pins need 88 um of it, and with the halos a spine of
-about 90 um is the shortest that holds them at two-track spacing.
+The slots come to about 17.7 per micron of spine, so the 1,553 array row pins
+need 88 um of it, and with the halos a spine of about 90 um is the shortest
+that holds them at two-track spacing. The 140 um spine, set by the tracks that
+cross its middle, leaves the east edge about 63% full. The table above is from
+the 91 um spine.
 
 Power grid
 ----------

@@ -115,14 +115,18 @@ Bank arbitration
 Each bank grants one access a cycle in this order: a result write, the operand
 pair, a load write, a store read. The result comes first because the array
 cannot wait. A load write or store read that has lost four cycles running goes
-ahead of operand reads.
+ahead of operand reads. The two banks of a channel pair (banks 0 and 1, 2 and
+3, 4 and 5, 6 and 7) share one write row, so a load write also gives way to a
+result write to the other bank of its pair. A load row beside a result burst
+can therefore slip up to three cycles, not one, and the eight-row response
+buffer absorbs two of them (see Sizes and margins).
 
 Operand A reads row r while B reads row r-1, so the pair never shares a bank,
 and A is delayed one stage to pair them again. When A and B are the same tile
 one read serves both. Result rows arrive in row order, one a cycle, so a
 result burst and an operand stream keep a fixed bank offset. When that offset
-would collide, the operand stream slips one cycle once and the burst then runs
-clear of it.
+would collide, the operand stream slips once or twice, because A and B use two
+banks, and the burst then runs clear of it.
 
 Pipeline
 --------
@@ -403,7 +407,7 @@ Floorplan
         |  C0  | ch1 |  C1 ||  C2  | ch2 |  C3      row 3  |
         |  C0  | ch1 |  C1 ||  C2  | ch2 |  C3      row 2  |
         |--------------------------------------------------|
-    L2  |  spine, about 90 um: L2 registers, response      | array
+    L2  |  spine, 140 um: L2 registers, response           | array
         |  buffer, store staging, forward path, partner    |
         |  store, array registers                          |
         |--------------------------------------------------|
@@ -421,8 +425,10 @@ along a horizontal spine through the middle of the macro field.
   stand back to back and the gap between them is blocked.
 * Bank k of 0 to 3 is placed in macro row k of ch1, and bank k of 4 to 7 in
   row k-4 of ch2. Its low half is the west macro of the channel and its high
-  half the east one, so all 1,040 pins of a bank face one channel segment,
-  where its write mux and read gating sit.
+  half the east one, so all 1,040 pins of a bank face one channel segment.
+  Each bank sends one read row with a registered port tag to the spine, where
+  the crossbar steers it to operand A, operand B or store data, and each bank
+  pair takes one write row selected on the spine.
 * The spine runs between macro rows 1 and 2 from the west edge to the east
   edge. It holds the L2 port registers, the response buffer and the store
   staging at its west end, the forward path along it, and the partner store
@@ -451,10 +457,13 @@ which at 46% needs 74,700 um2. Rounded up to a 2:1 rectangle this is about
 (190 x 380 um) would place at 47.6%. The outline is set again from the first
 synthesis count and frozen at RTL freeze.
 
+As built, the outline is sized by the flow from the netlist after the scan
+swap, with a placement growth factor for repair, tree and hold buffers
+(doc/floorplan.rst). At 65,800 synthesized cells it is about 216 x 433 um.
 The height is shared as two macro rows at the south edge (93.6 um), the spine
-(about 90 um), two macro rows (93.6 um) and about 110 um of control band. The
-width holds four columns (133 um), two channels of about 24 um each, the
-blocked gap and the edge halos.
+(140 um), two macro rows (93.6 um) and about 100 um of control band. The width
+holds four columns (133 um), two channels of 27.7 um each, the blocked gap, a
+west strip and the edge halos.
 
 Spine and channels
 ~~~~~~~~~~~~~~~~~~
@@ -469,15 +478,19 @@ The same height carries the rows across the middle of the field. There, 2,560
 row wires met about 2,410 usable horizontal tracks with a 20 um spine and M6
 over the macros. The 90 um spine adds about 70 um of M4 and M6, about 2,500
 tracks, of which roughly half are usable between cells and straps (estimate).
+Global route showed that this was not enough. With the rows buffered and the
+write rows shared, a 91 um spine overflowed by 12,032 tracks in its middle,
+and a 140 um spine by 1,078 (runs/spine_height.rst), so the spine is 140 um.
 
 At the spine's lower edge a vertical cut met 6,234 wires against 6,185 usable
 tracks with a 20 um spine, when the response buffer and the store staging sat
 in a band south of the field and sent their rows down and back up. With both
 on the spine beside the L2 pins those rows no longer cross the cut.
 
-The channels are about 24 um wide (20 to 28 um allowed). They hold each bank's
-write mux and read gating beside its pins and carry the bank's rows to the
-spine on M3, M5 and M7, and they are wider than the 14 um needed for taps.
+The channels are 27.7 um wide (20 to 28 um allowed). They carry each bank's
+read row down and its pair's write row up to the spine on M3, M5 and M7, and
+over the macros beside them, and they are wider than the 14 um needed for
+taps.
 
 Power grid
 ~~~~~~~~~~

@@ -1,0 +1,9 @@
+# Thrymr-MXD B0 scan shift mode
+
+source constraints/thrymr_mxd_shift.sdc
+
+# Apply the B0 correlation rules
+# Hold uncertainty rises to 10 ps and data nets are held to 90 ps of
+# transition. Clock nets stay at 90 ps.
+set_clock_uncertainty -hold 10 [all_clocks]
+set_max_transition 90 [current_design]

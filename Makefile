@@ -241,3 +241,10 @@ signoff:
 .PHONY: model
 model:
 	bash model/run_models.sh
+
+# Count what the B0 limits would call for on the routed A0 layout
+.PHONY: b0-margins
+b0-margins: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef
+	@$(PNR) -exit -threads $(LAYOUT_THREADS) scripts/b0_margins.tcl > $(FLOW_BUILD)/b0_margins.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/b0_margins.log; exit 1; }
+	@grep "^b0:" $(FLOW_BUILD)/b0_margins.log

@@ -110,6 +110,7 @@ module mxd_ahb_regs (
 
   // Crossings
   logic      mode_send_valid;
+  logic [1:0] mode_send_data;
   logic      mode_send_ready;
   logic      snapshot_arrived;
   snapshot_t copy;
@@ -122,7 +123,7 @@ module mxd_ahb_regs (
     .send_clk      (hclk),
     .send_reset    (ahb_reset),
     .send_valid    (mode_send_valid),
-    .send_data     (ahb_hwdata[1:0]),
+    .send_data     (mode_send_data),
     .send_ready    (mode_send_ready),
     .receive_clk   (clk),
     .receive_reset (reset),
@@ -190,17 +191,76 @@ module mxd_ahb_regs (
   logic mode_commit;
   logic error_commit;
 
-  assign mode_commit     = ahb_hreadyout && dphase_ctrl_write;
-  assign error_commit    = ahb_hreadyout && dphase_error_write;
-  assign mode_send_valid = mode_commit;
+  assign mode_commit  = ahb_hreadyout && dphase_ctrl_write;
+  assign error_commit = ahb_hreadyout && dphase_error_write;
+
+  // Send a CTRL write straight on, or hold it as the pending mode
+  // A write made while IN_RESET reads 1 is held, so that only the last one
+  // reaches the engine after the reset. A write still in the handshake when
+  // IN_RESET rises is sent again after the reset, because the reset may have
+  // cleared it in the engine after it was taken.
+  logic       send_direct;
+  logic       pending_launch;
+  logic       pending_valid;
+  logic       delivering;
+  logic [1:0] pending_mode;
+  logic [1:0] reset_mode;
+
+  assign send_direct     = mode_commit && mode_send_ready && !pending_valid && !in_reset_seen;
+  assign pending_launch  = pending_valid && mode_send_ready && !in_reset_seen && !mode_commit;
+  assign mode_send_valid = send_direct || pending_launch;
+  assign mode_send_data  = send_direct ? ahb_hwdata[1:0] : pending_mode;
+
+  always_ff @(posedge hclk) begin
+    if (ahb_reset) begin
+      pending_valid <= 1'b0;
+      delivering    <= 1'b0;
+    end else begin
+      if (mode_commit && !send_direct) begin
+        pending_valid <= 1'b1;
+      end else if (pending_launch) begin
+        pending_valid <= 1'b0;
+      end else if (in_reset_seen && delivering) begin
+        pending_valid <= 1'b1;
+      end
+      if (mode_send_valid) begin
+        delivering <= 1'b1;
+      end else if (mode_send_ready) begin
+        delivering <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (ahb_reset) begin
+      pending_mode <= 2'b11;
+    end else if (mode_commit) begin
+      pending_mode <= ahb_hwdata[1:0];
+    end
+  end
+
+  // Read back the mode that the engine will take after its reset
+  always_comb begin
+    if (mode_commit) begin
+      reset_mode = ahb_hwdata[1:0];
+    end else if (pending_valid || delivering) begin
+      reset_mode = pending_mode;
+    end else begin
+      reset_mode = 2'b11;
+    end
+  end
 
   // Track how current the copy is
-  // The copy is current once two snapshots have arrived with the mode
-  // handshake idle: the first may have left the engine before the last
-  // write was applied, the second cannot. After an engine reset only a
-  // snapshot marked fresh, or a later one, is trusted. The wait for it
-  // starts as the fresh flag rises, so a fresh snapshot that overtakes
-  // the falling flag is not missed.
+  // The copy is current once a trusted snapshot has arrived since the last
+  // reset of either side and another since the mode handshake went idle.
+  // One snapshot after idle is enough. Idle comes more than four AHB cycles
+  // after the engine raised its acknowledge and a snapshot spends less than
+  // four in flight, so it left the engine after the write was applied. After
+  // hresetn the first snapshot may predate a write that the reset cut, so
+  // two are needed there. After an engine reset only a snapshot marked
+  // fresh, or a later one, is trusted. The wait for it starts as the fresh
+  // flag rises, so a fresh snapshot that overtakes the falling flag is not
+  // missed.
   logic        fresh_before;
   logic        fresh_rise;
   logic        await_fresh;
@@ -226,18 +286,26 @@ module mxd_ahb_regs (
     end
   end
 
+  logic trusted_arrival;
+  logic mode_busy;
+
+  assign trusted_arrival = snapshot_arrived && (copy.fresh || !await_fresh);
+  assign mode_busy       = !mode_send_ready || mode_commit || pending_valid;
+
   always_ff @(posedge hclk) begin
-    if (ahb_reset || in_reset_seen || fresh_rise || !mode_send_ready || mode_commit) begin
+    if (ahb_reset || in_reset_seen || fresh_rise) begin
       current_count <= '0;
-    end else if (snapshot_arrived && (copy.fresh || !await_fresh) && (current_count != 2'd2)) begin
+    end else if (mode_busy) begin
+      current_count <= {1'b0, (current_count != '0) || trusted_arrival};
+    end else if (trusted_arrival && (current_count != 2'd2)) begin
       current_count <= current_count + 1'b1;
     end
   end
 
-  assign copy_current = (current_count == 2'd2) && !await_fresh && mode_send_ready && !mode_commit;
+  assign copy_current = (current_count == 2'd2) && !await_fresh && !mode_busy;
   assign copy_valid   = !in_reset_seen && !await_fresh;
   assign ctrl_read_ok = in_reset_seen || copy_current;
-  assign ctrl_value   = in_reset_seen ? 32'h3 : {30'd0, copy.mode};
+  assign ctrl_value   = {30'd0, in_reset_seen ? reset_mode : copy.mode};
 
   // Collect engine errors
   // A fresh snapshot counts from zero. The first snapshot after hresetn
@@ -323,9 +391,13 @@ module mxd_ahb_regs (
   end
 
   // Run the data phase
-  // A CTRL read waits until the copy is current. A CTRL write waits until
-  // the mode handshake is free, so a second write during an engine reset
-  // waits until the engine has left it and taken the first.
+  // While IN_RESET reads 1 no CTRL access waits. Otherwise a CTRL read waits
+  // until the copy is current and a CTRL write until the handshake is free,
+  // and a write still waiting when IN_RESET rises ends into the pending mode.
+  logic write_ok;
+
+  assign write_ok = in_reset_seen || (mode_send_ready && !pending_valid && !mode_commit);
+
   always_ff @(posedge hclk) begin
     if (ahb_reset) begin
       ahb_hreadyout      <= 1'b1;
@@ -341,14 +413,14 @@ module mxd_ahb_regs (
         ahb_hrdata <= read_value;
       end
       if (transfer && select_ctrl) begin
-        ahb_hreadyout <= ahb_hwrite ? (mode_send_ready && !mode_commit) : ctrl_read_ok;
+        ahb_hreadyout <= ahb_hwrite ? write_ok : ctrl_read_ok;
       end
     end else begin
       if (dphase_ctrl_read && ctrl_read_ok) begin
         ahb_hrdata    <= ctrl_value;
         ahb_hreadyout <= 1'b1;
       end
-      if (dphase_ctrl_write && mode_send_ready) begin
+      if (dphase_ctrl_write && write_ok) begin
         ahb_hreadyout <= 1'b1;
       end
     end

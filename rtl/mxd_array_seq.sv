@@ -75,9 +75,13 @@ module mxd_array_seq (
   // while pairs stream, because a complete head pair is scheduled at once.
   // A released entry stays closed to captures while its slot may still read
   // it, at most two entries released with a delay of 3 in the previous cycle.
-  // Eight entries therefore always leave one free for a capture, and no load
-  // row that a waiting pair needs is dropped. LEAD of 3 also leaves time to
-  // read a row that arrived beyond the window from its bank.
+  // A compute is taken, and starts to capture, only in the cycle after the
+  // older one has scheduled its last pair, so the two never hold entries at
+  // the same time. Rows of the younger one that arrive before then are read
+  // from the banks. Eight entries therefore always leave one free for a
+  // capture, and no load row that a waiting pair needs is dropped. LEAD of 3
+  // also leaves time to read a row that arrived beyond the window from its
+  // bank.
   localparam int LEAD = 3;
   localparam int ROWS = 8;
   localparam int SRC  = ROWS + 2;
@@ -170,9 +174,7 @@ module mxd_array_seq (
   logic         fwd_any;
   logic         cap_a;
   logic         cap_b;
-  logic         pair_ready;
   logic [1:0]   fwd_select;
-  logic [3:0]   case_ready;
   logic [3:0]   case_direct;
   logic [3:0]   case_store;
   logic [3:0]   case_taken;
@@ -398,7 +400,6 @@ module mxd_array_seq (
       ready  = streaming & ~next_pair[6] & have_a & have_b;
       direct = ready & (take_a | take_b) & delay_one;
       store  = (match_a | match_b) & ~direct & one_free;
-      case_ready[c]  = ready;
       case_direct[c] = direct;
       case_store[c]  = store;
       case_taken[c]  = direct | store;
@@ -407,7 +408,6 @@ module mxd_array_seq (
   end
 
   assign fwd_select = {fwd_a, fwd_b};
-  assign pair_ready = case_ready[fwd_select];
   assign fwd_direct = case_direct[fwd_select];
   assign fwd_store  = case_store[fwd_select];
   assign fwd_taken  = case_taken[fwd_select];

@@ -315,9 +315,12 @@ A synchronizer there would lose the first transfer.
 A reset of one domain alone does this:
 
 * ``rst_n`` clears the queue, window, scoreboard, LSU, credits, counters and
-  the mode registers. The tile macros are not cleared. The receiving end of the
-  CTRL handshake is held in reset, so a CTRL write waits in its data register
-  and is taken after release. The snapshot sender restarts after release.
+  the mode registers. The tile macros are not cleared. While the slave sees
+  the engine in reset, a CTRL write completes at once into a pending mode in
+  the slave, the last write winning, and the slave delivers it through the
+  CTRL handshake after release. A write still in the handshake when the reset
+  is seen is sent again, so that a read during the reset agrees with the mode
+  after it. The snapshot sender restarts after release.
 * ``hresetn`` clears the slave, its snapshot copy and its sticky bits, and its
   ends of both handshakes. The engine and its mode are untouched. The CTRL
   write data register is not cleared, so an interrupted write is delivered
@@ -347,7 +350,10 @@ request to be seen, about 11 ``hclk`` cycles, which the specification bounds
 at 16. A CTRL read after a CTRL write also waits for the write to reach the
 engine (three ``clk`` cycles) and after ``hresetn`` for the synchronizers to
 refill (three ``hclk`` cycles). These give about 14 ``hclk`` cycles, bounded
-at 20.
+at 20. After a CTRL write one snapshot that starts once the handshake is idle
+makes the copy current, because the handshake goes idle more than four
+``hclk`` cycles after the engine has taken the write and a snapshot is in
+flight for less than that. After ``hresetn`` two snapshots are awaited.
 
 The crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one
 ``clk`` period with ``set_false_path -hold``, because the synchronizer or

@@ -30,6 +30,7 @@ package mxd_l2_pkg;
     bit in_order;
     int error_pct;
     bit hold;
+    int hold_from [8];
 
     // reset state
     bit in_reset;
@@ -56,7 +57,13 @@ package mxd_l2_pkg;
       in_order = 0;
       error_pct = 0;
       hold = 0;
+      foreach (hold_from[t]) hold_from[t] = 64;
       reset_begin();
+    endfunction
+
+    // hold back a tile's read answers from row hold_from[tile] on
+    function bit held(L2Response rsp);
+      return !rsp.write && int'(rsp.tag[5:0]) >= hold_from[rsp.tag[8:6]];
     endfunction
 
     function bit [511:0] read_line(bit [37:0] line);
@@ -138,10 +145,10 @@ package mxd_l2_pkg;
       // answer one request
       if (hold || rsp_credits == 0 || waiting.size() == 0) return;
       if (in_order) begin
-        if (waiting[0].ready_cycle > cycle) return;
+        if (waiting[0].ready_cycle > cycle || held(waiting[0])) return;
         pick = 0;
       end else begin
-        foreach (waiting[i]) if (waiting[i].ready_cycle <= cycle) ready_list.push_back(i);
+        foreach (waiting[i]) if (waiting[i].ready_cycle <= cycle && !held(waiting[i])) ready_list.push_back(i);
         if (ready_list.size() == 0) return;
         pick = ready_list[rand_range(0, ready_list.size() - 1)];
       end

@@ -167,6 +167,7 @@ package mxd_tb_pkg;
     int          last_result_cycle;
     int          gaps;
     int          bursts_seen;
+    int          waiting_pairs;
 
     // rows this instruction leaves in its tile
     bit [511:0]  value [64];
@@ -205,6 +206,7 @@ package mxd_tb_pkg;
       last_result_cycle = -1;
       gaps = 0;
       bursts_seen = 0;
+      waiting_pairs = 0;
       for (int r = 0; r < 64; r++) begin
         beat_cycle[r] = -1;
         value[r] = '0;

@@ -541,6 +541,7 @@ module thrymr_mxd_tb;
     if (load_beat(instr.prod_b, row) > beat) beat = load_beat(instr.prod_b, row);
     if (beat >= 0 && (row == 0 ? beat > instr.cmd_cycle : beat >= instr.last_pair_cycle)) begin
       forward_pairs++;
+      instr.waiting_pairs++;
       if (cycle - beat > forward_max) forward_max = cycle - beat;
       if (cycle - beat > 4) begin
         forward_late++;
@@ -823,6 +824,11 @@ module thrymr_mxd_tb;
     if (!x.sel || x.write == 0 || !is_ctrl(x)) return;
     x.end_time = $realtime + 2.0;
     if (!engine_out_of_reset()) return;
+
+    // IN_RESET can read 1 for up to 3 hclk cycles after R. A write that ends
+    // in that time only becomes the pending mode, which has no delivery bound,
+    // so skip the ENABLE timing check for it.
+    if ($realtime < engine_release_time + 2.0 * period_ns + 4 * 4.0) return;
     if (!x.wdata[0]) begin
       if (!enable_off) enable_off_from = $realtime + 2.0 + 6 * period_ns;
       enable_off = 1;
@@ -1583,6 +1589,86 @@ module thrymr_mxd_tb;
       $display("FIGURE pairs_per_cycle_x1000 %0d", rate);
     endtask
 
+    // The first COMPUTE stalls on a held B row while the second one issues
+    // and most of its A rows arrive. The first's rows are then released one
+    // at a time, two of the second's rows are released during the first's
+    // last three pairs and the rest only after the second's command.
+    task automatic second_compute_case(string label, int round);
+      int   stop_row = 12 + 9 * round;
+      int   early_rows = 40;
+      int   start;
+      Instr load_b;
+      Instr load_c;
+      Instr first;
+      Instr second;
+      string source = round ? "also loading" : "loaded";
+
+      note($sformatf("%s: second COMPUTE issued during the first's stream, B of the second %s", label, source));
+      l2.in_order = 0;
+      l2.latency_min = 1;
+      l2.latency_max = 4;
+      l2.hold_from[5] = stop_row;
+      l2.hold_from[3] = 0;
+      load_b = push_load(5, fresh_region(), 1);
+      first = push_compute(6, 4, 5);
+      load_c = push_load(3, fresh_region(), round ? 16'd2 : 16'd1);
+      second = push_compute(7, 3, round ? 5 : 2);
+
+      // stall the first on its held row
+      start = cycle;
+      while (first.n_pairs < stop_row || load_c.n_requested < early_rows) begin
+        @(posedge clk);
+        if (cycle - start > 3000)
+          fail($sformatf("%s stalled at pair %0d, %s sent %0d requests", first.name(), first.n_pairs,
+                         load_c.name(), load_c.n_requested));
+      end
+      tick(20);
+      poll_reg(REG_STATUS, 0, 32'h0000_7F00, 100, "QUEUE_COUNT with the second COMPUTE behind a stalled one");
+      if (first.n_pairs != stop_row || second.commanded)
+        fail($sformatf("%s sent %0d pairs past its held row %0d", first.name(), first.n_pairs, stop_row));
+
+      // return the second's early rows
+      l2.hold_from[3] = early_rows;
+      start = cycle;
+      while (load_c.n_answered < early_rows) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail($sformatf("%s early rows not answered", load_c.name()));
+      end
+      if (first.n_pairs > 60)
+        fail($sformatf("%s down to %0d pairs before the second's early rows were in", first.name(),
+                       64 - first.n_pairs));
+
+      // release the first's rows one at a time
+      start = cycle;
+      while (!second.commanded) begin
+        tick(rand_range(2, 7));
+        if (l2.hold_from[5] < 64) l2.hold_from[5]++;
+        if (first.n_pairs >= 61 && l2.hold_from[3] < early_rows + 2) l2.hold_from[3]++;
+        if (cycle - start > 2000) fail($sformatf("%s not commanded", second.name()));
+      end
+
+      // stall the second, then release its late rows one at a time
+      start = cycle;
+      while (second.n_pairs < l2.hold_from[3]) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail($sformatf("%s stalled at pair %0d", second.name(), second.n_pairs));
+      end
+      tick(10);
+      while (l2.hold_from[3] < 64) begin
+        tick(rand_range(2, 7));
+        l2.hold_from[3]++;
+      end
+      wait_for(second);
+      note($sformatf("waiting pairs: %0d of the first COMPUTE, %0d of the second", first.waiting_pairs,
+                     second.waiting_pairs));
+      if (forward_check && (first.waiting_pairs < 20 || second.waiting_pairs < 10))
+        fail($sformatf("only %0d and %0d waiting pairs in the second-COMPUTE case", first.waiting_pairs,
+                       second.waiting_pairs));
+      drain("second COMPUTE");
+      l2.hold_from[3] = 64;
+      l2.hold_from[5] = 64;
+    endtask
+
     // forwarding with one and with both operands loading
     task automatic forward_cases(string label);
       Instr load;
@@ -1770,6 +1856,8 @@ module thrymr_mxd_tb;
       void'(push_compute(1, 0, 7));
       void'(push_compute(7, 0, 0));
       drain("slow beats");
+
+      for (int round = 0; round < 2; round++) second_compute_case(label, round);
       l2.latency_min = 2;
       l2.latency_max = 14;
     endtask
@@ -2357,8 +2445,6 @@ module thrymr_mxd_tb;
       bit [37:0] base;
       bit [31:0] data;
       AhbXfer    read_x;
-      AhbXfer    write_a;
-      AhbXfer    write_b;
       Instr      load;
       Instr      barrier;
       CoreStore  held;
@@ -2457,25 +2543,60 @@ module thrymr_mxd_tb;
       ahb_write(REG_ERROR, 32'h1);
       expected_error = 0;
 
-      note("two CTRL writes during an engine reset");
+      note("CTRL accesses during a long engine reset");
       skip_ready_rise_check = 1;
-      rst_request = 120;
-      while (rst_n !== 1'b0) @(posedge clk);
-      htick(6);
-      write_a = ahb_push(1, REG_CTRL, 32'h1);
-      write_b = ahb_push(1, REG_CTRL, 32'h2);
-      ahb_wait(write_b, 1000);
-      if (write_a.aborted || write_b.aborted) fail("CTRL write aborted without hresetn");
-      note($sformatf("CTRL writes during the reset: %0d and %0d wait states", write_a.waits, write_b.waits));
-      while (rst_n !== 1'b1) @(posedge clk);
-      if (write_b.end_time < engine_release_time)
-        fail("second CTRL write during an engine reset finished before the engine left reset");
-      poll_reg(REG_STATUS, 0, 32'h2, 40, "IN_RESET after the engine reset");
-      enable_off = 0;
-      expect_reg(REG_CTRL, 32'h2, '1, "CTRL after two writes during the engine reset");
-      tick(8);
-      if (s_disp_ready) fail("disp_ready high after ENABLE at 0 landed");
-      set_ctrl(2'b11);
+      for (int round = 0; round < 2; round++) begin
+        bit [31:0] first_value = round ? 32'h0 : 32'h1;
+        bit [31:0] middle_value = round ? 32'h3 : 32'h0;
+        bit [31:0] last_value = round ? 32'h1 : 32'h2;
+        AhbXfer    accesses [$];
+        bit [31:0] expected [$];
+
+        // leave a mode other than the reset value
+        set_ctrl(round ? 2'b10 : 2'b01);
+        rst_request = 500;
+        while (rst_n !== 1'b0) @(posedge clk);
+        poll_reg(REG_STATUS, 32'h2, 32'h2, 40, "IN_RESET during the engine reset");
+
+        // queue reads and writes back to back
+        accesses.push_back(ahb_push(0, REG_CTRL, 0));
+        expected.push_back(CTRL_RESET);
+        accesses.push_back(ahb_push(1, REG_CTRL, first_value));
+        expected.push_back(first_value);
+        accesses.push_back(ahb_push(0, REG_CTRL, 0));
+        expected.push_back(first_value);
+        accesses.push_back(ahb_push(1, REG_CTRL, middle_value));
+        expected.push_back(middle_value);
+        accesses.push_back(ahb_push(1, REG_CTRL, last_value));
+        expected.push_back(last_value);
+        accesses.push_back(ahb_push(0, REG_CTRL, 0));
+        expected.push_back(last_value);
+        accesses.push_back(ahb_push(0, REG_CTRL, 0));
+        expected.push_back(last_value);
+        ahb_wait(accesses[accesses.size() - 1], 1000);
+
+        // check wait states, then read data
+        foreach (accesses[i]) begin
+          AhbXfer x = accesses[i];
+          string  kind = x.write ? "write" : "read";
+          if (x.aborted) fail("CTRL access aborted without hresetn");
+          if (x.waits != 0)
+            fail($sformatf("CTRL %s %0d during the engine reset had %0d wait states after IN_RESET read 1",
+                           kind, i, x.waits));
+        end
+        if (rst_n !== 1'b0) fail("CTRL accesses not finished inside the engine reset");
+        foreach (accesses[i])
+          if (!accesses[i].write && accesses[i].rdata != expected[i])
+            fail($sformatf("CTRL read %0d during the engine reset returned %08h, expected %08h", i,
+                           accesses[i].rdata, expected[i]));
+
+        // check the last write after the reset
+        while (engine_reset_busy()) @(posedge clk);
+        poll_reg(REG_STATUS, 0, 32'h2, 40, "IN_RESET after the engine reset");
+        expect_reg(REG_CTRL, last_value, '1, "CTRL after writes during the engine reset");
+        check_enable_matches(last_value, "last CTRL write during the engine reset");
+        set_ctrl(2'b11);
+      end
       skip_ready_rise_check = 0;
 
       note("CTRL writes before, during and after short engine resets");

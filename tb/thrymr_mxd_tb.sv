@@ -918,7 +918,9 @@ module thrymr_mxd_tb;
     end
 
     if (hresetn === 1'b0) begin
-      if (hcycle > hreset_fall && (s_ready !== 1'b1 || s_resp !== 1'b0 || s_rdata != 0))
+      // Judge the outputs only after a rising hclk edge in reset, because the
+      // slave resets synchronously and a netlist starts from random state.
+      if (hcycle > hreset_fall + 1 && (s_ready !== 1'b1 || s_resp !== 1'b0 || s_rdata != 0))
         fail($sformatf("AHB outputs in hresetn: hreadyout %b hresp %b hrdata %08h", s_ready, s_resp, s_rdata));
       ahb_data_ours = 0;
       ahb_drive_idle(1);

@@ -40,6 +40,29 @@ proc net_of {iterm name} {
   return $net
 }
 
+# Remove a tie cell and its net once nothing reads the net
+proc release_tie {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst $drivers {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      return
+    }
+  }
+  foreach inst $drivers {
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+}
+
 proc net_of_port {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -121,19 +144,27 @@ dict for {index entry} $chains {
     set previous [net_of [$inst findITerm QN] "[$inst getName]_scan_qn"]
   }
 
-  # Release the tie that held scan_out low in the netlist
-  set tied [$scan_out getNet]
-  if {$tied ne "NULL"} {
-    $scan_out disconnect
-    if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
-      set tie [[lindex [$tied getITerms] 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $tied
-      }
+  # Feed the port buffer that synthesis put on scan_out from the chain
+  # Keeping the buffer gives the port a driver of its own, and the tie that
+  # held scan_out low in the netlist goes once nothing reads it.
+  set port_net [net_of_port $scan_out]
+  set port_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set port_buffer [$iterm getInst]
     }
   }
-  $scan_out connect $previous
+  if {$port_buffer ne ""} {
+    set input [$port_buffer findITerm A]
+    set tied [$input getNet]
+    $input disconnect
+    $input connect $previous
+  } else {
+    set tied $port_net
+    $scan_out disconnect
+    $scan_out connect $previous
+  }
+  release_tie $tied
 
   puts $report "$index $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
   foreach inst $members {

@@ -45,3 +45,24 @@ max = 3.0
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0
+
+# Structure of the final netlist
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave never answers with an error, so hresp is always OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "every register access is a 32-bit word at haddr[11:2]; htrans[1] alone tells a transfer from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the writable fields (CTRL bits 1:0, ERROR bits 2:0) use only the low write-data bits"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_rsp_tag[9]"]
+reason = "the tag's write bit repeats l2_rsp_write, which classifies the response"

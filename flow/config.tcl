@@ -38,7 +38,8 @@ set TAP_MASTER TAPCELL_ASAP7_75t_R
 set PLACE_GROWTH 1.28
 
 # Fixed outline once frozen, die width in um; 0 derives it from the netlist.
-set FROZEN_DIE_WIDTH 0
+# Frozen at RTL freeze from the outline that the netlist derived then.
+set FROZEN_DIE_WIDTH 217.08
 
 # Macro field
 set BANK_MACRO fakeram7_64x256

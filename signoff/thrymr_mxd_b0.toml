@@ -66,3 +66,33 @@ reason = "the writable fields (CTRL bits 1:0, ERROR bits 2:0) use only the low w
 what = "unread_input"
 names = ["l2_rsp_tag[9]"]
 reason = "the tag's write bit repeats l2_rsp_write, which classifies the response"
+
+# Clock-domain crossings and the asynchronous reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.release_n"]
+modes = ["func"]
+reason = "the engine reset asserts at once and is released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "synthesis builds the synchronizer's test-mode bypass with a consensus term that keeps rst_n on the synchronized reset in structure; with test_mode held at 0 the term adds nothing, and the bench's engine resets show the release through the synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.release_n[1]"]
+reason = "the synchronized engine reset, read by the AHB slave through its own two-flop synchronizer for STATUS.IN_RESET"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_mode_handshake.request", "u_ahb_regs.u_mode_handshake.acknowledge", "u_ahb_regs.u_snapshot_handshake.request", "u_ahb_regs.u_snapshot_handshake.acknowledge", "u_ahb_regs.u_mode_regs.snapshot_fresh"]
+reason = "request and acknowledge of the two four-phase handshakes, and the engine's fresh-snapshot flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_mode_handshake.hold_data", "u_ahb_regs.u_snapshot_handshake.hold_data"]
+to = ["u_ahb_regs.u_mode_handshake.receive_data", "u_ahb_regs.u_snapshot_handshake.receive_data"]
+reason = "handshake words, held stable from before the request rises until the acknowledge falls, and loaded only when the synchronized request rises"

@@ -19,7 +19,8 @@ set CTS_CLUSTER_SIZE 24
 set CTS_CLUSTER_DIAMETER 40
 set MACRO_CLOCK_PINS {clk rclk wclk}
 set MACRO_CLOCK_BUFFER BUFx12_ASAP7_75t_L
-set MACRO_PARENT_BUFFER BUFx16f_ASAP7_75t_L
+# Delay element in front of an SRAM clock buffer whose feed comes early
+set MACRO_DELAY_BUFFER BUFx2_ASAP7_75t_L
 
 # Repair after the tree
 set CTS_SETUP_MARGIN 0

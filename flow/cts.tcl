@@ -33,28 +33,25 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
   -no_inverters
 
-# Nets below a clock net through buffers alone, with the registers' leaf
-# nets (those with a load that is not a buffer) marked
-proc clock_leaves {root} {
-  set leaves {}
+# Nets below a clock net through buffers alone (the ungated part of the
+# tree); the SRAM buffers' own nets are left out
+proc clock_buffer_nets {root} {
+  set nets {}
   set queue [list $root]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    set leaf 0
+    lappend nets $net
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { continue }
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        set out [$inst findITerm Y]
-        if {[$out getNet] ne "NULL"} { lappend queue [$out getNet] }
-      } else {
-        set leaf 1
-      }
+      if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+      if {[string match clkbuf_macro_* [$inst getName]]} { continue }
+      set out [$inst findITerm Y]
+      if {[$out getNet] ne "NULL"} { lappend queue [$out getNet] }
     }
-    if {$leaf} { lappend leaves $net }
   }
-  return $leaves
+  return $nets
 }
 
 proc iterm_center {iterm} {
@@ -69,12 +66,40 @@ proc net_driver {net} {
   return ""
 }
 
-# Hang each SRAM clock pin on a buffer of its own, driven from the same net
-# as the nearest register leaf buffer and placed halfway to the pin, so that
-# the SRAM is clocked with the registers around it
+# Latency of a rising clock at a pin, midway between early and late
+proc clock_arrival {pin_name clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_pins $pin_name]]
+  if {[regexp "\\($clock \\^\\) r +(-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Mean latency of the registers of a clock (every tenth), clock gates left out
+proc register_mean {clock corner} {
+  set times {}
+  set index 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[incr index] % 10} { continue }
+    set cell [get_cells -of_objects $pin]
+    if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} { continue }
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} { continue }
+    set time [clock_arrival [get_full_name $pin] $clock $corner]
+    if {$time ne ""} { lappend times $time }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Hang each SRAM clock pin on a buffer of its own, placed halfway between the
+# pin and the nearest register leaf buffer and first fed from that buffer's
+# parent net
 set buffer_master [[ord::get_db] findMaster $MACRO_CLOCK_BUFFER]
-# Drivers of those nets get a stronger buffer for the added loads.
-set parent_master [[ord::get_db] findMaster $MACRO_PARENT_BUFFER]
+set slow [lindex $CORNERS 0]
+set macro_buffers {}
 set index 0
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
@@ -82,9 +107,14 @@ foreach entry $macro_clocks {
   lassign [iterm_center $iterm] x y
   set best ""
   set best_distance 1e12
-  foreach leaf [clock_leaves $root] {
-    set driver [net_driver $leaf]
+  foreach net [clock_buffer_nets $root] {
+    set driver [net_driver $net]
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { continue }
+    set leaf 0
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} { set leaf 1 }
+    }
+    if {!$leaf} { continue }
     lassign [iterm_center $driver] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$distance < $best_distance} {
@@ -105,13 +135,193 @@ foreach entry $macro_clocks {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  set parent_driver [[net_driver $parent] getInst]
-  if {[[$parent_driver getMaster] getName] ne $MACRO_PARENT_BUFFER} {
-    $parent_driver swapMaster $parent_master
-  }
-  puts [format "flow: %s/%s on %s below %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$buffer getName] [$parent getName]]
+  lappend macro_buffers [list $iterm $buffer $root_name]
   incr index
+}
+
+# Least-squares fit of y = a + b*x + c*x*x to lists of points
+proc fit_quadratic {xs ys} {
+  set m {{0 0 0 0} {0 0 0 0} {0 0 0 0}}
+  foreach x $xs y $ys {
+    set row [list 1.0 $x [expr {$x * $x}]]
+    for {set i 0} {$i < 3} {incr i} {
+      for {set j 0} {$j < 3} {incr j} {
+        lset m $i $j [expr {[lindex $m $i $j] + [lindex $row $i] * [lindex $row $j]}]
+      }
+      lset m $i 3 [expr {[lindex $m $i 3] + [lindex $row $i] * $y}]
+    }
+  }
+  # Light ridge on the curvature term keeps few points stable
+  lset m 2 2 [expr {[lindex $m 2 2] * 1.001 + 1e-9}]
+  for {set i 0} {$i < 3} {incr i} {
+    for {set k [expr {$i + 1}]} {$k < 3} {incr k} {
+      set f [expr {[lindex $m $k $i] / [lindex $m $i $i]}]
+      for {set j $i} {$j < 4} {incr j} {
+        lset m $k $j [expr {[lindex $m $k $j] - $f * [lindex $m $i $j]}]
+      }
+    }
+  }
+  set c [expr {[lindex $m 2 3] / [lindex $m 2 2]}]
+  set b [expr {([lindex $m 1 3] - [lindex $m 1 2] * $c) / [lindex $m 1 1]}]
+  set a [expr {([lindex $m 0 3] - [lindex $m 0 1] * $b - [lindex $m 0 2] * $c) / [lindex $m 0 0]}]
+  return [list $a $b $c]
+}
+
+# Then move each buffer's input, by the slow corner's timing on global
+# routes, to the ungated tree net whose arrival plus the delay to the pin
+# lands nearest the registers' mean. That delay is fitted against the feed's
+# distance from the pin over all feeds timed so far; each pin keeps the best
+# feed it was timed on. Feeds stay within 150 um, and a net takes at most two
+# of these buffers, so that the tree's own slew and skew hold.
+set rounds 6
+set xs {}
+set ys {}
+set tried {}
+set_global_routing_layer_adjustment $SIGNAL_LAYERS $LAYER_ADJUSTMENT
+for {set round 1} {$round <= $rounds} {incr round} {
+  detailed_placement
+  load_timing
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set means {}
+  set plan {}
+  set loads {}
+  foreach entry $macro_buffers {
+    lassign $entry iterm buffer root_name
+    set clock ""
+    foreach candidate [all_clocks] {
+      if {[clock_arrival [iterm_name $iterm] [get_name $candidate] $slow] ne ""} { set clock [get_name $candidate] }
+    }
+    if {![dict exists $means $clock]} { dict set means $clock [register_mean $clock $slow] }
+    set mean [dict get $means $clock]
+    set pin_time [clock_arrival [iterm_name $iterm] $clock $slow]
+    set feed [[$buffer findITerm A] getNet]
+    set driver [net_driver $feed]
+    set feed_time [clock_arrival [iterm_name $driver] $clock $slow]
+    lassign [iterm_center $iterm] x y
+    lassign [iterm_center $driver] dx dy
+    set distance [um [expr {abs($dx - $x) + abs($dy - $y)}]]
+    set offset [expr {$pin_time - $mean}]
+    lappend xs $distance
+    lappend ys [expr {$pin_time - $feed_time}]
+    dict set tried [$buffer getName] [$feed getName] $offset
+    dict incr loads [$feed getName]
+    puts [format "flow: round %d %s %s %.0f um offset %.1f ps" $round [iterm_name $iterm] [$feed getName] $distance $offset]
+    lappend plan [list $iterm $buffer $root_name $clock $mean]
+  }
+  if {$round == $rounds} { break }
+  set model [fit_quadratic $xs $ys]
+  lassign $model a b c
+  puts [format "flow: feed to pin delay %.1f + %.3f d + %.5f d^2 ps" $a $b $c]
+  set moved 0
+  foreach entry $plan {
+    lassign $entry iterm buffer root_name clock mean
+    set root [$block findNet $root_name]
+    set feed [[$buffer findITerm A] getNet]
+    lassign [iterm_center $iterm] x y
+    set history [dict get $tried [$buffer getName]]
+    set best ""
+    set best_error 1e9
+    foreach net [clock_buffer_nets $root] {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { continue }
+      if {$net ne $feed && [dict exists $loads [$net getName]] && [dict get $loads [$net getName]] >= 2} { continue }
+      lassign [iterm_center $driver] dx dy
+      set distance [um [expr {abs($dx - $x) + abs($dy - $y)}]]
+      if {$distance > 150} { continue }
+      if {[dict exists $history [$net getName]]} {
+        set error [expr {abs([dict get $history [$net getName]])}]
+      } elseif {$round < $rounds - 1} {
+        set time [clock_arrival [iterm_name $driver] $clock $slow]
+        if {$time eq ""} { continue }
+        set error [expr {abs($time + $a + $b * $distance + $c * $distance * $distance - $mean)}]
+      } else {
+        continue
+      }
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq "" || $best eq $feed} { continue }
+    dict incr loads [$feed getName] -1
+    dict incr loads [$best getName]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+    lassign [iterm_center [net_driver $best]] dx dy
+    $buffer setLocation [expr {($dx + $x) / 2}] [expr {($dy + $y) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+  if {!$moved} { break }
+}
+# A pin that no feed brings within 30 ps of the mean goes on its nearest
+# early feed, with delay buffers put in front of its buffer one at a time
+# until it lands within 20 ps
+set delay_master [[ord::get_db] findMaster $MACRO_DELAY_BUFFER]
+set delayed {}
+foreach entry $plan {
+  lassign $entry iterm buffer root_name clock mean
+  set history [dict get $tried [$buffer getName]]
+  set feed [[$buffer findITerm A] getNet]
+  if {abs([dict get $history [$feed getName]]) <= 30} { continue }
+  set best ""
+  set best_offset -1e9
+  dict for {name offset} $history {
+    if {$offset < 0 && $offset > $best_offset} {
+      set best $name
+      set best_offset $offset
+    }
+  }
+  if {$best eq ""} { continue }
+  if {$best ne [$feed getName]} {
+    set net [$block findNet $best]
+    lassign [iterm_center $iterm] x y
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    lassign [iterm_center [net_driver $net]] dx dy
+    $buffer setLocation [expr {($dx + $x) / 2}] [expr {($dy + $y) / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  dict set delayed [$buffer getName] [list $iterm $buffer $clock $best_offset 0]
+}
+for {set round 1} {$round <= 4 && [dict size $delayed]} {incr round} {
+  set added 0
+  dict for {name state} $delayed {
+    lassign $state iterm buffer clock offset count
+    if {$offset >= -20 || $count >= 4} { continue }
+    incr count
+    set feed [[$buffer findITerm A] getNet]
+    set delay [odb::dbInst_create $block $delay_master ${name}_delay_$count]
+    set net [odb::dbNet_create $block clknet_macro_[string range $name 13 end]_delay_$count]
+    $net setSigType CLOCK
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+    [$buffer findITerm A] disconnect
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $net
+    [$buffer findITerm A] connect $net
+    dict set delayed $name [list $iterm $buffer $clock $offset $count]
+    incr added
+  }
+  if {!$added} { break }
+  detailed_placement
+  load_timing
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set means {}
+  dict for {name state} $delayed {
+    lassign $state iterm buffer clock offset count
+    if {![dict exists $means $clock]} { dict set means $clock [register_mean $clock $slow] }
+    set offset [expr {[clock_arrival [iterm_name $iterm] $clock $slow] - [dict get $means $clock]}]
+    puts [format "flow: delay round %d %s %d buffers offset %.1f ps" $round [iterm_name $iterm] $count $offset]
+    dict set delayed $name [list $iterm $buffer $clock $offset $count]
+  }
+}
+foreach entry $macro_buffers {
+  lassign $entry iterm buffer root_name
+  set parent [[$buffer findITerm A] getNet]
+  puts [format "flow: %s on %s below %s" [iterm_name $iterm] [$buffer getName] [$parent getName]]
 }
 global_connect
 repair_clock_nets

@@ -8,6 +8,12 @@ set_dont_use $DONT_USE
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 estimate_parasitics -placement
 
+# Buffer every port, as sign-off asks of each port that switches
+# buffer_ports leaves out inputs that the constraints hold constant, so
+# test_mode gets its buffer by hand.
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell $PORT_BUFFER -net test_mode -buffer_name test_mode_port -net_name test_mode_buffered
+
 # Repair slew, load and fanout, which also builds the scan_en tree
 repair_design
 detailed_placement

@@ -211,8 +211,10 @@ own-checks-bad:
 SIGNOFF_STEPS   := layout sign-off xcheck scan-shift check-floorplan own-checks
 SIGNOFF_SUMMARY := $(FLOW_BUILD)/signoff_summary.txt
 
-# Sign-off needs about 36 GB at four jobs on a block of this size
+# Sign-off needs about 36 GB at four jobs on a block of this size.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_JOBS    ?= 4
+SIGNOFF_FLAGS   ?=
 
 signoff:
 	@mkdir -p $(FLOW_BUILD)
@@ -220,7 +222,7 @@ signoff:
 	 for step in $(SIGNOFF_STEPS); do \
 	   case $$step in \
 	     layout) command="$(MAKE) gds views" ;; \
-	     sign-off) command="$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)" ;; \
+	     sign-off) command="$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" ;; \
 	     xcheck) command="$(MAKE) xcheck" ;; \
 	     scan-shift) command="$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt" ;; \
 	     check-floorplan) command="$(MAKE) check-floorplan" ;; \

@@ -76,14 +76,20 @@ set M6_PITCH 10.8
 set M7_WIDTH 0.544
 set M7_SPACING 0.544
 set M7_PITCH 21.6
+# Puts the last M7 pair over the east bank column, so M8 reaches it
+set M7_OFFSET 15.0
 set M8_WIDTH 1.6
 set M8_SPACING 1.6
-set M8_PITCH 43.2
+# M8 carries no signals; the densest pitch for 1.6 um straps cuts the run to the M9 pins
+set M8_PITCH 6.4
 set M9_WIDTH 1.6
 set M9_SPACING 1.6
 set M9_PITCH 43.2
 set M8_RESISTANCE 8.4e-3
 set M9_RESISTANCE 8.9e-3
+# Grid over the register files
+set QUEUE_M6_PITCH 2.7
+set QUEUE_M7_PITCH 4.32
 
 # Routing layers
 set SIGNAL_LAYERS M2-M7

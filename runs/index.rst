@@ -53,3 +53,12 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 1,078
      - not run
      - 16,362 + 25,366
+   * - `First whole sign-off <signoff_a0.rst>`_
+     - 99b3200
+     - routed, GDS, sign-off
+     - +67.9 (SS)
+     - 0
+     - +3.0 (FF)
+     - 0 after detailed routing
+     - 0 beyond stock classes
+     - 17,513 + 25,366

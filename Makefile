@@ -250,3 +250,13 @@ b0-margins: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef
 	@$(PNR) -exit -threads $(LAYOUT_THREADS) scripts/b0_margins.tcl > $(FLOW_BUILD)/b0_margins.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/b0_margins.log; exit 1; }
 	@grep "^b0:" $(FLOW_BUILD)/b0_margins.log
+
+# Draw the routed layout
+.PHONY: picture-routed
+picture-routed: $(PICTURE_DIR)/layout_routed.png
+
+$(PICTURE_DIR)/layout_routed.png: flow/picture_routed.tcl flow/config.tcl $(FLOW_BUILD)/8_route.odb
+	@mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(PICTURE_DIR) timeout 600 openroad -no_splash -exit flow/picture_routed.tcl \
+	  > $(FLOW_BUILD)/picture_routed.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture_routed.log; exit 1; }
+	@test -s $@

@@ -177,9 +177,9 @@ Power grid
      - 0.544
      - 21.6
    * - M8
-     - mesh
+     - mesh, no signals
      - 1.6
-     - 43.2
+     - 6.4
    * - M9
      - mesh, supply pins of the block
      - 1.6
@@ -188,6 +188,18 @@ Power grid
 Vias from M6 to M7 use a cut pitch of 0.078 um and vias from M8 to M9 a cut
 pitch of 0.114 um, because the default via arrays break the kit's cut
 spacing. Signal routing uses M2 to M7, and clock routing M4 to M7.
+
+The first whole sign-off read 5.85% of static drop on VDD, worst at the two
+register files and at the east bank column, with M8 at a 43.2 um pitch. The
+drop lay in the strap metal. Each register file draws about five times a bank
+macro's current density and was crossed by only two narrow M5 straps, and M8
+stopped 13 um short of the east column. M8 therefore runs at its densest
+pitch, the M7 straps are offset by 15 um so that their last pair lies over the
+east column, and a macro grid adds M6 straps at 2.7 um and M7 straps at
+4.32 um over the register files. The flow's own analysis, with sign-off's
+powers and the kit's resistances, reads 2.00% on VDD and 1.99% on VSS with
+this grid (6.73% and 6.85% before on the same assumptions). Sign-off has not
+run on it yet.
 
 Scan
 ----

@@ -81,10 +81,64 @@ SS, on a gated branch deeper than the others. This is still open.
 Static IR drop read 5.85%, worst at the two register files' supply pins and
 at the east bank column. The flow's own analysis found the drop in the
 strap metal, not the vias, and a denser M8 and a grid over the register
-files brought it to 2.00% by that analysis (commit 6a074d0). Sign-off has
-not yet run on that grid.
+files brought it to 2.00% by that analysis (commit 6a074d0). A sign-off run
+of the power, ir and routing checks on the layout of commit 929a327, rebuilt
+from a clean checkout with that grid, then read 1.80% on VDD and 2.01% on
+VSS, and the router left no violation::
+
+   PASS  power        4 of 4 items passed
+   Percentage drop  : 1.80 %   (VDD)
+   Percentage drop  : 2.01 %   (VSS)
+
+DRC and the rest of sign-off have not run on that grid.
 
 The record check failed because ``runs/signoff.csv`` did not exist yet.
+
+Second whole run
+----------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran again from a clean checkout of
+commit 7942858, with the fixes above for the bench, the scan-out drivers,
+the structure and crossing lists and the port buffers, but with the first
+grid. These checks had finished when this record was written::
+
+   PASS  structure    7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        42 of 42 items passed
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad
+           between: arr_res_valid
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run (99b3200)
+     - Second run (7942858)
+   * - Setup slack, func SS
+     - +67.9 ps
+     - +77.7 ps
+   * - Hold slack, func FF
+     - +3.0 ps
+     - +6.3 ps
+   * - Setup slack, shift SS
+     - +776 ps
+     - +725 ps
+   * - Static IR drop, VDD
+     - 5.85%
+     - 5.69% (same grid)
+
+The port buffer of ``arr_res_valid`` had been taken out by setup repair after
+the tree, because that input feeds the result clock gate's enable directly.
+Placement now buffers every read input that port buffering leaves out and
+keeps all port buffers through later repair (commit 01ffbe2); a layout
+rebuilt to the final stage with it has ``arr_res_valid`` driving one buffer.
+The clock, constraint, IR, routing and record checks of this run had not
+finished when this record was written, and its verdict is not claimed here.
 
 B0 margins
 ----------

@@ -112,6 +112,11 @@ grid. These checks had finished when this record was written::
    FAIL  electrical   12 of 13 items passed
            fail port_buffers: 1 ports meet logic with no buffer or pad
            between: arr_res_valid
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          23 of 23 items passed
+   FAIL  ir           0 of 2 items passed
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +142,11 @@ the tree, because that input feeds the result clock gate's enable directly.
 Placement now buffers every read input that port buffering leaves out and
 keeps all port buffers through later repair (commit 01ffbe2); a layout
 rebuilt to the final stage with it has ``arr_res_valid`` driving one buffer.
-The clock, constraint, IR, routing and record checks of this run had not
-finished when this record was written, and its verdict is not claimed here.
+The port skew of the first run is gone: the clocks check passes with the
+macro clock feeds chosen by latency. IR drop fails as before on the first
+grid (5.69%); the denser grid answers it. The routing and record checks of
+this run had not finished when this record was written, and its verdict is
+not claimed here.
 
 B0 margins
 ----------

@@ -142,8 +142,8 @@ the tree, because that input feeds the result clock gate's enable directly.
 Placement now buffers every read input that port buffering leaves out and
 keeps all port buffers through later repair (commit 01ffbe2); a layout
 rebuilt to the final stage with it has ``arr_res_valid`` driving one buffer.
-The port skew of the first run is gone: the clocks check passes with the
-macro clock feeds chosen by latency. IR drop fails as before on the first
+The port skew of the first run is gone: the clocks check passes on this
+layout, where the result-row registers sit on an ungated leaf of the tree. IR drop fails as before on the first
 grid (5.69%); the denser grid answers it. The routing and record checks of
 this run had not finished when this record was written, and its verdict is
 not claimed here.

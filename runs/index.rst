@@ -62,3 +62,12 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 0 after detailed routing
      - 0 beyond stock classes
      - 17,513 + 25,366
+   * - `Second whole sign-off <signoff_a0.rst>`_
+     - 7942858
+     - routed, GDS, sign-off
+     - +77.7 (SS)
+     - 0
+     - +6.3 (FF)
+     - 0 after detailed routing
+     - 0 beyond stock classes
+     - 17,602 + 25,366

@@ -144,9 +144,17 @@ keeps all port buffers through later repair (commit 01ffbe2); a layout
 rebuilt to the final stage with it has ``arr_res_valid`` driving one buffer.
 The port skew of the first run is gone: the clocks check passes on this
 layout, where the result-row registers sit on an ungated leaf of the tree. IR drop fails as before on the first
-grid (5.69%); the denser grid answers it. The routing and record checks of
-this run had not finished when this record was written, and its verdict is
-not claimed here.
+grid (5.69%); the denser grid answers it. The run ended::
+
+   PASS  routing      5 of 5 items passed
+   SIGNOFF FAIL thrymr_mxd (not signed off): 26 passed; failed: ir, electrical
+
+``make signoff`` took 108 minutes, 6,481 s of it in sign-off. Of the own
+checks that it runs after sign-off, the reset X check, the scan shift through
+all 16 chains of the final netlist and the floorplan check passed; the target
+checks failed on the macro clock pins (93.3 ps from the register mean at SS
+against the flow's own 60 ps bound). ``runs/signoff.csv`` holds this run's
+main figures, written by sign-off's ``--record``.
 
 B0 margins
 ----------

@@ -103,3 +103,10 @@ max = 70
 [[goal]]
 figure = "bench_forward_cycles"
 max = 4
+
+# outline frozen with the RTL: 217.08 x 434.16 um, a 1:2 rectangle sized for
+# 46% utilization of the placed design
+[[goal]]
+figure = "die_area_um2"
+min = 93300
+max = 94250

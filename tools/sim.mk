@@ -48,3 +48,10 @@ scan-shift-bad: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	  grep -E "^ +$(SCAN_BAD_CHAIN) " $(SCAN_DIR)/$$fault.log; \
 	  echo "scan-shift-bad: the $$fault on chain $(SCAN_BAD_CHAIN) was caught"; \
 	done
+
+# Bench runs on patched copies
+BENCH_SIM         ?= $(SIM_RUN)
+BENCH_SIM_MODELS  ?= tests/models/icg_model.v $(sort $(wildcard macros/*.v))
+BENCH_SIM_THREADS ?= 4
+
+bench-bad bench-survivors: export SIM_THREADS = $(BENCH_SIM_THREADS)

@@ -260,3 +260,15 @@ $(PICTURE_DIR)/layout_routed.png: flow/picture_routed.tcl flow/config.tcl $(FLOW
 	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(PICTURE_DIR) timeout 600 openroad -no_splash -exit flow/picture_routed.tcl \
 	  > $(FLOW_BUILD)/picture_routed.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture_routed.log; exit 1; }
 	@test -s $@
+
+# Show that bench checks fail on bad inputs, and rerun the surviving mutants
+BENCH_BAD_DIR ?= build/bench_bad
+
+.PHONY: bench-bad bench-survivors
+bench-bad:
+	python3 scripts/bench_bad.py --simulator "$(BENCH_SIM)" $(addprefix --model ,$(BENCH_SIM_MODELS)) \
+	  --cases tests/cases/bench_bad.json --work $(BENCH_BAD_DIR)
+
+bench-survivors:
+	python3 scripts/bench_bad.py --survivors --simulator "$(BENCH_SIM)" $(addprefix --model ,$(BENCH_SIM_MODELS)) \
+	  --cases tests/cases/bench_bad.json --work $(BENCH_BAD_DIR)

@@ -264,6 +264,56 @@ module thrymr_mxd_tb;
     return rst_n === 1'b1 && cycle > rst_rise_cycle + 1;
   endfunction
 
+  // rst_n between clk edges
+  // A change in the low phase of clk is booked as one at the last falling
+  // edge, and a change in the high phase as one at the next falling edge.
+  // The same rising edges sample it in either case.
+  function automatic void engine_reset_assert_now(int length);
+    rst_n = 0;
+    rst_fall_cycle = cycle + 1;
+    rst_length = length;
+    rst_request = 0;
+    rst_rise_cycle = 1 << 30;
+    quiet_from = cycle + 1;
+    engine_reset_begin();
+    note($sformatf("rst_n asserted at %0.3f ns, %0.3f ns into the clk period, for %0d cycles", $realtime,
+                   clk_phase_ns(), length));
+  endfunction
+
+  function automatic void engine_reset_release_now();
+    int rise = clk === 1'b1 ? cycle + 1 : cycle;
+    int r_edge = rise + 2;
+    rst_n = 1;
+    rst_rise_cycle = rise;
+    engine_release_time = $realtime;
+    l2.release_at(r_edge + pick_skew(skew_l2));
+    store_path.release_at(r_edge + pick_skew(skew_store_path));
+    array.release_at(r_edge + pick_skew(skew_array));
+    note($sformatf("rst_n released at %0.3f ns, %0.3f ns into the clk period, R at edge %0d", $realtime,
+                   clk_phase_ns(), r_edge));
+  endfunction
+
+  // time since the last falling clk edge
+  function automatic real clk_phase_ns();
+    real t = $realtime;
+    return t - period_ns * $floor(t / period_ns + 1.0e-6);
+  endfunction
+
+  // within 20 ps of a clk edge
+  // Changes of rst_n are kept out of this window to avoid a race over which
+  // rising edge samples them.
+  function automatic bit near_clk_edge();
+    real phase = clk_phase_ns();
+    real low = period_ns - $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    return phase < 0.02 || phase > period_ns - 0.02 || (phase > low - 0.02 && phase < low + 0.02);
+  endfunction
+
+  // ready, valid and credit outputs low
+  function automatic bit engine_outputs_low();
+    return disp_ready === 1'b0 && snot_ready === 1'b0 && disp_ack_valid === 1'b0 && l2_req_valid === 1'b0 &&
+           l2_rsp_credit === 1'b0 && arr_cmd_valid === 1'b0 && arr_op_valid === 1'b0;
+  endfunction
+
   // ------------------------------------------------------------------
   // reset checks
 
@@ -782,6 +832,7 @@ module thrymr_mxd_tb;
     int         waits;
     int         start_hcycle;
     int         end_hcycle;
+    realtime    start_time;
     realtime    end_time;
   endclass
 
@@ -821,8 +872,8 @@ module thrymr_mxd_tb;
     x.done = 1;
     x.rdata = rdata;
     x.end_hcycle = hcycle;
-    if (!x.sel || x.write == 0 || !is_ctrl(x)) return;
     x.end_time = $realtime + 2.0;
+    if (!x.sel || x.write == 0 || !is_ctrl(x)) return;
     if (!engine_out_of_reset()) return;
 
     // IN_RESET can read 1 for up to 3 hclk cycles after R. A write that ends
@@ -951,6 +1002,7 @@ module thrymr_mxd_tb;
       ahb_addr = ahb_queue.pop_front();
       ahb_addr.started = 1;
       ahb_addr.start_hcycle = hcycle;
+      ahb_addr.start_time = $realtime + 2.0;
       if (hreset_trigger == ahb_addr) hreset_trigger_at = hcycle + hreset_trigger_delay;
     end
 
@@ -2442,6 +2494,196 @@ module thrymr_mxd_tb;
       finish_checks(2'b11);
     endtask
 
+    // ------------------------------------------------------------------
+    // rst_n between clock edges
+
+    function automatic bit output_high(int which);
+      case (which)
+        0: return l2_rsp_credit === 1'b1;
+        1: return l2_req_valid === 1'b1;
+        2: return arr_op_valid === 1'b1;
+        3: return arr_cmd_valid === 1'b1;
+        4: return disp_ack_valid === 1'b1;
+        default: return disp_ready === 1'b1 && snot_ready === 1'b1;
+      endcase
+    endfunction
+
+    // Assert rst_n between clock edges while the output named is high, and
+    // judge the outputs 10 ps later. They must already be low, because rst_n
+    // is asynchronous and no clock edge has cleared the registers behind them.
+    task automatic reset_while_high(int which, string what, int length);
+      int start = cycle;
+      while (!output_high(which) || near_clk_edge()) begin
+        #(0.07 + 0.001 * real'(rand_range(0, 90)));
+        if (cycle - start > 3000) fail($sformatf("%s did not rise before the planned engine reset", what));
+      end
+      engine_reset_assert_now(length);
+      #0.01;
+      if (!engine_outputs_low())
+        fail({$sformatf("outputs not low right after rst_n fell with %s high: disp_ready %b snot_ready %b", what,
+                        disp_ready, snot_ready),
+              $sformatf(" disp_ack_valid %b l2_req_valid %b l2_rsp_credit %b arr_cmd_valid %b arr_op_valid %b",
+                        disp_ack_valid, l2_req_valid, l2_rsp_credit, arr_cmd_valid, arr_op_valid)});
+      while (engine_reset_busy()) @(posedge clk);
+      tick(8);
+    endtask
+
+    // ------------------------------------------------------------------
+    // CTRL writes ending near an edge of rst_n
+    //
+    // IN_RESET follows the engine reset within 3 hclk cycles. A CTRL write
+    // made while IN_RESET reads 1 has no wait states, becomes the pending
+    // mode and takes effect whole once the engine leaves reset. Any other
+    // CTRL write that meets the reset takes effect whole or leaves 0x3. Out
+    // of reset, a CTRL read behind a write ends within 20 hclk cycles of the
+    // later of the write and R, and returns the written value. A write ending
+    // 2 clk + 4 hclk or more after rst_n rises also arms the ENABLE timing
+    // check in ahb_complete. The open cases are listed in tb/pending.txt.
+
+    // Push a CTRL write and a CTRL read behind it, and change rst_n `lead`
+    // ns before the rising hclk edge that ends the data phase of the write
+    // (after it when `lead` is negative). A transfer pushed just after a
+    // falling hclk edge has its address phase at the second rising edge and
+    // its data phase ends 4 ns later, with no idle cycles or wait states.
+    task automatic ctrl_write_near_rst(bit rising, real lead, bit [1:0] value, int length,
+                                       output AhbXfer write_x, output AhbXfer read_x,
+                                       output realtime rst_time);
+      realtime push_time;
+      realtime end_time;
+      @(negedge hclk);
+      #0.1;
+      push_time = $realtime;
+      end_time = push_time + 9.9;
+      while (end_time - lead < $realtime + 0.3) begin
+        push_time += 4.0;
+        end_time += 4.0;
+      end
+      rst_time = end_time - lead;
+      if (rst_time < push_time) begin
+        #(rst_time - $realtime);
+        while (near_clk_edge()) #0.013;
+        rst_time = $realtime;
+        if (rising) engine_reset_release_now();
+        else engine_reset_assert_now(length);
+        #(push_time - $realtime);
+      end else begin
+        #(push_time - $realtime);
+      end
+      write_x = ahb_push(1, REG_CTRL, 32'(value));
+      read_x = ahb_push(0, REG_CTRL, 0);
+      if (rst_time >= push_time) begin
+        #(rst_time - $realtime);
+        while (near_clk_edge()) #0.013;
+        rst_time = $realtime;
+        if (rising) engine_reset_release_now();
+        else engine_reset_assert_now(length);
+      end
+    endtask
+
+    // wait out the reset, then check CTRL
+    task automatic check_mode_after(bit [1:0] value, bit may_be_lost, string what);
+      bit [31:0] data;
+      while (engine_reset_busy()) @(posedge clk);
+      poll_reg(REG_STATUS, 0, 32'h2, 60, {what, ": IN_RESET after the engine reset"});
+      ahb_read(REG_CTRL, data);
+      if (verbose || may_be_lost) note($sformatf("%s: CTRL reads %08h after the reset", what, data));
+      if (data != 32'(value) && !(may_be_lost && data == CTRL_RESET))
+        fail($sformatf("%s: CTRL reads %08h, expected %0h%s", what, data, value, may_be_lost ? " or 3" : ""));
+      check_enable_matches(data, what);
+    endtask
+
+    // CTRL write ending near the release
+    // The write takes effect whether IN_RESET still reads 1 or the engine is
+    // already out of reset.
+    task automatic ctrl_write_near_release(real lead, bit [1:0] value);
+      AhbXfer  write_x;
+      AhbXfer  read_x;
+      realtime rise_time;
+      realtime latest;
+      real     limit_ns = real'(ctrl_wait_limit() + 3) * 4.0;
+      string   what;
+      engine_reset_assert_now(1 << 20);
+      poll_reg(REG_STATUS, 32'h2, 32'h2, 40, "IN_RESET before a CTRL write near the release");
+      htick(rand_range(0, 2));
+      ctrl_write_near_rst(1, lead, value, 0, write_x, read_x, rise_time);
+      ahb_wait(read_x, 1000);
+      what = $sformatf("CTRL write of %0h ending %0.3f ns after rst_n rose (%0.3f ns into the clk period, %0d waits)",
+                       value, write_x.end_time - rise_time, clk_phase_at(rise_time), write_x.waits);
+      note(what);
+      if (write_x.aborted || read_x.aborted) fail({what, ": transfer aborted without hresetn"});
+      if (read_x.rdata != 32'(value))
+        fail($sformatf("%s: the CTRL read behind it returned %08h", what, read_x.rdata));
+      latest = write_x.end_time > rise_time + 2.0 * period_ns ? write_x.end_time : rise_time + 2.0 * period_ns;
+      if (read_x.end_time > latest + limit_ns)
+        fail($sformatf("%s: the CTRL read behind it ended %0.3f ns after the later of the write and R", what,
+                       read_x.end_time - latest));
+      check_mode_after(value, 0, what);
+    endtask
+
+    // CTRL write ending near the assertion
+    // A write whose transfer starts 4 hclk cycles or more after rst_n falls
+    // is made while IN_RESET reads 1 and must take effect. An earlier one
+    // may also leave 0x3.
+    task automatic ctrl_write_near_assertion(real lead, bit [1:0] value);
+      AhbXfer  write_x;
+      AhbXfer  read_x;
+      realtime fall_time;
+      bit      in_reset_write;
+      string   what;
+      ctrl_write_near_rst(0, lead, value, 48, write_x, read_x, fall_time);
+      ahb_wait(read_x, 1000);
+      in_reset_write = write_x.start_time >= fall_time + 4.0 * 4.0;
+      what = $sformatf("CTRL write of %0h ending %0.3f ns after rst_n fell (%0.3f ns into the clk period, %0d waits)",
+                       value, write_x.end_time - fall_time, clk_phase_at(fall_time), write_x.waits);
+      note(what);
+      if (write_x.aborted || read_x.aborted) fail({what, ": transfer aborted without hresetn"});
+      if (write_x.end_time >= engine_release_time && rst_n === 1'b1)
+        fail({what, ": the engine left reset before the write ended"});
+      if (in_reset_write && (write_x.waits != 0 || read_x.waits != 0 || read_x.rdata != 32'(value)))
+        fail($sformatf("%s: made while IN_RESET reads 1, write had %0d wait states, read %0d and returned %08h",
+                       what, write_x.waits, read_x.waits, read_x.rdata));
+      check_mode_after(value, !in_reset_write, what);
+    endtask
+
+    function automatic real clk_phase_at(realtime t);
+      return t - period_ns * $floor(t / period_ns + 1.0e-6);
+    endfunction
+
+    // Set the AHB idle share and the ready check at every point, and loop
+    // over integers. In a Verilator build, an idle share set
+    // once before two loops over reals was read at its old value in the
+    // second loop, and the transfers started late.
+    task automatic ctrl_writes_near_release(real first, real step, int count, inout int points);
+      for (int k = 0; k < count; k++) begin
+        ahb_idle_pct = 0;
+        skip_ready_rise_check = 1;
+        ctrl_write_near_release(first + step * real'(k), 2'(points % 3));
+        points++;
+      end
+    endtask
+
+    task automatic ctrl_writes_near_assertion(real first, real step, int count, inout int points);
+      for (int k = 0; k < count; k++) begin
+        ahb_idle_pct = 0;
+        skip_ready_rise_check = 1;
+        ctrl_write_near_assertion(first + step * real'(k), 2'(points % 3));
+        points++;
+      end
+    endtask
+
+    task automatic ctrl_writes_near_reset_edges();
+      real window = 2.0 * period_ns + 4.0 * 4.0;
+      real shift = 0.29 * real'(seed % 5);
+      int  points = 0;
+      note($sformatf("CTRL writes ending within %0.3f ns (2 clk + 4 hclk) of an edge of rst_n", window));
+      ctrl_writes_near_release(-6.0 + shift, 1.31, int'($ceil((window + 12.0) / 1.31)), points);
+      ctrl_writes_near_assertion(-window - 1.0 + shift, 1.57, int'($ceil((2.0 * window + 9.0) / 1.57)), points);
+      note($sformatf("%0d CTRL writes near an edge of rst_n", points));
+      ahb_idle_pct = 20;
+      skip_ready_rise_check = 0;
+      set_ctrl(2'b11);
+    endtask
+
     // engine reset alone in mid-traffic
     task automatic test_engine_reset();
       bit [37:0] base;
@@ -2501,6 +2743,7 @@ module thrymr_mxd_tb;
         Instr     store;
         CoreStore core;
         int       row = 5 + 17 * k;
+        int       cut_cycle;
         l2.latency_min = 40;
         l2.latency_max = 90;
         base = fresh_region();
@@ -2508,6 +2751,7 @@ module thrymr_mxd_tb;
         while (store.n_requested < row + 8) @(posedge clk);
         if (store.n_answered >= store.n_requested) fail("bench L2 answered every write before the reset");
         engine_reset(4 + k);
+        cut_cycle = cycle;
         l2.latency_min = 2;
         l2.latency_max = 20;
         core = push_core(base + 38'(row), 0, 3);
@@ -2520,6 +2764,11 @@ module thrymr_mxd_tb;
         if (!core.done) fail("LOAD finished before the older core store was done");
         if (load.value[row] != core.data)
           fail($sformatf("LOAD row %0d after the reset missed the core store", row));
+        // Read the line again after the longest L2 latency. No write of the
+        // cut STORE may land after the core store, however late its answer
+        // would have been due.
+        while (cycle < cut_cycle + 100) @(posedge clk);
+        check_line(base + 38'(row), core.data, "core store's line after a STORE cut by the engine reset");
       end
 
       note("engine reset while notices wait on a full window of replays");
@@ -2532,6 +2781,22 @@ module thrymr_mxd_tb;
       engine_reset(5);
       random_traffic(400);
       engine_reset(4);
+
+      note("rst_n asserted between clock edges while an output is high");
+      rst_request = 5;
+      while (rst_n !== 1'b1) @(posedge clk);
+      reset_while_high(0, "l2_rsp_credit", 4 + rand_range(0, 3));
+      reset_while_high(5, "disp_ready and snot_ready", 4 + rand_range(0, 3));
+      void'(push_load(2, fresh_region(), 1));
+      reset_while_high(1, "l2_req_valid", 4 + rand_range(0, 3));
+      void'(push_compute(3, 4, 5));
+      reset_while_high(2, "arr_op_valid", 4 + rand_range(0, 3));
+      array.ready_pct = 0;
+      void'(push_compute(6, 7, 7));
+      reset_while_high(3, "arr_cmd_valid", 4 + rand_range(0, 3));
+      array.ready_pct = 100;
+      void'(push_barrier());
+      reset_while_high(4, "disp_ack_valid", 4 + rand_range(0, 3));
       load_all_tiles();
 
       note("error bits survive an engine reset");
@@ -2642,6 +2907,8 @@ module thrymr_mxd_tb;
       load = push_load(2, fresh_region(), 1);
       wait_for(load);
       skip_ready_rise_check = 0;
+
+      ctrl_writes_near_reset_edges();
 
       note("ENABLE at 0, then rst_n alone");
       set_ctrl(2'b10);

@@ -261,6 +261,80 @@ $(PICTURE_DIR)/layout_routed.png: flow/picture_routed.tcl flow/config.tcl $(FLOW
 	  > $(FLOW_BUILD)/picture_routed.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture_routed.log; exit 1; }
 	@test -s $@
 
+# Cell growth and hand-off views, from finished layouts only
+.PHONY: cell-growth handoff
+
+# Account for the cells that layout added to the synthesized netlist
+CELL_GROWTH_DIR ?= build/cell_growth
+
+cell-growth:
+	@for file in $(FLOW_BUILD)/final.def $(FLOW_BUILD)/8_route.hold_cells $(NETLIST); do \
+	  test -s $$file || { echo "cell-growth: $$file is missing; build the layout first"; exit 1; }; done
+	@mkdir -p $(CELL_GROWTH_DIR)
+	@python3 scripts/cell_growth.py --def $(FLOW_BUILD)/final.def --netlist $(NETLIST) \
+	  --hold-cells $(FLOW_BUILD)/8_route.hold_cells --repeater-pitch 50 --repeater-pitch 100 \
+	  --csv $(CELL_GROWTH_DIR)/cell_growth.csv > $(CELL_GROWTH_DIR)/cell_growth.txt 2>&1; status=$$?; \
+	 cat $(CELL_GROWTH_DIR)/cell_growth.txt; exit $$status
+
+# Hand-off set of one stepping: GDS, abstract, timing models at SS, TT and FF,
+# netlist, parasitics, the modes' constraints and a manifest. It reads the
+# final files of the stepping's layout and never builds them, so that a
+# changed layout script cannot start a layout run from here.
+HANDOFF_LEVEL   ?= a0
+HANDOFF_SOURCE  ?= $(if $(filter b0,$(HANDOFF_LEVEL)),$(or $(B0_BUILD),build/b0),$(FLOW_BUILD))
+HANDOFF_DIR     ?= build/handoff/$(HANDOFF_LEVEL)
+HANDOFF_MODES   ?= $(if $(filter b0,$(HANDOFF_LEVEL)),$(DESIGN)_b0_func $(DESIGN)_b0_shift,$(DESIGN)_func $(DESIGN)_shift)
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := slow:SS typical:TT fast:FF
+HANDOFF_FINAL   := final.def final.gds final.v final.spef 9_final.odb
+HANDOFF_WORK    := $(HANDOFF_DIR)/work
+HANDOFF_STAMP   := $(HANDOFF_WORK)/final_files.txt
+HANDOFF_MODEL   := $(HANDOFF_DIR)/$(firstword $(HANDOFF_MODES))_model.sdc
+HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(firstword $(subst :, ,$(corner))).lib)
+HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds v spef lef) $(HANDOFF_LIBS) \
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc) $(HANDOFF_MODEL)
+
+handoff: $(HANDOFF_FILES)
+	@python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --level $(HANDOFF_LEVEL) --source $(HANDOFF_SOURCE) \
+	  $(addprefix --mode ,$(HANDOFF_MODES)) $(addprefix --corner ,$(HANDOFF_CORNERS))
+
+# Note the final files' sizes and dates, and rewrite the note only when they change
+$(HANDOFF_STAMP): FORCE
+	@case "$(HANDOFF_LEVEL)" in a0|b0) ;; *) echo "handoff: HANDOFF_LEVEL is a0 or b0, not $(HANDOFF_LEVEL)"; exit 1 ;; esac
+	@for file in $(addprefix $(HANDOFF_SOURCE)/,$(HANDOFF_FINAL)); do \
+	  test -s $$file || { echo "handoff: $$file is missing; build the $(HANDOFF_LEVEL) layout first"; exit 1; }; done
+	@mkdir -p $(@D)
+	@stat -L -c '%n %s %Y' $(addprefix $(HANDOFF_SOURCE)/,$(HANDOFF_FINAL)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: final files of $(HANDOFF_SOURCE) changed"; fi
+
+# Copy the layout, netlist and parasitics
+$(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds v spef): $(HANDOFF_DIR)/$(DESIGN).%: $(HANDOFF_STAMP)
+	@cp $(HANDOFF_SOURCE)/final.$* $@.part && mv $@.part $@
+	@echo "handoff: $@ from $(HANDOFF_SOURCE)/final.$*"
+
+# Write each mode flat on the final layout; the first mode also gives the models' constraints
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc \
+    flow/handoff_sdc.tcl $(FINISH_COMMON) $(SDC_FILES) $(HANDOFF_STAMP)
+	@rm -f $@ $(if $(filter $*,$(firstword $(HANDOFF_MODES))),$(HANDOFF_MODEL))
+	@FLOW_BUILD=$(HANDOFF_SOURCE) HANDOFF_SDC=constraints/$*.sdc HANDOFF_OUT=$@ \
+	 $(if $(filter $*,$(firstword $(HANDOFF_MODES))),HANDOFF_MODEL_OUT=$(HANDOFF_MODEL)) \
+	 $(PNR) -exit -threads $(HANDOFF_THREADS) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$*_sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$*_sdc.log; rm -f $@; exit 1; }
+	@grep "^handoff:" $(HANDOFF_WORK)/$*_sdc.log
+$(HANDOFF_MODEL): $(HANDOFF_DIR)/$(firstword $(HANDOFF_MODES)).sdc
+	@test -s $@
+
+# Timing models, one session a corner, and the abstract with the first
+$(HANDOFF_LIBS): $(HANDOFF_DIR)/$(DESIGN)_%.lib: flow/views.tcl $(FINISH_COMMON) $(HANDOFF_MODEL) $(HANDOFF_STAMP)
+	@rm -f $@
+	@start=$$(date +%s); \
+	 VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(HANDOFF_MODEL) FLOW_BUILD=$(HANDOFF_SOURCE) \
+	   $(PNR) -exit -threads $(HANDOFF_THREADS) flow/views.tcl > $(HANDOFF_WORK)/views_$*.log 2>&1; status=$$?; \
+	 echo "handoff: $* view took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	 if [ $$status -ne 0 ] || [ ! -s $@ ]; then tail -20 $(HANDOFF_WORK)/views_$*.log; rm -f $@; exit 1; fi
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/$(DESIGN)_$(firstword $(subst :, ,$(firstword $(HANDOFF_CORNERS)))).lib
+	@test -s $@
+
 # Show that bench checks fail on bad inputs, and rerun the surviving mutants
 BENCH_BAD_DIR ?= build/bench_bad
 

@@ -2,8 +2,19 @@
 
 source [file join [file dirname [info script]] config_finish.tcl]
 set corner $::env(VIEW_CORNER)
-set views [file join $BUILD views]
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : [file join $BUILD views]}]
 file mkdir $views
+
+# Take the hand-off's model constraints when given
+if {[info exists ::env(VIEW_SDC)]} {
+  set VIEW_SDC $::env(VIEW_SDC)
+}
+
+# The hand-off adds a typical view to the two flow corners
+set CORNER_TAG(typical) TT
+if {![info exists CORNER_TAG($corner)]} {
+  error "views: no kit corner for $corner"
+}
 
 # Read the kit at this corner alone, so that no other corner's delays mix in
 read_lef $TECH_LEF

@@ -15,3 +15,4 @@ compute array.
   written from it.
 * `Design review <design_review.html>`_ (``design_review.rst``) lists the faults
   found in the plan, their fixes and the runs that cover them.
+* `Integration <integration.html>`_ (``integration.rst``) guides the chip integrator.

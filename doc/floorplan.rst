@@ -201,6 +201,94 @@ powers and the kit's resistances, reads 2.00% on VDD and 1.99% on VSS with
 this grid (6.73% and 6.85% before on the same assumptions). Sign-off has not
 run on it yet.
 
+Clock tree
+----------
+
+The tree is built on the registers of each clock with BUFx12 buffers, wires
+estimated on M5, a skew target of 25 ps and clusters of 24 sinks within
+40 um. Clock gates are balanced with the free branches by the tree builder.
+
+Clock slew
+~~~~~~~~~~
+
+Clock nets must stay within 90 ps at every corner, in A0 and in B0. Sign-off's
+A0 slew check applies the data limit of 120 ps to every pin, so the clock limit
+is held by the flow and by the own clock check, which reads every pin on a
+clock net with sign-off's parasitics. The routed layouts before this check
+passed the registers' clock pins at 85.7 ps, but the input pins of the buffers
+below the largest clock gates read up to 98 ps with sign-off's parasitics,
+because one ICGx2 or one buffer drove the top net of a gated branch that
+spans about 95 x 130 um.
+
+After the tree, every driver of a clock net whose sinks exceed 78 ps at the
+slow corner on global routes is upsized (ICGx2 to ICGx5, BUFx12 to BUFx24), in
+up to four rounds. The 12 ps under the limit covers detailed routing and the
+difference between the global-route estimate and the extraction. The flow's
+final extraction gives the cut layers the kit's via resistance, which the
+technology LEF leaves out. It then reads clock slew within about 2% of
+sign-off's extraction, against about 5% low without it.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+The SRAM clock pins are taken off the clock nets before the tree is built,
+because the tree builder would otherwise put them on a macro tree of their
+own, clocked far from the registers. Each pin is then hung on a BUFx12 of its
+own and fed from the ungated part of the register tree. The feed is chosen in
+a few rounds on global routes: each round times every pin, fits the delay from
+feed to pin against distance, and moves the pin to the feed predicted to land
+nearest the registers' mean latency. A pin that no feed brings within 20 ps
+goes on its latest early feed, reaching up to 300 um where every near feed is
+late, and BUFx2 delay buffers are put in front of its buffer, as many as the
+delay seen per buffer at that pin calls for, until it lands within 10 ps. The
+pin's buffer and its delay buffers stand halfway between the feed and the
+pin.
+
+The bound on a pin's offset from the registers' mean follows from the SRAM
+paths. An SRAM clocked late by d gains d on setup into the macro and on hold
+out of it, and loses d on setup out of the macro and on hold into it. The
+table gives the worst slack of each class with the offset taken out, so that
+each figure is the offset that class can absorb. It was read by
+``make sram-paths`` on run 7942858 (sign-off's SPEF extraction rules, typical
+SRAM views, so estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Corner
+     - Limits an offset that is
+     - Worst slack at zero offset (ps)
+     - Macro
+   * - Setup into the SRAM
+     - SS
+     - early
+     - 84.9
+     - bank 0 low
+   * - Setup out of the SRAM
+     - SS
+     - late
+     - 195.6
+     - bank 4 high
+   * - Hold out of the SRAM
+     - FF
+     - early
+     - 182.7
+     - bank 1 low
+   * - Hold into the SRAM
+     - FF
+     - late
+     - 18.8 after hold repair
+     - command queue high
+
+Setup into the bank macros therefore binds an early pin at about 85 ps. Hold
+into the SRAMs is mended by hold buffers at any offset, but every picosecond of
+late offset costs buffers on the address, data and enable inputs of the
+macro, so a late offset is held to the same bound. The flow's bound,
+``SRAM_CLOCK_OFFSET_MAX`` in ``flow/config_finish.tcl``, is 60 ps at either
+corner. It keeps 25 ps under the derived 85 ps for on-chip variation on the
+clock path and for extraction.
+
 Scan
 ----
 

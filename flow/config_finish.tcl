@@ -8,6 +8,8 @@ set CORNERS {slow fast}
 set CORNER_TAG(slow) SS
 set CORNER_TAG(fast) FF
 set RC_RULES $PLATFORM/rcx_patterns.rules
+# Via resistance in ohms, as the kit's wire estimates take it
+set VIA_RESISTANCE {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 
 # Clock tree
 # Estimate clock wires on M5 (19 ohm/um) rather than the platform's 51 ohm/um average.
@@ -21,6 +23,30 @@ set MACRO_CLOCK_PINS {clk rclk wclk}
 set MACRO_CLOCK_BUFFER BUFx12_ASAP7_75t_L
 # Delay element in front of an SRAM clock buffer whose feed comes early
 set MACRO_DELAY_BUFFER BUFx2_ASAP7_75t_L
+# First guess of one delay buffer's delay at the slow corner, and the most
+# that one SRAM clock pin takes
+set MACRO_DELAY_STEP 17.0
+set MACRO_DELAY_MAX 12
+# Reach of an early feed for an SRAM pin whose near feeds all come late
+set MACRO_FEED_REACH_EARLY 300
+# Share of the way from the feed to the SRAM pin at which the pin's buffers
+# stand. At 0.7 the feed's long wire gave the first delay buffer 115 ps of
+# slew, so they stand halfway.
+set MACRO_BUFFER_SHARE 0.5
+
+# Clock slew at the slow corner on global routes, held below the 90 ps
+# limit for the difference that detailed routing and extraction make, and
+# the next size of each clock driver
+set CLOCK_SLEW_TARGET 78
+set CLOCK_UPSIZE {
+  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
+  BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
 
 # Repair after the tree
 set CTS_SETUP_MARGIN 0

@@ -45,6 +45,14 @@ proc load_timing {} {
   set_wire_rc -clock -layer $::CTS_WIRE_LAYER
 }
 
+# Give the cut layers the kit's via resistance before extraction. The
+# technology LEF has none, so extraction would leave the vias out.
+proc set_via_resistance {} {
+  foreach {layer ohms} $::VIA_RESISTANCE {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

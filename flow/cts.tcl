@@ -79,6 +79,29 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Put an SRAM pin's own buffer, and the delay buffers in front of it, at a
+# fixed share of the way from the feed to the pin, so that the feed and the
+# own buffer split the distance and the fitted delay stays comparable
+proc place_macro_chain {iterm buffer} {
+  set chain [list $buffer]
+  set inst $buffer
+  while {1} {
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    set previous [$driver getInst]
+    if {![string match "[$buffer getName]_delay_*" [$previous getName]]} { break }
+    lappend chain $previous
+    set inst $previous
+  }
+  lassign [iterm_center $driver] x0 y0
+  lassign [iterm_center $iterm] x1 y1
+  set x [expr {round($x0 + $::MACRO_BUFFER_SHARE * ($x1 - $x0))}]
+  set y [expr {round($y0 + $::MACRO_BUFFER_SHARE * ($y1 - $y0))}]
+  foreach cell $chain {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+}
+
 # Mean latency of the registers of a clock (every tenth), clock gates left out
 proc register_mean {clock corner} {
   set times {}
@@ -179,6 +202,7 @@ set ys {}
 set tried {}
 set_global_routing_layer_adjustment $SIGNAL_LAYERS $LAYER_ADJUSTMENT
 for {set round 1} {$round <= $rounds} {incr round} {
+  foreach entry $macro_buffers { place_macro_chain {*}[lrange $entry 0 1] }
   detailed_placement
   load_timing
   global_route -allow_congestion
@@ -255,16 +279,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   if {!$moved} { break }
 }
-# A pin that no feed brings within 30 ps of the mean goes on its nearest
-# early feed, with delay buffers put in front of its buffer one at a time
-# until it lands within 20 ps
+
+# A pin that no feed brings within 20 ps of the mean goes on its latest
+# early feed, and delay buffers go in front of its buffer until it lands
+# within 10 ps. Each round adds as many as the delay one buffer was seen to
+# add at that pin calls for, and takes some off where the pin overshot.
 set delay_master [[ord::get_db] findMaster $MACRO_DELAY_BUFFER]
 set delayed {}
 foreach entry $plan {
   lassign $entry iterm buffer root_name clock mean
   set history [dict get $tried [$buffer getName]]
   set feed [[$buffer findITerm A] getNet]
-  if {abs([dict get $history [$feed getName]]) <= 30} { continue }
+  if {abs([dict get $history [$feed getName]]) <= 20} { continue }
   set best ""
   set best_offset -1e9
   dict for {name offset} $history {
@@ -273,7 +299,32 @@ foreach entry $plan {
       set best_offset $offset
     }
   }
-  if {$best eq ""} { continue }
+  set measured 1
+  if {$best eq ""} {
+    # Take the latest feed that the fitted delay puts at least 20 ps early,
+    # reaching further than the rounds above where every near feed is late
+    lassign [iterm_center $iterm] x y
+    set root [$block findNet $root_name]
+    foreach net [clock_buffer_nets $root] {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { continue }
+      lassign [iterm_center $driver] dx dy
+      set distance [um [expr {abs($dx - $x) + abs($dy - $y)}]]
+      if {$distance > $MACRO_FEED_REACH_EARLY} { continue }
+      set time [clock_arrival [iterm_name $driver] $clock $slow]
+      if {$time eq ""} { continue }
+      set offset [expr {$time + $a + $b * $distance + $c * $distance * $distance - $mean}]
+      if {$offset < -20 && $offset > $best_offset} {
+        set best [$net getName]
+        set best_offset $offset
+      }
+    }
+    set measured 0
+  }
+  if {$best eq ""} {
+    puts "flow: no early feed for [iterm_name $iterm], left at [dict get $history [$feed getName]] ps"
+    continue
+  }
   if {$best ne [$feed getName]} {
     set net [$block findNet $best]
     lassign [iterm_center $iterm] x y
@@ -283,39 +334,68 @@ foreach entry $plan {
     $buffer setLocation [expr {($dx + $x) / 2}] [expr {($dy + $y) / 2}]
     $buffer setPlacementStatus PLACED
   }
-  dict set delayed [$buffer getName] [list $iterm $buffer $clock $best_offset 0]
+  if {!$measured} { set best_offset "" }
+  dict set delayed [$buffer getName] [list $iterm $buffer $clock $best_offset {} $MACRO_DELAY_STEP]
 }
-for {set round 1} {$round <= 4 && [dict size $delayed]} {incr round} {
-  set added 0
+foreach entry $macro_buffers { place_macro_chain {*}[lrange $entry 0 1] }
+set serial 0
+for {set round 1} {$round <= 6 && [dict size $delayed]} {incr round} {
+  set changed 0
   dict for {name state} $delayed {
-    lassign $state iterm buffer clock offset count
-    if {$offset >= -20 || $count >= 4} { continue }
-    incr count
-    set feed [[$buffer findITerm A] getNet]
-    set delay [odb::dbInst_create $block $delay_master ${name}_delay_$count]
-    set net [odb::dbNet_create $block clknet_macro_[string range $name 13 end]_delay_$count]
-    $net setSigType CLOCK
-    $delay setLocation {*}[$buffer getLocation]
-    $delay setPlacementStatus PLACED
-    [$buffer findITerm A] disconnect
-    [$delay findITerm A] connect $feed
-    [$delay findITerm Y] connect $net
-    [$buffer findITerm A] connect $net
-    dict set delayed $name [list $iterm $buffer $clock $offset $count]
-    incr added
+    lassign $state iterm buffer clock offset cells step
+    if {$offset eq ""} {
+      # Time a feed chosen by the fitted delay before padding it
+    } elseif {$offset < -10 && [llength $cells] < $MACRO_DELAY_MAX} {
+      set count [expr {max(1, min(round(-$offset / $step), $MACRO_DELAY_MAX - [llength $cells]))}]
+      for {set i 0} {$i < $count} {incr i} {
+        set feed [[$buffer findITerm A] getNet]
+        set delay [odb::dbInst_create $block $delay_master ${name}_delay_[incr serial]]
+        set net [odb::dbNet_create $block clknet_macro_delay_$serial]
+        $net setSigType CLOCK
+        $delay setLocation {*}[$buffer getLocation]
+        $delay setPlacementStatus PLACED
+        [$buffer findITerm A] disconnect
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $net
+        [$buffer findITerm A] connect $net
+        lappend cells $delay
+      }
+    } elseif {$offset > 10 && [llength $cells]} {
+      set count [expr {max(1, min(round($offset / $step), [llength $cells]))}]
+      for {set i 0} {$i < $count} {incr i} {
+        set delay [lindex $cells end]
+        set cells [lrange $cells 0 end-1]
+        set feed [[$delay findITerm A] getNet]
+        set net [[$delay findITerm Y] getNet]
+        [$buffer findITerm A] disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+        [$buffer findITerm A] connect $feed
+      }
+    } else {
+      continue
+    }
+    dict set delayed $name [list $iterm $buffer $clock $offset $cells $step [llength [lindex $state 4]]]
+    incr changed
   }
-  if {!$added} { break }
+  if {!$changed} { break }
+  foreach entry $macro_buffers { place_macro_chain {*}[lrange $entry 0 1] }
   detailed_placement
   load_timing
   global_route -allow_congestion
   estimate_parasitics -global_routing
   set means {}
   dict for {name state} $delayed {
-    lassign $state iterm buffer clock offset count
+    lassign $state iterm buffer clock offset cells step before
     if {![dict exists $means $clock]} { dict set means $clock [register_mean $clock $slow] }
-    set offset [expr {[clock_arrival [iterm_name $iterm] $clock $slow] - [dict get $means $clock]}]
-    puts [format "flow: delay round %d %s %d buffers offset %.1f ps" $round [iterm_name $iterm] $count $offset]
-    dict set delayed $name [list $iterm $buffer $clock $offset $count]
+    set now [expr {[clock_arrival [iterm_name $iterm] $clock $slow] - [dict get $means $clock]}]
+    if {$before ne "" && [llength $cells] != $before} {
+      set seen [expr {($now - $offset) / ([llength $cells] - $before)}]
+      if {$seen > 5 && $seen < 60} { set step $seen }
+    }
+    puts [format "flow: delay round %d %s %d buffers offset %.1f ps, %.1f ps a buffer" \
+      $round [iterm_name $iterm] [llength $cells] $now $step]
+    dict set delayed $name [list $iterm $buffer $clock $now $cells $step]
   }
 }
 foreach entry $macro_buffers {
@@ -326,6 +406,43 @@ foreach entry $macro_buffers {
 global_connect
 repair_clock_nets
 detailed_placement
+
+# Upsize the clock gates and buffers whose clock sinks see more than the
+# target slew at the slow corner. The resizer leaves clock nets alone, and a
+# gate that drives the top of a large gated branch is the usual cause.
+for {set round 1} {$round <= 4} {incr round} {
+  load_timing
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set_max_transition $CLOCK_SLEW_TARGET [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators -corner $slow}
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} { continue }
+    set slash [string last / $name]
+    if {$slash < 0} { continue }
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { continue }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { continue }
+    set driver [net_driver $net]
+    if {$driver ne ""} { dict set drivers [[$driver getInst] getName] 1 }
+  }
+  set upsized 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $CLOCK_UPSIZE $master]} {
+      puts "flow: clock driver $name ($master) has no larger size"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [dict get $CLOCK_UPSIZE $master]]
+    incr upsized
+  }
+  puts "flow: clock slew round $round, [dict size $drivers] drivers over $CLOCK_SLEW_TARGET ps, $upsized upsized"
+  if {!$upsized} { break }
+  detailed_placement
+}
 
 # Read the constraints again, now that budgets can count from the tree
 estimate_parasitics -placement

@@ -19,6 +19,7 @@ write_verilog -remove_cells $FINAL_REMOVE_CELLS [stage_path final.v]
 # Extract once and time both corners on it; the kit has one set of RC rules.
 # Shorts that the router left would stop extraction, so they only warn here:
 # the route stage counts them and sign-off judges them.
+set_via_resistance
 extract_parasitics -ext_model_file $RC_RULES -allow_connection_faults
 write_spef [stage_path final.spef]
 foreach corner $CORNERS {

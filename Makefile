@@ -177,12 +177,28 @@ $(FLOW_BUILD)/views/$(DESIGN)_%.lib: flow/views.tcl flow/config_finish.tcl $(SDC
 	 echo "flow: $* views took $$(( $$(date +%s) - start )) s, exit $$status"; \
 	 if [ $$status -ne 0 ] || [ ! -s $@ ]; then tail -20 $(FLOW_BUILD)/views_$*.log; rm -f $@; exit 1; fi
 
-# Clock latencies, skew and slew at both corners on the extracted layout
-$(FLOW_BUILD)/clock_report.txt: scripts/clock_report.tcl $(FINISH_COMMON) $(SDC_FILES) $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef
+# Clock latencies, skew and slew at both corners on the extracted layout.
+# CLOCK_PARASITICS names a folder of sign-off's SS.spef and FF.spef to time
+# on in place of the flow's own extraction.
+CLOCK_PARASITICS ?=
+$(FLOW_BUILD)/clock_report.txt: scripts/clock_report.tcl $(FINISH_COMMON) $(SDC_FILES) $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef \
+    $(if $(CLOCK_PARASITICS),$(CLOCK_PARASITICS)/SS.spef $(CLOCK_PARASITICS)/FF.spef)
 	@rm -f $@
-	@$(PNR) -exit -threads $(LAYOUT_THREADS) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report.log 2>&1 \
+	@$(if $(CLOCK_PARASITICS),CLOCK_REPORT_PARASITICS=$(CLOCK_PARASITICS)) \
+	  $(PNR) -exit -threads $(LAYOUT_THREADS) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/clock_report.log; rm -f $@; exit 1; }
 	@test -s $@
+
+# Slack into and out of each SRAM beside its clock offset, for the offset bound
+.PHONY: sram-paths
+sram-paths: $(FLOW_BUILD)/sram_paths.txt
+$(FLOW_BUILD)/sram_paths.txt: scripts/sram_paths.tcl $(FINISH_COMMON) $(SDC_FILES) $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef \
+    $(if $(CLOCK_PARASITICS),$(CLOCK_PARASITICS)/SS.spef $(CLOCK_PARASITICS)/FF.spef)
+	@rm -f $@
+	@$(if $(CLOCK_PARASITICS),SRAM_PATHS_PARASITICS=$(CLOCK_PARASITICS)) \
+	  $(PNR) -exit -threads $(LAYOUT_THREADS) scripts/sram_paths.tcl > $(FLOW_BUILD)/sram_paths.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/sram_paths.log; rm -f $@; exit 1; }
+	@cat $@
 
 # Threshold-voltage, hold-buffer and clock targets on the final layout.
 # Utilization is the specification's on the placed design, which
@@ -200,7 +216,7 @@ own-checks-bad:
 	    --hold-cells tests/cases/targets_bad.hold_cells --clock-report tests/cases/clock_report_bad.txt \
 	    > $(FLOW_BUILD)/targets_bad.log 2>&1; then \
 	  cat $(FLOW_BUILD)/targets_bad.log; echo "own-checks-bad: the check passed a bad layout"; exit 1; fi
-	@for item in "slvt share" "hold buffers" "clk slow skew" "clk fast slew" "hclk fast"; do \
+	@for item in "slvt share" "hold buffers" "clk slow skew" "clk fast slew" "hclk fast" "clock nets fast slew"; do \
 	  grep "^FAIL $$item" $(FLOW_BUILD)/targets_bad.log || { \
 	    cat $(FLOW_BUILD)/targets_bad.log; echo "own-checks-bad: no failure on $$item"; exit 1; }; \
 	done
@@ -226,7 +242,7 @@ signoff:
 	     xcheck) command="$(MAKE) xcheck" ;; \
 	     scan-shift) command="$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt" ;; \
 	     check-floorplan) command="$(MAKE) check-floorplan" ;; \
-	     own-checks) command="$(MAKE) own-checks" ;; \
+	     own-checks) command="$(MAKE) own-checks CLOCK_PARASITICS=build/signoff/$(DESIGN)/parasitics" ;; \
 	   esac; \
 	   if [ $$layout = FAIL ]; then \
 	     echo "signoff: $$step NOT RUN, the layout failed" | tee -a $(SIGNOFF_SUMMARY); status=1; continue; fi; \

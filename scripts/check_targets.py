@@ -152,6 +152,14 @@ def main():
                          f"limit {settings['SRAM_CLOCK_OFFSET_MAX']}")
             report.check(f"{clock} {corner} slew", values["clock_slew_ps"] <= float(settings["CLOCK_SLEW_MAX"]),
                          f"largest clock pin slew {values['clock_slew_ps']:.1f} ps, limit {settings['CLOCK_SLEW_MAX']}")
+    for corner in settings["CORNERS"].split():
+        values = figures.get(("design", corner), {})
+        if not values.get("clock_net_pins") or "clock_net_slew_ps" not in values:
+            report.check(f"clock nets {corner} slew", False, "no clock net slew in the clock report")
+            continue
+        report.check(f"clock nets {corner} slew", values["clock_net_slew_ps"] <= float(settings["CLOCK_SLEW_MAX"]),
+                     f"largest slew {values['clock_net_slew_ps']:.1f} ps on {int(values['clock_net_pins'])} clock net pins, "
+                     f"limit {settings['CLOCK_SLEW_MAX']}")
     return finish(report)
 
 

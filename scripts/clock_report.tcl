@@ -10,8 +10,13 @@ read_def $def
 set ::clock_tree_built 1
 read_sdc $VIEW_SDC
 set_propagated_clock [all_clocks]
+# Take sign-off's extraction of each corner where it is given
 foreach corner $CORNERS {
-  read_spef -corner $corner $spef
+  if {[info exists ::env(CLOCK_REPORT_PARASITICS)]} {
+    read_spef -corner $corner [file join $::env(CLOCK_REPORT_PARASITICS) $CORNER_TAG($corner).spef]
+  } else {
+    read_spef -corner $corner $spef
+  }
 }
 
 # Latency of a rising clock at a pin, midway between early and late
@@ -105,6 +110,31 @@ foreach clock [all_clocks] {
     figure $name $corner macro_offset_ps [format %.1f $offset]
     figure $name $corner clock_slew_ps [format %.1f $worst_slew]
   }
+}
+
+# Largest slew on any pin of a clock net: buffers, clock gates, registers and SRAMs
+set clock_net_pins {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend clock_net_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+foreach corner $CORNERS {
+  set worst_slew 0.0
+  set worst_pin ""
+  foreach pin $clock_net_pins {
+    set slew [clock_pin_slew $pin $corner]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  figure design $corner clock_net_pins [llength $clock_net_pins]
+  figure design $corner clock_net_slew_ps [format %.1f $worst_slew]
+  figure design $corner clock_net_slew_pin $worst_pin
 }
 
 # Slack of the functional mode

@@ -69,3 +69,8 @@ tools-check:
 	  command -v $$tool > /dev/null || { echo "tools: $$tool is missing"; exit 1; }; \
 	done
 	@echo "tools: all found"
+
+# Equivalence of the B0 layout's netlist with the unchanged RTL
+.PHONY: equiv-b0
+equiv-b0: $(B0_BUILD)/final.v
+	$(call equiv_run,b0,$(B0_BUILD)/final.v)

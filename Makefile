@@ -156,17 +156,21 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_B
 	@test -f $@
 
 # Stream the final layout with the cells' layouts; the SRAM views have none
-$(FLOW_BUILD)/final.gds: scripts/gds_merge.py $(FLOW_BUILD)/final.def
+define merge_gds
 	@rm -f $@
 	@start=$$(date +%s); \
-	 $(PYTHON_EXE) scripts/gds_merge.py --def $(FLOW_BUILD)/final.def --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+	 $(PYTHON_EXE) scripts/gds_merge.py --def $(@D)/final.def --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
 	   --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 	   $(foreach vt,L R SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	   --lef $(ASAP7_DIR)/lef/fakeram7_64x256.lef --lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef \
 	   $(foreach vt,L R SL,--gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	   --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@ > $(FLOW_BUILD)/gds.log 2>&1; status=$$?; \
-	 echo "flow: gds took $$(( $$(date +%s) - start )) s, exit $$status"; \
-	 if [ $$status -ne 0 ] || [ ! -s $@ ]; then tail -20 $(FLOW_BUILD)/gds.log; rm -f $@; exit 1; fi
+	   --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@ > $(@D)/gds.log 2>&1; status=$$?; \
+	 echo "flow: gds of $(@D) took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	 if [ $$status -ne 0 ] || [ ! -s $@ ]; then tail -20 $(@D)/gds.log; rm -f $@; exit 1; fi
+endef
+
+$(FLOW_BUILD)/final.gds: scripts/gds_merge.py $(FLOW_BUILD)/final.def
+	$(merge_gds)
 
 # Timing views, one session a corner, and the abstract
 $(FLOW_BUILD)/views/$(DESIGN)_%.lib: flow/views.tcl flow/config_finish.tcl $(SDC_FILES) $(FLOW_BUILD)/final.spef
@@ -222,9 +226,13 @@ own-checks-bad:
 	done
 	@echo "own-checks-bad: each planted miss was rejected"
 
-# Rebuild the layout to GDS, then run sign-off and the own checks, each timed.
-# A step after a failed layout is not run and counts as failed.
-SIGNOFF_STEPS   := layout sign-off xcheck scan-shift check-floorplan own-checks
+include eco/eco.mk
+
+# Rebuild A0 to GDS, run its sign-off and own checks, then the same for the
+# B0 ECO on A0's routed layout, each step timed. A step after a failed
+# layout of its level is not run and counts as failed.
+SIGNOFF_STEPS   := layout sign-off xcheck scan-shift check-floorplan own-checks \
+                   b0-layout b0-sign-off b0-equiv b0-scan-shift b0-own-checks
 SIGNOFF_SUMMARY := $(FLOW_BUILD)/signoff_summary.txt
 
 # Sign-off needs about 36 GB at four jobs on a block of this size.
@@ -234,7 +242,7 @@ SIGNOFF_FLAGS   ?=
 
 signoff:
 	@mkdir -p $(FLOW_BUILD)
-	@: > $(SIGNOFF_SUMMARY); status=0; layout=PASS; \
+	@: > $(SIGNOFF_SUMMARY); status=0; layout=PASS; b0_layout=PASS; \
 	 for step in $(SIGNOFF_STEPS); do \
 	   case $$step in \
 	     layout) command="$(MAKE) gds views" ;; \
@@ -243,13 +251,19 @@ signoff:
 	     scan-shift) command="$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt" ;; \
 	     check-floorplan) command="$(MAKE) check-floorplan" ;; \
 	     own-checks) command="$(MAKE) own-checks CLOCK_PARASITICS=build/signoff/$(DESIGN)/parasitics" ;; \
+	     b0-layout) command="$(MAKE) b0" ;; \
+	     b0-sign-off) command="$(SIGNOFF) run signoff/$(DESIGN)_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" ;; \
+	     b0-equiv) command="$(MAKE) equiv-b0" ;; \
+	     b0-scan-shift) command="$(MAKE) scan-shift SCAN_DIR=build/scan_b0 SCAN_NETLIST=$(B0_BUILD)/final.v SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt" ;; \
+	     b0-own-checks) command="$(MAKE) b0-own-checks CLOCK_PARASITICS=build/signoff/$(DESIGN)_b0/parasitics" ;; \
 	   esac; \
-	   if [ $$layout = FAIL ]; then \
+	   if [ $$layout = FAIL ] || { [ $$b0_layout = FAIL ] && [ $${step#b0-} != $$step ]; }; then \
 	     echo "signoff: $$step NOT RUN, the layout failed" | tee -a $(SIGNOFF_SUMMARY); status=1; continue; fi; \
 	   echo "signoff: $$step: $$command"; \
 	   start=$$(date +%s); \
 	   if $$command > $(FLOW_BUILD)/signoff_$$step.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	   [ $$step = layout ] && layout=$$result; \
+	   [ $$step = b0-layout ] && b0_layout=$$result; \
 	   echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s, log $(FLOW_BUILD)/signoff_$$step.log" \
 	     | tee -a $(SIGNOFF_SUMMARY); \
 	 done; \

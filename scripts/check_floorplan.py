@@ -158,10 +158,27 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
+def compare_macros(report, masters, design, reference_file):
+    print(f"check_floorplan: reading {reference_file}", flush=True)
+    reference = read_def(reference_file)
+    blocks = {name for name, info in masters.items() if info["class"].startswith("BLOCK")}
+    ours = {name: place for name, (master, place) in design["components"].items() if master in blocks}
+    theirs = {name: place for name, (master, place) in reference["components"].items() if master in blocks}
+    report.check("macro set", ours.keys() == theirs.keys() and len(ours) > 0,
+                 f"{len(ours)} macros, {len(theirs)} in the reference"
+                 + (f", differing names {sorted(ours.keys() ^ theirs.keys())[:4]}" if ours.keys() != theirs.keys() else ""))
+    moved = [f"{name} at {ours[name]}, was {theirs[name]}" for name in sorted(ours.keys() & theirs.keys())
+             if ours[name] != theirs[name]]
+    report.check("macro places", not moved,
+                 "every macro in the reference's place and orientation" if not moved else "; ".join(moved[:4]))
+    return finish(report)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", default="flow/config.tcl")
+    parser.add_argument("--reference", help="compare the macros with this layout's, and check nothing else")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.config}", flush=True)
@@ -173,6 +190,8 @@ def main():
     design = read_def(args.def_file)
     report = Report()
     number = lambda key: float(settings[key])
+    if args.reference:
+        return compare_macros(report, macros, design, args.reference)
 
     components = design["components"]
     unknown = sorted({master for master, _ in components.values() if master not in macros})

@@ -292,7 +292,7 @@ abstract.
      - ``build/flow/views/thrymr_mxd_slow.lib``
    * - TT
      - typical
-     - handoff set only (see `Building the views`_)
+     - hand-off set only (see `Building the views`_)
    * - FF
      - 0.77 V, 0 C
      - ``build/flow/views/thrymr_mxd_fast.lib``
@@ -544,6 +544,9 @@ the thread count of the layout stages (8 by default).
    * - ``make views``
      - ``build/flow/views/``, the Liberty models at SS and FF and the LEF
        abstract
+   * - ``make b0``
+     - the B0 ECO on the routed A0 layout, ``build/b0/final.def``,
+       ``final.v``, ``final.spef`` and ``final.gds``
    * - ``make b0-margins``
      - what the B0 limits would call for on the routed A0 layout
    * - ``make handoff HANDOFF_LEVEL=a0``
@@ -559,13 +562,5 @@ their LEF pins.
 GDS, the LEF abstract, the Liberty models at SS, TT and FF, the netlist, the
 SPEF and the constraints of both modes into ``build/handoff/a0`` or
 ``build/handoff/b0``, as ``HANDOFF_LEVEL`` selects, with a manifest that lists
-every file.
-
-.. note::
-
-   Handoff target status. The ``handoff`` target and its two rows above are
-   described as the target is being added, and it is not yet in the Makefile
-   of this checkout. Until it is, build the A0 views with the targets above,
-   which give no TT model, and take the constraints from ``constraints/``.
-   The B0 layout is written to ``build/b0``, where the B0 sign-off
-   configuration reads it.
+every file. It reads only a finished layout, so build it first (``make gds``
+for A0, ``make b0`` for B0). The *Hand-off views* guide gives the contents.

@@ -62,8 +62,8 @@ is high: a response credit, both readies, a request, an operand pair, a held
 command and an acknowledge. 10 ps later it checks that all seven ready, valid
 and credit outputs are low. The section passes on the RTL (30 seeds in the
 simulator, and seed 1 in Verilator) and fails on the mutant in
-both simulators. The mutants check is expected to catch survivor 8, but it
-has not been run since.
+both simulators. The mutants check of CI on commit 8656aa1 (sign-off's
+default draw) caught survivor 8.
 
 Survivor 20 sets the store-ageing counter ``st_lost`` to 1 instead of 0 in
 reset. It is equivalent under any input. ``st_aged`` is ``st_lost == 4``, so
@@ -220,14 +220,24 @@ Coverage stays at 99.8% of lines (1097 of 1099) and 98.9% of branches (455 of
 460). The engine_reset run now takes 24,053 cycles (16,729 before), and all
 12 runs together take 0.92 s of simulation in Verilator.
 
+Mutants after the change
+------------------------
+
+CI's sign-off run on commit 8656aa1 (lock, design, bench, coverage and
+mutants) passed the mutants check at 96.7% of all mutants and 95% of the
+control mutants, against 93.3% before. Survivor 8 was caught. Survivors 20
+and 92 survived, as the arguments above expect, the first equivalent under
+any input and the second under legal result bursts. They are left to the
+formal step or to a proof of those arguments.
+
+::
+
+   survivor 20 (all): rtl/mxd_bank_arbiter.sv:124: bit 0 of a constant inverted in 'st_lost <= '0;'
+   survivor 92 (control): rtl/mxd_bank_arbiter.sv:121: u_bank_arbiter.ld_aged stuck at 0 as the condition of 'ld_lost <= ld_lost + 3'd1;'
+
 Not run
 -------
 
-* The mutants check was not run after these changes, because it takes 35
-  minutes. Survivor 8 is expected to be caught. Survivors 20 and 92 will
-  survive again, since they are equivalent, the first under any input and the
-  second under legal result bursts. Both are left to the formal step or to a
-  proof of the arguments above.
 * Gate-level simulation of the extended bench was not run. The new checks
   drop ``rst_n`` between clock edges and judge the outputs 10 ps later, which
   rests only on the combinational reset gating. That gating is expected in

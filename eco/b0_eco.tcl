@@ -19,6 +19,7 @@ proc eco_figures {step} {
       lappend nets [get_full_name [get_nets -of_objects $pin]]
     }
   }
+  set_clock_uncertainty -hold $::B0_HOLD_UNCERTAINTY [all_clocks]
   with_output_to_variable text {
     report_checks -path_delay min -corner fast -format end -group_path_count 1000000 -endpoint_path_count 1
   }
@@ -33,12 +34,13 @@ proc eco_figures {step} {
     setup_tns_SS_ps [total_negative_slack -max -corner slow] \
     hold_wns_FF_ps [worst_slack -min -corner fast] \
     hold_tns_FF_ps [total_negative_slack -min -corner fast]]
+  set_clock_uncertainty -hold [expr {$::B0_HOLD_UNCERTAINTY + $::ECO_HOLD_GUARD}] [all_clocks]
   foreach {key value} $figures {
     puts $summary [format "%s%s %.1f" $step $key $value]
     puts [format "eco: %-26s %.1f" $step$key $value]
   }
   close $summary
-  return [list [llength [lsort -unique $nets]] $hold_misses]
+  return [list [llength [lsort -unique $nets]] $hold_misses [worst_slack -min -corner fast]]
 }
 
 # Load the routed A0 layout with sign-off's parasitics
@@ -172,7 +174,7 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
     read_spef -corner $corner [stage_path final.spef]
   }
   set misses [eco_figures round${round}_]
-  if {[lindex $misses 0] == 0 && [lindex $misses 1] == 0} { break }
+  if {[lindex $misses 0] == 0 && [lindex $misses 1] == 0 && [lindex $misses 2] >= -0.05} { break }
 }
 
 # Count the cells that differ from A0

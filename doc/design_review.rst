@@ -252,6 +252,60 @@ RTL. Its findings are AR-1 to AR-6.
      - The plan and the floorplan document were brought up to date.
      - this table's commit
 
+R3-1 to R3-5 are findings on the routed layout and the records of the
+second whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R3-1
+     - moderate
+     - Synthesis gives about 65,900 cells and the routed layout about
+       115,000, with no account of the difference, which is also the
+       denominator of the B0 cell budget.
+     - ``make cell-growth`` sorts every added cell by cause. Repair
+       buffering on the 512-bit rows and selects is half the growth. A
+       planned repeater scheme is estimated smaller, a candidate for area
+       recovery after release.
+     - ``runs/cell_growth.rst`` (7fafc75)
+   * - R3-2
+     - low
+     - The run records give slack figures but no path.
+     - The closure record carries the worst setup path at SS and hold path
+       at FF of each mode, from sign-off's reports, shortened by
+       ``scripts/path_excerpts.py``.
+     - ``runs/closure_a0.rst``, closing run
+   * - R3-3
+     - moderate
+     - Four bench checks (same-cycle allocate, cut-STORE reload, ENABLE
+       against ``disp_ready``, held-B-row bound) were never seen to fail.
+     - ``make bench-bad`` applies a bad input to a copy for each and passes
+       only on the expected failure.
+     - ``make bench-bad`` (7 of 7 caught), in CI
+   * - R3-4
+     - moderate
+     - Three mutants survived: the mode handshake's request-synchronizer
+       reset, the arbiter's store-ageing reset constant and ``ld_aged``.
+     - The first is the reset input of the gate on the engine's outputs, now
+       checked at asynchronous assertion. The other two are argued
+       equivalent under legal stimulus in the bench record.
+     - ``+test=engine_reset``, ``runs/bench_checks.rst``, and the closing
+       run's mutants check
+   * - R3-5
+     - low
+     - CTRL writes ending within 2 clk + 4 hclk of an engine reset had no
+       test.
+     - ``+test=engine_reset`` sweeps such writes across both reset edges at
+       clk phases from 0.03 to 1.05 ns. Three outcomes the specification
+       leaves open are listed in ``tb/pending.txt``.
+     - ``+test=engine_reset``, pass
+
 The first review also worked these cases through and found that they close
 (hand estimates): the one-cycle ordering check over 32 entries (about 515 ps
 at SS with LVT), the bank-select fan-out over 512 bits (about 240 ps), the

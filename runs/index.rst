@@ -71,3 +71,21 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 0 after detailed routing
      - 0 beyond stock classes
      - 17,602 + 25,366
+   * - `Third whole sign-off, stopped <closure_a0.rst>`_
+     - 7fafc75
+     - routed, GDS, sign-off (20 checks)
+     - +57.1 (SS)
+     - 0
+     - +1.0 (FF)
+     - 0 after detailed routing
+     - 0 beyond stock classes
+     - not recorded
+   * - `Closing run, A0 <closure_a0.rst>`_
+     - 8656aa1
+     - routed, GDS, SIGNOFF PASS
+     - +75.3 (SS)
+     - 0
+     - +0.6 (FF)
+     - 0 after detailed routing
+     - 0 beyond stock classes
+     - 17,654 + 25,366

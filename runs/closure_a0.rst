@@ -1,0 +1,250 @@
+A0 closure
+==========
+
+This record follows ``runs/signoff_a0.rst``. It covers the third whole
+sign-off, the clock fixes made after it, and the closing run, which gave
+SIGNOFF PASS for A0 and failed one own check.
+
+Third whole run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+7fafc75, which carries the denser grid of 6a074d0 and the port buffers of
+01ffbe2. The layout took 419 s. The run was stopped after 98 minutes, once
+the clock fixes below had been found and the closing run was ready to start,
+because only one whole sign-off runs at a time. By then 20 checks had passed
+and none had failed:
+
+::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+
+DRC and LVS passed on the denser grid, and the electrical check passed with
+every port buffered. Setup slack was +57.1 ps at SS and hold slack +1.0 ps
+at FF in both modes. The checks clocks, sdc, constrained, exceptions,
+routing, ir and goals had not reported. The VDD drop analysis had finished
+(1.79% in its log) and the VSS one had not, so IR was not judged in this
+run. The own checks did not run.
+
+SRAM clock pins
+---------------
+
+The own clock check read the SRAM clock pins 93.3 ps from the register mean
+at SS and 65.8 ps at FF on 7942858, against the flow's bound of 60 ps. The
+clock-tree stage log showed the cause. The feed rounds left three pins
+(bank 0 high, banks 4 and 5) more than 30 ps early, and the delay step in
+front of them added one BUFx2 a round for four rounds at about 18 ps each,
+so bank 5 low stopped at -95.5 ps. Two pins that came late had no early feed
+among those tried and were left late. The drift after the tree was small:
+the final figure matched the tree stage's last round within 3 ps.
+
+The delay step now adds as many buffers in one round as the delay seen per
+buffer at that pin calls for (up to 12), takes some off where a pin
+overshoots, and runs up to six rounds. A pin with no early feed among those
+tried takes the latest feed that the fitted delay puts at least 20 ps early,
+reaching up to 300 um. On the placement of 7fafc75 the pins then landed
+within 27.2 ps of the mean at SS and 11.9 ps at FF (flow extraction, tree
+stage run on its own).
+
+The bound is now derived in the floorplan document from ``make sram-paths``.
+Setup into the bank macros binds an early pin at about 85 ps, so the flow's
+60 ps stays.
+
+Clock-net slew
+--------------
+
+The specification holds clock nets to 90 ps in both steppings. Sign-off's A0
+slew check applies 120 ps to every pin, and the own check read only the
+registers' and SRAMs' clock pins, so neither saw that on 7942858 the input
+pins of the buffers below the largest clock gates read up to 98 ps with
+sign-off's SS extraction. The B0 count had listed them among its ten slew
+nets. The own check now reads every pin on a clock net, on sign-off's
+parasitics.
+
+Each gated branch starts at an ICGx2 whose output net, or the first buffer's,
+spans about 95 x 130 um to six BUFx12 inputs. The wire dominates. These
+changes were tried, each with the tree stage, routing and the final
+extraction of the 7fafc75 placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Worst clock-net slew at SS (ps)
+     - Other effect
+     - Kept
+   * - None (7942858, sign-off's extraction)
+     - 98.1
+     -
+     -
+   * - Upsize drivers over 78 ps on global routes (ICGx5, BUFx24 at most)
+     - 85.3
+     - setup WNS 29 ps
+     - yes
+   * - and split every net that the largest buffer can't drive
+     - 86.5
+     - skew 120.6 ps, registers 81.5 ps from the mean (limit 53.6)
+     - no
+   * - Tree buffers at most 60 um apart
+     - not routed
+     - setup -91 ps and 11,361 hold buffers after the tree
+     - no
+   * - Double width and spacing on the nets above the registers
+     - 86.9
+     - none on the gated top nets (84.9 ps)
+     - no
+   * - Nets above the registers on M6 and M7, SRAM buffers spread along the feed
+     - 132.8 at an SRAM buffer input
+     - gated top nets 90.0 ps
+     - no
+   * - Nets above the registers on M6 and M7, SRAM buffers at 0.7 of the way
+     - 114.5 at a delay buffer input
+     - clock gate inputs at 104.5 ps
+     - no
+   * - Upsizing, SRAM buffers halfway (closing run)
+     - 86.7
+     - setup WNS 61.5 ps, skew 43.1 ps
+     - yes
+   * - and split only nets that feed tree buffers and clock gates
+     - 80.6
+     - skew 102.9 ps, registers 74.2 ps from the mean
+     - no
+
+Every figure but the first is the flow's own extraction with the kit's via
+resistance, from the tree stage, routing and the final stage run on the
+placement of 7fafc75.
+
+The flow's own extraction left the vias out, because the technology LEF has
+no cut resistance. With the kit's via resistance (the values of its wire
+estimates) it reads the clock nets of 7fafc75 within 2% of sign-off's SS
+extraction (96.1 against 98.1 ps, 93.1 against 92.5 ps). The final stage and
+the B0 ECO now set it before extracting.
+
+The closing configuration read 86.7 ps on the flow's extraction, but
+sign-off's extraction put the input of one buffer below the largest gated
+branch at 92.5 ps (see below). The 2% agreement held on 7fafc75's tree and
+not on this one, so the flow's margin of 12 ps under the limit is not enough
+for that net. Splitting such nets brings the slew under 81 ps, but the extra
+stage then skews the branch against the rest of the tree by 50 to 80 ps.
+The next attempt must split and rebalance together, for example by
+splitting every top net of a gated branch at the same level, or by building
+the gated branches' top levels with the tree builder's own wire limit alone.
+
+Closing run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+8656aa1. Its layout was built by ``make gds views`` in the same checkout
+while the third run finished (10 minutes 49 s at eight threads: tree
+338 s, routing 65 s), so the layout step of ``make signoff`` found it up to
+date. ``signoff run`` took 6,599 s at four jobs and ended:
+
+::
+
+   SIGNOFF PASS thrymr_mxd: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+The own checks that followed:
+
+::
+
+   signoff: xcheck PASS
+   signoff: scan-shift PASS (16 chains shifted through build/flow/final.v)
+   signoff: check-floorplan PASS
+   signoff: own-checks FAIL
+   FAIL clock nets slow slew: largest slew 92.5 ps on 23206 clock net pins, limit 90.0
+
+The failing pin is ``clkbuf_3_5__f__025735_/A``, on the top net of the
+largest gated branch. At FF the same check read 84.0 ps. Every other own
+target passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func SS / shift SS
+     - +75.3 / +678.1 ps
+   * - Hold slack, func FF / shift FF
+     - +0.6 / +0.6 ps
+   * - Port skew, clk at SS
+     - 19.0 ps (limit 53.6)
+   * - Clock skew at SS, registers from the mean
+     - 39.5 ps, 20.4 ps (limit 53.6)
+   * - SRAM clock pins from the register mean, SS / FF
+     - 26.1 / 15.9 ps (bound 60)
+   * - Largest clock pin slew, registers and SRAMs, SS
+     - 89.9 ps (limit 90)
+   * - Largest slew on any clock-net pin, SS / FF
+     - 92.5 / 84.0 ps (limit 90)
+   * - Static IR drop, VDD / VSS
+     - 1.80% / 2.01% (limit 2.5%), worst at bank 4 high
+   * - Power at the workload
+     - 195.8 mW, 155.7 mW of it in the macros (estimate)
+   * - DRC beyond a stock block's, router violations
+     - 0, 0
+   * - Hold buffers, SLVT share
+     - 4.98% of cell area, 0.002% of cells
+   * - Placed cells, cell area, routed utilization
+     - 115,672, 17,654 um2, 47.4%
+   * - Mutants, all / control
+     - 96.7% / 95%
+   * - Coverage, lines / branches
+     - 99.8% / 98.9%
+
+Paths through the SRAMs rest on their typical-only views, so slack and
+power are estimates.
+
+Worst paths
+~~~~~~~~~~~
+
+From sign-off's timing reports of the closing run, shortened by
+``scripts/path_excerpts.py``. Shift mode's setup runs at 10 ns and its worst
+path is the reset synchronizer's output to the AHB slave's IN_RESET
+synchronizer, under its one-period bound.
+
+::
+
+   setup func SS: slack 75.3 ps (clk)
+     from snot_valid (input port clocked by clk)
+     to   u_ingress.snot_ready$_DFF_P_
+     16 stages from 884.6 to 1281.6 ps; largest:
+         46.7 ps  _112584_/Y (OA332x1_ASAP7_75t_L)
+         43.8 ps  _112906_/SN (FAx1_ASAP7_75t_L)
+         37.5 ps  _112844_/Y (AO221x1_ASAP7_75t_L)
+   hold func FF: slack 0.6 ps (clk)
+     from l2_rsp_data[511] (input port clocked by clk)
+     to   u_lsu.rsp_data[511]$_DFF_P_
+     4 stages from 228.6 to 276.7 ps; largest:
+         25.8 ps  rebuffer31347/Y (BUFx4_ASAP7_75t_R)
+         17.8 ps  rebuffer31346/Y (BUFx3_ASAP7_75t_R)
+          4.4 ps  l2_rsp_data[511] (in)
+   setup shift SS: slack 678.1 ps (path delay)
+     from u_reset_sync.release_n[1]$_DFF_PN0_
+     to   u_ahb_regs.u_in_reset_sync.stage$_DFF_P_
+     12 stages from 0.0 to 362.8 ps; largest:
+         68.1 ps  u_reset_sync.release_n[1]$_DFF_PN0_/QN (DFFASRHQNx1_ASAP7_75t_L)
+         42.3 ps  rebuffer50818/Y (BUFx3_ASAP7_75t_L)
+         40.8 ps  rebuffer28926/Y (BUFx3_ASAP7_75t_L)
+   hold shift FF: slack 0.6 ps (clk)
+     from l2_rsp_data[511] (input port clocked by clk)
+     to   u_lsu.rsp_data[511]$_DFF_P_
+     4 stages from 228.6 to 276.7 ps; largest:
+         25.8 ps  rebuffer31347/Y (BUFx4_ASAP7_75t_R)
+         17.8 ps  rebuffer31346/Y (BUFx3_ASAP7_75t_R)
+          4.4 ps  l2_rsp_data[511] (in)
+
+Setup at SS is set by the dispatch and notice inputs: ``snot_valid`` enters
+with 480 ps of its budget spent and passes 16 stages of the ingress logic to
+``snot_ready``. Hold at FF is set by the L2 response inputs, which the
+constraints give a minimum input delay of 0 ps: the path from
+``l2_rsp_data[511]`` to its register is two repair buffers long, and B0's
+extra 5 ps of uncertainty turns it and its neighbours into the misses that
+the ECO mends.

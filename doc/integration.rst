@@ -304,9 +304,9 @@ Time the block at chip level with the model in place of its netlist, and keep
 these points in mind:
 
 * The arcs start at the ``clk`` and ``hclk`` pins and include the block's
-  clock tree. In the second whole A0 sign-off run (commit 7942858) the clock
-  report read a mean arrival at the registers of 387.5 ps on ``clk`` and
-  101.9 ps on ``hclk`` at SS, and 232.0 ps and 60.0 ps at FF. A partner whose
+  clock tree. In the closing A0 run (commit 8656aa1) the clock report, on
+  sign-off's parasitics, read a mean arrival at the registers of 377.8 ps on
+  ``clk`` and 107.9 ps on ``hclk`` at SS, and 245.7 ps and 62.5 ps at FF. A partner whose
   registers see the clock earlier or later than that gains or loses the
   difference from its budget.
 * Paths through the SRAMs rest on typical-only SRAM views, which the
@@ -327,9 +327,11 @@ these points in mind:
 * The pins carry the data-net transition limit, 120 ps on the outputs and a
   little less on the inputs in A0. The B0 views carry B0's 90 ps.
 
-In the second whole A0 sign-off run the block met setup at SS with +77.7 ps
-and hold at FF with +6.3 ps (run record *A0 sign-off*, section Second whole
-run). The setup figure includes paths through the SRAMs and is an estimate.
+In the closing A0 run the block met setup at SS with +75.3 ps and hold at FF
+with +0.6 ps (run record *A0 closure*, section Closing run). The setup figure
+includes paths through the SRAMs and is an estimate. One clock-net pin reads
+92.5 ps of slew at SS, over the 90 ps that clock nets are held to, and is open
+in that record.
 
 Power pins and the M9 grid
 --------------------------
@@ -413,17 +415,15 @@ power check finds for the bench's workload.
    * - ``VDD``
      - 1.80%
      - 2.5%
-     - sign-off's power, ir and routing checks on the layout of commit
-       929a327, with the denser grid
+     - the closing A0 run, commit 8656aa1
    * - ``VSS``
      - 2.01%
      - 2.5%
      - same run
 
 The grid of the second whole A0 sign-off run (commit 7942858) read 5.69% on
-``VDD`` and 5.84% on ``VSS``, and the denser grid answers it. The run record
-*A0 sign-off* gives both runs, in its sections First whole run and Second
-whole run. The macros' power is only what their views and the assumed figures
+``VDD`` and 5.84% on ``VSS``, and the denser grid answers it. The worst drop
+of the closing run lies at bank 4's high macro. The macros' power is only what their views and the assumed figures
 state, so the drop is an estimate.
 
 These figures start at the block's M9 pins. The drop of the chip grid between
@@ -517,10 +517,11 @@ netlist, SPEF and the B0 constraints) and a new GDS.
 
 On the routed A0 layout of commit 7942858, ``make b0-margins`` counted 10 nets
 over 90 ps at SS and 66 endpoints with less than 10 ps of hold slack at FF,
-76 fixes against 115,123 cells (0.07%). The run record *A0 sign-off*, section
-B0 margins, gives the run. B0's own results, its ECO cell count, slack and
-transitions included, come from the B0 run record in the runs folder once B0
-has run.
+76 fixes against 115,123 cells (0.07%). On the closing A0 layout the ECO
+added 1,244 cells and resized 97 (1.15%), and sign-off's slack check of the
+B0 layout read +75.4 ps of setup at SS and +5.3 ps of hold at FF with 10 ps
+of uncertainty. The run record *B0 timing ECO* gives the figures, and the
+open clock-net slew that B0 inherits from A0's frozen tree.
 
 Building the views
 ------------------

@@ -89,3 +89,12 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 0 after detailed routing
      - 0 beyond stock classes
      - 17,654 + 25,366
+   * - `B0 ECO on the closing A0 layout <eco_b0.rst>`_
+     - e3368f5 (ECO script)
+     - routed, slack and electrical checks
+     - +75.4 (SS)
+     - 0
+     - +5.3 (FF, 10 ps)
+     - 0 router violations
+     - not run
+     - 17,746 + 25,366

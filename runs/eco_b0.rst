@@ -1,0 +1,111 @@
+B0 timing ECO
+=============
+
+B0 adopts two correlation rules on the routed A0 layout: hold uncertainty
+rises from 5 to 10 ps, and data nets are held to 90 ps of transition instead
+of 120 ps. ``make b0`` builds it from A0's unchanged RTL and scripts. It
+extracts the routed A0 layout with sign-off's own extraction
+(``signoff run --only parasitics``), then ``eco/b0_eco.tcl`` repairs slew and
+hold by sizing and buffering, legalizes only the new and resized cells,
+destroys the wires of their nets and routes them again incrementally. Later
+rounds time on the ECO's own extraction and repeat while a miss remains, up
+to three rounds. Registers, clock gates, clock buffers and clock nets are
+kept as A0 routed them, so the clock tree and register names stay.
+
+Repair
+------
+
+Slew is repaired to 8% under 90 ps, because the flow's extraction can read
+slew a few percent under sign-off's and routing the new wires can add a
+little. Hold is repaired against 16 ps of uncertainty, 6 ps above B0's,
+because sign-off timed the worst input-port hold path of the routed A0 layout
+(``l2_rsp_data[511]``) about 4 ps worse than the flow's timer with the same
+parasitics (+0.6 ps at 5 ps against +4.7 ps). Hold is repaired only where it
+fails at that uncertainty. With a margin of zero or more, the repair
+also pads every endpoint that meets hold narrowly, for coupling and
+variation: on the routed 7942858 layout that took 3,197 hold buffers and
+954 resized cells for 38 endpoints under 4 ps, 3.51% of the cells, which is
+over the whole budget. A margin of -0.01 ps leaves that out.
+
+Results on the closing A0 layout
+--------------------------------
+
+The ECO below ran on the routed A0 layout of the closing run (8656aa1), with
+sign-off's SS and FF parasitics of that run, using the ECO script of commit
+e3368f5. Figures before are on sign-off's parasitics, after on the ECO's own
+extraction, both with B0's constraints at the slow corner for slew and setup
+and the fast corner for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Nets over 90 ps at SS
+     - 3
+     - 0
+   * - Hold endpoints under 0 ps at FF (10 ps uncertainty)
+     - 24
+     - 0
+   * - Hold WNS at FF
+     - -2.7 ps
+     - +8.0 ps
+   * - Setup WNS / TNS at SS
+     - +65.7 ps / 0
+     - +61.5 ps / 0
+   * - Cells added, resized, moved
+     -
+     - 1,244, 97, 0 (1,215 of the added are hold buffers)
+   * - Share of 116,916 cells, of the 3% budget
+     -
+     - 1.15%, 38% of the budget
+   * - Router violations
+     -
+     - 0
+
+The ECO converged in two rounds: the first changed 1,234 cells and rerouted
+2,462 nets, the second changed 107 cells on 244 nets.
+
+Sign-off's slack and electrical checks were then run on that B0 layout
+(``signoff run signoff/thrymr_mxd_b0.toml --only slack,electrical``):
+
+::
+
+   PASS  slack        42 of 42 items passed
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst clkbuf_3_5__f__025735_/A 0.09243 ns (at most 0.09)
+   figures: period_ns=1.071 setup_slack_ns=0.07535 hold_slack_ns=0.005269
+
+B0 meets setup (+75.4 ps at SS) and hold (+5.3 ps at FF, with 10 ps of
+uncertainty). Every data net is under 90 ps. The one pin over the limit is
+the A0 clock-net pin that the A0 own check also fails (92.5 ps): it lies on
+the frozen clock tree, so the ECO may not touch it, and B0's electrical check
+stays failed until A0's tree is mended.
+
+The own checks on that B0 layout, timed on the ECO's own extraction, passed:
+hold buffers 5.46% of cell area (12,362 listed, A0's and the ECO's), SLVT
+0.002%, SRAM clock pins within 27.3 ps of the register mean, and every macro
+in A0's place and orientation (``check_floorplan.py --reference``). Their
+clock-net slew reads 86.7 ps on that extraction. With sign-off's it is the
+92.5 ps above.
+
+Earlier development runs
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - A0 layout
+     - Parasitics
+     - Cells added, resized, moved
+     - After: slew misses, hold WNS at FF
+   * - 7942858, hold margin 4 ps
+     - sign-off's
+     - 3,203, 948, 0 (3.51%)
+     - 5 (clock nets among them), +7.9 ps
+   * - 7942858, hold margin -0.01 ps
+     - sign-off's
+     - 16, 19, 0 (0.03%)
+     - 2 (clock nets, A0's own misses), +1.3 ps
+

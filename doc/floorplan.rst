@@ -249,8 +249,8 @@ paths. An SRAM clocked late by d gains d on setup into the macro and on hold
 out of it, and loses d on setup out of the macro and on hold into it. The
 table gives the worst slack of each class with the offset taken out, so that
 each figure is the offset that class can absorb. It was read by
-``make sram-paths`` on run 7942858 (sign-off's SPEF extraction rules, typical
-SRAM views, so estimates).
+``make sram-paths`` on the closing A0 run (commit 8656aa1) with sign-off's
+parasitics. The SRAM views are typical only, so these are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -263,31 +263,34 @@ SRAM views, so estimates).
    * - Setup into the SRAM
      - SS
      - early
-     - 84.9
-     - bank 0 low
+     - 181.9
+     - bank 4 high
    * - Setup out of the SRAM
      - SS
      - late
-     - 195.6
+     - 203.5
      - bank 4 high
    * - Hold out of the SRAM
      - FF
      - early
-     - 182.7
-     - bank 1 low
+     - 185.4
+     - bank 6 high
    * - Hold into the SRAM
      - FF
      - late
-     - 18.8 after hold repair
+     - 5.1 after hold repair
      - command queue high
 
-Setup into the bank macros therefore binds an early pin at about 85 ps. Hold
-into the SRAMs is mended by hold buffers at any offset, but every picosecond of
-late offset costs buffers on the address, data and enable inputs of the
-macro, so a late offset is held to the same bound. The flow's bound,
-``SRAM_CLOCK_OFFSET_MAX`` in ``flow/config_finish.tcl``, is 60 ps at either
-corner. It keeps 25 ps under the derived 85 ps for on-chip variation on the
-clock path and for extraction.
+Setup and hold out of the macros would absorb offsets of about 180 ps.
+Hold into the SRAMs is mended by hold buffers at whatever offset the tree
+leaves, and the figure above is what repair left. Every picosecond of late
+offset costs buffers on the address, data and enable inputs of the macro,
+so the bound is set by cost, not by a path that would fail. The flow's
+bound, ``SRAM_CLOCK_OFFSET_MAX`` in ``flow/config_finish.tcl``, is 60 ps at
+either corner, a third of what setup allows. On the layout of the second
+whole run, whose bank 0 low pin was 93 ps late, setup into that macro came
+to 84.9 ps at zero offset, because repair had used the late clock. The
+bound keeps repair from building on such an offset.
 
 Scan
 ----

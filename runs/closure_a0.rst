@@ -53,9 +53,10 @@ reaching up to 300 um. On the placement of 7fafc75 the pins then landed
 within 27.2 ps of the mean at SS and 11.9 ps at FF (flow extraction, tree
 stage run on its own).
 
-The bound is now derived in the floorplan document from ``make sram-paths``.
-Setup into the bank macros binds an early pin at about 85 ps, so the flow's
-60 ps stays.
+The bound is now derived in the floorplan document from ``make sram-paths``
+on the closing run. Setup and hold out of the macros would absorb about
+180 ps at zero offset, and hold into them is repaired at a cost that grows
+with a late offset, so the flow's 60 ps stays.
 
 Clock-net slew
 --------------

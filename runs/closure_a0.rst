@@ -117,6 +117,10 @@ extraction of the 7fafc75 placement:
      - 80.6
      - skew 102.9 ps, registers 74.2 ps from the mean
      - no
+   * - and split only those over 84 ps, into BUFx24 a third of the way out
+     - 81.1
+     - registers 50.6 ps from the mean (limit 53.6), setup WNS 26.1 ps
+     - no
 
 Every figure but the first is the flow's own extraction with the kit's via
 resistance, from the tree stage, routing and the final stage run on the
@@ -134,9 +138,12 @@ branch at 92.5 ps (see below). The 2% agreement held on 7fafc75's tree and
 not on this one, so the flow's margin of 12 ps under the limit is not enough
 for that net. Splitting such nets brings the slew under 81 ps, but the extra
 stage then skews the branch against the rest of the tree by 50 to 80 ps.
-The next attempt must split and rebalance together, for example by
-splitting every top net of a gated branch at the same level, or by building
-the gated branches' top levels with the tree builder's own wire limit alone.
+The last row, run after the closing run had started, came nearest: nine
+splits with large buffers close to the driver brought the worst pin to
+81.1 ps but left only 3 ps of the skew bound and 26 ps of setup. The next
+attempt must split and rebalance together, for example by splitting every
+top net of a gated branch at the same level, or by building the gated
+branches' top levels with the tree builder's own wire limit alone.
 
 Closing run
 -----------

@@ -90,6 +90,37 @@ in A0's place and orientation (``check_floorplan.py --reference``). Their
 clock-net slew reads 86.7 ps on that extraction. With sign-off's it is the
 92.5 ps above.
 
+Whole run
+---------
+
+``make signoff`` of the closing run went on from A0 to B0 in the same
+checkout, after the ECO script of commit e3368f5 was pulled into it (that
+commit and the ones before it since 8656aa1 change only ``eco/`` and
+documents, which no A0 step reads). ``make b0`` took 1,606 s: sign-off's
+extraction of A0 1,446 s, the ECO 33 s and the GDS 124 s. Its summary is
+identical, figure for figure, to the development run above. B0's
+sign-off, ``signoff run signoff/thrymr_mxd_b0.toml -j 4 --record``, had
+reported these checks when this record was written:
+
+::
+
+   PASS  equiv, frozen (5 of 5), structure, design, size
+   PASS  bench, coverage, rtl, gatesim, mutants
+   PASS  lvs, placement, grid, crossings, macros, power, drc
+   PASS  parasitics, slack (42 of 42), corners
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst clkbuf_3_5__f__025735_/A 0.09243 ns (at most 0.09)
+         fail slew/shift/SS: 1 pins over; worst clkbuf_3_5__f__025735_/A 0.09243 ns (at most 0.09)
+
+The frozen check confirms that logic, clock tree, pins, pin order and
+outline are A0's. Slack matches the check above: setup +75.3 ps at SS, hold
++5.3 ps at FF (``l2_rsp_data[199]`` to its register, with 10 ps of
+uncertainty). The clocks, constraint, IR and routing checks, the goals
+(the 3% budget among them), and the B0 equivalence job, scan shift and own
+checks had not yet reported. Whatever the rest gives, B0 is not signed off
+while the A0 clock-net pin stays over 90 ps, and ``signoff/pending`` lists it
+for B0.
+
 Earlier development runs
 ------------------------
 

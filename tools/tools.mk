@@ -70,7 +70,9 @@ tools-check:
 	done
 	@echo "tools: all found"
 
-# Equivalence of the B0 layout's netlist with the unchanged RTL
+# Equivalence of the B0 layout's netlist with the unchanged RTL. B0_BUILD is
+# set here too, because the prerequisite is expanded before eco/eco.mk is read.
+B0_BUILD ?= build/b0
 .PHONY: equiv-b0
 equiv-b0: $(B0_BUILD)/final.v
 	$(call equiv_run,b0,$(B0_BUILD)/final.v)

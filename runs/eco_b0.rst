@@ -98,28 +98,29 @@ checkout, after the ECO script of commit e3368f5 was pulled into it (that
 commit and the ones before it since 8656aa1 change only ``eco/`` and
 documents, which no A0 step reads). ``make b0`` took 1,606 s: sign-off's
 extraction of A0 1,446 s, the ECO 33 s and the GDS 124 s. Its summary is
-identical, figure for figure, to the development run above. B0's
-sign-off, ``signoff run signoff/thrymr_mxd_b0.toml -j 4 --record``, had
-reported these checks when this record was written:
+identical, figure for figure, to the development run above. B0's sign-off, ``signoff run signoff/thrymr_mxd_b0.toml -j 4 --record``,
+took 6,359 s and ended:
 
 ::
 
-   PASS  equiv, frozen (5 of 5), structure, design, size
-   PASS  bench, coverage, rtl, gatesim, mutants
-   PASS  lvs, placement, grid, crossings, macros, power, drc
-   PASS  parasitics, slack (42 of 42), corners
+   SIGNOFF FAIL thrymr_mxd_b0 (not signed off): 28 passed; failed: electrical
    FAIL  electrical   11 of 13 items passed
          fail slew/func/SS: 1 pins over; worst clkbuf_3_5__f__025735_/A 0.09243 ns (at most 0.09)
-         fail slew/shift/SS: 1 pins over; worst clkbuf_3_5__f__025735_/A 0.09243 ns (at most 0.09)
+   PASS  goals        6 of 6 items passed (eco_cells_pct 1.1581, at most 3)
 
 The frozen check confirms that logic, clock tree, pins, pin order and
-outline are A0's. Slack matches the check above: setup +75.3 ps at SS, hold
-+5.3 ps at FF (``l2_rsp_data[199]`` to its register, with 10 ps of
-uncertainty). The clocks, constraint, IR and routing checks, the goals
-(the 3% budget among them), and the B0 equivalence job, scan shift and own
-checks had not yet reported. Whatever the rest gives, B0 is not signed off
-while the A0 clock-net pin stays over 90 ps, and ``signoff/pending`` lists it
-for B0.
+outline are A0's. Setup is +75.3 ps at SS and hold +5.3 ps at FF
+(``l2_rsp_data[199]`` to its register, with 10 ps of uncertainty), port
+skew 19.0 ps, IR drop 1.80% and 2.01%, power 195.9 mW (estimate), DRC, LVS
+and routing clean. Of the own steps, scan shift through the 16 chains of
+``build/b0/final.v`` and the macro comparison passed, hold buffers came to
+5.46% of cell area, and the clock-net slew check failed on the same pin
+(92.5 ps). The equivalence job stopped at once, because its rule in
+``tools/tools.mk`` was expanded before ``B0_BUILD`` was set. With that
+fixed, ``make equiv-b0`` in the same checkout proved ``build/b0/final.v``
+equivalent to the RTL (scan_en held at 0, the 18 macros compared at their
+pins). B0 is therefore not signed off only because of the A0 clock-net pin,
+which ``signoff/pending`` lists for B0.
 
 Earlier development runs
 ------------------------

@@ -98,3 +98,12 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 0 router violations
      - not run
      - 17,746 + 25,366
+   * - `Closing run, B0 <eco_b0.rst>`_
+     - 8656aa1, ECO script e3368f5
+     - ECO, routed, GDS, sign-off (electrical fails)
+     - +75.3 (SS)
+     - 0
+     - +5.3 (FF, 10 ps)
+     - 0 router violations
+     - 0 beyond stock classes
+     - 17,746 + 25,366

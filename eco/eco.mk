@@ -8,7 +8,7 @@ B0_INPUTS    := $(FINISH_COMMON) eco/config.tcl eco/b0_eco.tcl $(B0_SDC_FILES) $
                 $(FLOW_BUILD)/9_final.odb $(FLOW_BUILD)/8_route.hold_cells \
                 $(B0_EXTRACT)/parasitics/SS.spef $(B0_EXTRACT)/parasitics/FF.spef
 
-.PHONY: b0 b0-final b0-clock-report b0-own-checks check-macros check-macros-bad
+.PHONY: b0 b0-final b0-clock-report b0-own-checks check-macros check-macros-bad signoff-input-bad
 
 b0-final: $(B0_BUILD)/final.def
 b0: $(B0_BUILD)/final.gds
@@ -20,14 +20,25 @@ $(B0_BUILD)/extract.hash: FORCE $(FLOW_BUILD)/final.def
 	@sha256sum signoff/$(DESIGN).toml $(FLOW_BUILD)/final.def > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "b0: A0 layout changed"; fi
 
+# The A0 sign-off of the same checkout extracts the same layout: its
+# parasitics serve where its report names the present final.def
+A0_SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
 $(B0_EXTRACT)/parasitics/SS.spef: $(B0_BUILD)/extract.hash
-	@echo "b0: extracting the A0 layout"
 	@rm -rf $(B0_EXTRACT)
-	@start=$$(date +%s); \
-	 $(SIGNOFF) run signoff/$(DESIGN).toml --only parasitics --out $(B0_EXTRACT) -j 4 > $(B0_BUILD)/extract.log 2>&1; \
-	 status=$$?; echo "b0: extraction took $$(( $$(date +%s) - start )) s, exit $$status"; \
-	 if [ $$status -ne 0 ] || [ ! -s $@ ] || [ ! -s $(B0_EXTRACT)/parasitics/FF.spef ]; then \
-	   tail -20 $(B0_BUILD)/extract.log; rm -f $@; exit 1; fi
+	@mkdir -p $(B0_EXTRACT)/parasitics
+	@if [ "$(FLOW_BUILD)" = build/flow ] && [ -s $(A0_SIGNOFF_OUT)/parasitics/SS.spef ] && [ -s $(A0_SIGNOFF_OUT)/parasitics/FF.spef ] \
+	    && python3 scripts/signoff_input.py --report $(A0_SIGNOFF_OUT)/report.json --file $(FLOW_BUILD)/final.def; then \
+	   echo "b0: taking the A0 sign-off's extraction of the same layout"; \
+	   cp $(A0_SIGNOFF_OUT)/parasitics/SS.spef $(A0_SIGNOFF_OUT)/parasitics/FF.spef $(B0_EXTRACT)/parasitics/; \
+	 else \
+	   echo "b0: extracting the A0 layout"; \
+	   start=$$(date +%s); \
+	   $(SIGNOFF) run signoff/$(DESIGN).toml --only parasitics --out $(B0_EXTRACT) -j 4 > $(B0_BUILD)/extract.log 2>&1; \
+	   status=$$?; echo "b0: extraction took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	   if [ $$status -ne 0 ] || [ ! -s $@ ] || [ ! -s $(B0_EXTRACT)/parasitics/FF.spef ]; then \
+	     tail -20 $(B0_BUILD)/extract.log; rm -f $@; exit 1; fi; \
+	 fi
 $(B0_EXTRACT)/parasitics/FF.spef: $(B0_EXTRACT)/parasitics/SS.spef
 	@test -s $@
 
@@ -83,3 +94,14 @@ check-macros-bad: $(MACRO_REFERENCE)
 	  cat $(B0_BUILD)/check_macros_bad.log; echo "check-macros-bad: the check passed a moved macro"; exit 1; fi
 	@grep "FAIL macro places" $(B0_BUILD)/check_macros_bad.log
 	@echo "check-macros-bad: the moved macro was rejected"
+
+# Show that a sign-off report of another content is not taken for the A0
+# layout's extraction
+signoff-input-bad:
+	@mkdir -p $(B0_BUILD)
+	@printf 'routed layout\n' > $(B0_BUILD)/input_probe.txt
+	@python3 -c 'import hashlib, json, sys; json.dump({"inputs": {sys.argv[1]: hashlib.sha256(b"another layout\n").hexdigest()}}, open(sys.argv[2], "w"))' \
+	  $(B0_BUILD)/input_probe.txt $(B0_BUILD)/input_probe_report.json
+	@if python3 scripts/signoff_input.py --report $(B0_BUILD)/input_probe_report.json --file $(B0_BUILD)/input_probe.txt; then \
+	   echo "signoff-input-bad: a report of another content was taken"; exit 1; fi
+	@echo "signoff-input-bad: the report of another content was refused"

@@ -38,6 +38,14 @@ set MACRO_BUFFER_SHARE 0.5
 # limit for the difference that detailed routing and extraction make, and
 # the next size of each clock driver
 set CLOCK_SLEW_TARGET 78
+# Rounds of upsizing, splitting and moving; an SRAM pin's own buffer comes no
+# nearer its pin than this (um)
+set CLOCK_SLEW_ROUNDS 6
+set MACRO_BUFFER_NEAREST 10
+# A clock buffer at the largest size is split where it drives at least this
+# many loads; each copy moves this share of the way to its group's middle
+set CLOCK_SPLIT_LOADS 4
+set CLOCK_SPLIT_SHARE 0.5
 set CLOCK_UPSIZE {
   ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
   ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L

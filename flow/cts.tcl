@@ -407,10 +407,99 @@ global_connect
 repair_clock_nets
 detailed_placement
 
+# Split the loads of a clock net between its buffer and a copy of it, in two
+# groups by place, each driver moved from the buffer's place towards the
+# middle of its group. Both copies take the same input, so the branch keeps
+# its number of stages and the skew that an extra stage would add. A net with
+# few loads gains nothing (the wire moves to the input), and a net is split
+# once. Returns 1 when the net was split.
+proc clone_clock_buffer {inst} {
+  set block [ord::get_db_block]
+  set out [$inst findITerm Y]
+  set net [$out getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads [list $iterm {*}[iterm_center $iterm]] }
+  }
+  if {[llength $loads] < $::CLOCK_SPLIT_LOADS || [string match *_split [$inst getName]]} { return 0 }
+  # Start the two groups at the loads furthest apart, then settle them by
+  # nearest centre
+  set far -1
+  foreach a $loads {
+    foreach b $loads {
+      set d [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+      if {$d > $far} {
+        set far $d
+        set centres [list [lrange $a 1 2] [lrange $b 1 2]]
+      }
+    }
+  }
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set groups {{} {}}
+    foreach load $loads {
+      lassign $load iterm x y
+      set near 0
+      set best 1e12
+      foreach centre $centres side {0 1} {
+        set d [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$d < $best} { set best $d; set near $side }
+      }
+      lset groups $near [concat [lindex $groups $near] [list $load]]
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} { return 0 }
+    set centres [lmap group $groups {
+      set xs [lmap load $group { lindex $load 1 }]
+      set ys [lmap load $group { lindex $load 2 }]
+      list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+           [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    }]
+  }
+  set name [$inst getName]
+  set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach load [lindex $groups 1] {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lassign [$inst getLocation] x0 y0
+  foreach cell [list $inst $copy] centre $centres {
+    lassign $centre x y
+    $cell setLocation [expr {round($x0 + $::CLOCK_SPLIT_SHARE * ($x - $x0))}] [expr {round($y0 + $::CLOCK_SPLIT_SHARE * ($y - $y0))}]
+    $cell setPlacementStatus PLACED
+  }
+  puts [format "flow: clock net %s split between %s and %s (%d and %d loads)" \
+    [$net getName] $name [$copy getName] [llength [lindex $groups 0]] [llength [lindex $groups 1]]]
+  return 1
+}
+
+# Move an SRAM pin's own buffer halfway to the pin, which halves the wire
+# that it drives alone. Returns 1 when the buffer was moved.
+proc move_macro_buffer {inst} {
+  set net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} { return 0 }
+  lassign [iterm_center [lindex $loads 0]] x y
+  lassign [iterm_center [$inst findITerm Y]] bx by
+  if {abs($x - $bx) + abs($y - $by) < 2 * [[ord::get_db_block] getDbUnitsPerMicron] * $::MACRO_BUFFER_NEAREST} { return 0 }
+  $inst setLocation [expr {round(($x + $bx) / 2)}] [expr {round(($y + $by) / 2)}]
+  $inst setPlacementStatus PLACED
+  puts [format "flow: SRAM clock buffer %s moved halfway to its pin" [$inst getName]]
+  return 1
+}
+
 # Upsize the clock gates and buffers whose clock sinks see more than the
 # target slew at the slow corner. The resizer leaves clock nets alone, and a
-# gate that drives the top of a large gated branch is the usual cause.
-for {set round 1} {$round <= 4} {incr round} {
+# gate that drives the top of a large gated branch is the usual cause. A
+# buffer already at the largest size is split in two, or, where it drives an
+# SRAM pin alone, moved towards the pin.
+for {set round 1} {$round <= $CLOCK_SLEW_ROUNDS} {incr round} {
   load_timing
   global_route -allow_congestion
   estimate_parasitics -global_routing
@@ -428,19 +517,27 @@ for {set round 1} {$round <= 4} {incr round} {
     set driver [net_driver $net]
     if {$driver ne ""} { dict set drivers [[$driver getInst] getName] 1 }
   }
-  set upsized 0
+  set changed 0
   foreach name [dict keys $drivers] {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
-    if {![dict exists $CLOCK_UPSIZE $master]} {
-      puts "flow: clock driver $name ($master) has no larger size"
-      continue
+    set done 0
+    if {[dict exists $CLOCK_UPSIZE $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $CLOCK_UPSIZE $master]]
+      set done 1
+    } elseif {[string match BUF* $master] && [string match clkbuf_macro_* $name] && ![string match *_delay_* $name]} {
+      set done [move_macro_buffer $inst]
+    } elseif {[string match BUF* $master]} {
+      set done [clone_clock_buffer $inst]
     }
-    $inst swapMaster [[ord::get_db] findMaster [dict get $CLOCK_UPSIZE $master]]
-    incr upsized
+    if {$done} {
+      incr changed
+    } else {
+      puts "flow: clock driver $name ($master) left over the target"
+    }
   }
-  puts "flow: clock slew round $round, [dict size $drivers] drivers over $CLOCK_SLEW_TARGET ps, $upsized upsized"
-  if {!$upsized} { break }
+  puts "flow: clock slew round $round, [dict size $drivers] drivers over $CLOCK_SLEW_TARGET ps, $changed changed"
+  if {!$changed} { break }
   detailed_placement
 }
 

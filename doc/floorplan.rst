@@ -222,11 +222,23 @@ spans about 95 x 130 um.
 
 After the tree, every driver of a clock net whose sinks exceed 78 ps at the
 slow corner on global routes is upsized (ICGx2 to ICGx5, BUFx12 to BUFx24), in
-up to four rounds. The 12 ps under the limit covers detailed routing and the
-difference between the global-route estimate and the extraction. The flow's
-final extraction gives the cut layers the kit's via resistance, which the
-technology LEF leaves out. It then reads clock slew within about 2% of
-sign-off's extraction, against about 5% low without it.
+up to six rounds. The 12 ps under the limit covers detailed routing and the
+difference between the global-route estimate and the extraction. Upsizing
+alone left the top nets of the large gated branches over the target, since
+their wire, not the driver, sets the slew. A buffer that is already a BUFx24
+and drives four loads or more is therefore split: a copy takes the same input,
+the loads go to the nearer of two groups by place, and each of the two
+drivers moves half the way from the buffer's place to its group's middle.
+The branch keeps its number of stages, so the split does not add the 20 to
+30 ps of a stage inserted below the driver, which skewed the branch in the
+earlier attempts (``runs/closure_a0.rst``). Moving the drivers all the way to
+their groups' middles moved the long wire to their common input. A net with
+fewer than four loads is left alone for the same reason. An SRAM pin's own
+buffer at BUFx24 is moved halfway to its pin instead.
+
+The flow's final extraction gives the cut layers the kit's via resistance,
+which the technology LEF leaves out. It then reads clock slew within 2 to 7%
+of sign-off's extraction, against about 5% low without it.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~

@@ -121,10 +121,27 @@ extraction of the 7fafc75 placement:
      - 81.1
      - registers 50.6 ps from the mean (limit 53.6), setup WNS 26.1 ps
      - no
+   * - Upsizing, then a copy of each BUFx24 on the same input, the loads in
+       two groups, copies at their groups' middles, nets of any fanout
+     - not routed
+     - setup WNS -64.9 ps after the tree: nets of two loads were split down
+       to the root, and latency rose by 100 ps
+     - no
+   * - the same, nets of four loads or more, copies at their groups' middles
+     - 113.8 at a copy's input
+     - registers 68.9 ps from the mean, SRAM offset 71.8 ps
+     - no
+   * - the same, copies half the way to their groups' middles; SRAM buffers
+       at BUFx24 moved halfway to their pins (f585ead)
+     - 78.8
+     - registers 41.1 ps from the mean, SRAM offset 44.2 ps, setup WNS
+       70.9 ps, hold WNS 4.2 ps at FF
+     - yes
 
 Every figure but the first is the flow's own extraction with the kit's via
-resistance, from the tree stage, routing and the final stage run on the
-placement of 7fafc75.
+resistance, from the tree stage, routing and the final stage, run on the
+placement of 7fafc75 up to the row of the closing run and on the closing
+run's placement (8656aa1) after it.
 
 The flow's own extraction left the vias out, because the technology LEF has
 no cut resistance. With the kit's via resistance (the values of its wire
@@ -138,12 +155,18 @@ branch at 92.5 ps (see below). The 2% agreement held on 7fafc75's tree and
 not on this one, so the flow's margin of 12 ps under the limit is not enough
 for that net. Splitting such nets brings the slew under 81 ps, but the extra
 stage then skews the branch against the rest of the tree by 50 to 80 ps.
-The last row, run after the closing run had started, came nearest: nine
-splits with large buffers close to the driver brought the worst pin to
-81.1 ps but left only 3 ps of the skew bound and 26 ps of setup. The next
-attempt must split and rebalance together, for example by splitting every
-top net of a gated branch at the same level, or by building the gated
-branches' top levels with the tree builder's own wire limit alone.
+Nine splits with large buffers close to the driver, run after the closing
+run had started, brought the worst pin to 81.1 ps but left only 3 ps of the
+skew bound and 26 ps of setup.
+
+Copying the driver instead of adding a stage keeps the branch's stages: the
+two drivers share the input and each drives the nearer half of the loads.
+Where the copies stood at their groups' middles, the long wire moved to their
+common input (113.8 ps there) and the branches came 70 ps early. Half the way
+out, the worst clock-net pin read 78.8 ps on the flow's extraction, the split
+branches came about 30 ps earlier than before (registers' spread 41.1 ps
+against 20.4 ps), and setup gained 9 ps. That configuration is the flow's
+since f585ead.
 
 Closing run
 -----------

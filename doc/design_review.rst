@@ -280,7 +280,7 @@ second whole sign-off.
      - The closure record carries the worst setup path at SS and hold path
        at FF of each mode, from sign-off's reports, shortened by
        ``scripts/path_excerpts.py``.
-     - ``runs/closure_a0.rst``, closing run
+     - ``runs/closure_a0.rst``, closing and final runs
    * - R3-3
      - moderate
      - Four bench checks (same-cycle allocate, cut-STORE reload, ENABLE
@@ -295,8 +295,8 @@ second whole sign-off.
      - The first is the reset input of the gate on the engine's outputs, now
        checked at asynchronous assertion. The other two are argued
        equivalent under legal stimulus in the bench record.
-     - ``+test=engine_reset``, ``runs/bench_checks.rst``, and the closing
-       run's mutants check
+     - ``+test=engine_reset``, ``runs/bench_checks.rst``, and the mutants
+       check of the closing and final runs (96.7%)
    * - R3-5
      - low
      - CTRL writes ending within 2 clk + 4 hclk of an engine reset had no

@@ -304,9 +304,9 @@ Time the block at chip level with the model in place of its netlist, and keep
 these points in mind:
 
 * The arcs start at the ``clk`` and ``hclk`` pins and include the block's
-  clock tree. In the closing A0 run (commit 8656aa1) the clock report, on
-  sign-off's parasitics, read a mean arrival at the registers of 377.8 ps on
-  ``clk`` and 107.9 ps on ``hclk`` at SS, and 245.7 ps and 62.5 ps at FF. A partner whose
+  clock tree. In the final A0 run (commit 2b85421) the clock report, on
+  sign-off's parasitics, read a mean arrival at the registers of 371.3 ps on
+  ``clk`` and 106.6 ps on ``hclk`` at SS, and 240.1 ps and 61.8 ps at FF. A partner whose
   registers see the clock earlier or later than that gains or loses the
   difference from its budget.
 * Paths through the SRAMs rest on typical-only SRAM views, which the
@@ -327,11 +327,11 @@ these points in mind:
 * The pins carry the data-net transition limit, 120 ps on the outputs and a
   little less on the inputs in A0. The B0 views carry B0's 90 ps.
 
-In the closing A0 run the block met setup at SS with +75.3 ps and hold at FF
-with +0.6 ps (run record *A0 closure*, section Closing run). The setup figure
-includes paths through the SRAMs and is an estimate. One clock-net pin reads
-92.5 ps of slew at SS, over the 90 ps that clock nets are held to, and is open
-in that record.
+In the final A0 run (commit 2b85421) the block met setup at SS with +80.1 ps
+and hold at FF with +0.8 ps (run record *A0 closure*, section Final run). The
+setup figure includes paths through the SRAMs and is an estimate. The worst
+clock-net pin reads 80.9 ps of slew at SS, under the 90 ps that clock nets are
+held to.
 
 Power pins and the M9 grid
 --------------------------
@@ -415,7 +415,7 @@ power check finds for the bench's workload.
    * - ``VDD``
      - 1.80%
      - 2.5%
-     - the closing A0 run, commit 8656aa1
+     - the final A0 run, commit 2b85421
    * - ``VSS``
      - 2.01%
      - 2.5%
@@ -423,7 +423,7 @@ power check finds for the bench's workload.
 
 The grid of the second whole A0 sign-off run (commit 7942858) read 5.69% on
 ``VDD`` and 5.84% on ``VSS``, and the denser grid answers it. The worst drop
-of the closing run lies at bank 4's high macro. The macros' power is only what their views and the assumed figures
+of the final run lies at bank 4's high macro, as in the closing run. The macros' power is only what their views and the assumed figures
 state, so the drop is an estimate.
 
 These figures start at the block's M9 pins. The drop of the chip grid between

@@ -2,8 +2,9 @@ A0 closure
 ==========
 
 This record follows ``runs/signoff_a0.rst``. It covers the third whole
-sign-off, the clock fixes made after it, and the closing run, which gave
-SIGNOFF PASS for A0 and failed one own check.
+sign-off, the clock fixes made after it, the closing run, which gave
+SIGNOFF PASS for A0 and failed one own check, and the final run on the split
+clock buffers, in which A0 passed sign-off and every own check.
 
 Third whole run
 ---------------
@@ -279,3 +280,124 @@ constraints give a minimum input delay of 0 ps: the path from
 ``l2_rsp_data[511]`` to its register is two repair buffers long, and B0's
 extra 5 ps of uncertainty turns it and its neighbours into the misses that
 the ECO mends.
+
+Final run
+---------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+2b85421, which carries the split clock buffers of f585ead. Its layout took
+569 s at eight threads, and gave the same final.def as the development run
+of the split on the closing run's placement, so sign-off's extraction of
+that run had already read the worst clock-net pin at 80.9 ps before this run
+reached it. ``signoff run`` took 6,480 s at four jobs and ended:
+
+::
+
+   SIGNOFF PASS thrymr_mxd: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+The own checks that followed all passed:
+
+::
+
+   signoff: xcheck PASS
+   signoff: scan-shift PASS (16 chains shifted through build/flow/final.v)
+   signoff: check-floorplan PASS
+   signoff: own-checks PASS
+   PASS clock nets slow slew: largest slew 80.9 ps on 23222 clock net pins, limit 90.0
+   PASS clock nets fast slew: largest slew 78.3 ps on 23222 clock net pins, limit 90.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closing run (8656aa1)
+     - Final run (2b85421)
+   * - Setup slack, func SS / shift SS
+     - +75.3 / +678.1 ps
+     - +80.1 / +664.2 ps
+   * - Hold slack, func FF / shift FF
+     - +0.6 / +0.6 ps
+     - +0.8 / +0.8 ps
+   * - Largest data-net slew at SS (A0 limit 120 ps)
+     - 96.2 ps
+     - 109.3 ps (``rebuffer1913/A``)
+   * - Port skew, clk at SS
+     - 19.0 ps
+     - 38.7 ps (limit 53.6)
+   * - Clock skew at SS, registers from the mean
+     - 39.5 ps, 20.4 ps
+     - 70.0 ps, 38.8 ps (limit 53.6)
+   * - SRAM clock pins from the register mean, SS / FF
+     - 26.1 / 15.9 ps
+     - 41.2 / 19.6 ps (bound 60)
+   * - Largest clock pin slew, registers and SRAMs, SS
+     - 89.9 ps
+     - 71.9 ps (limit 90)
+   * - Largest slew on any clock-net pin, SS / FF
+     - 92.5 / 84.0 ps
+     - 80.9 / 78.3 ps (limit 90)
+   * - Static IR drop, VDD / VSS
+     - 1.80% / 2.01%
+     - 1.80% / 2.01% (limit 2.5%)
+   * - Power at the workload (estimate)
+     - 195.8 mW
+     - 195.6 mW, 155.7 mW of it in the macros
+   * - DRC beyond a stock block's, router violations
+     - 0, 0
+     - 0, 0
+   * - Hold buffers, SLVT share
+     - 4.98%, 0.002%
+     - 4.79% of cell area, 0.003% of cells
+   * - Placed cells, cell area, routed utilization
+     - 115,672, 17,654 um2, 47.4%
+     - 115,944, 17,579 um2, 47.3%
+   * - Mutants, all / control
+     - 96.7% / 95%
+     - 96.7% / 95%
+
+The split gated branches now arrive earlier than the rest of the tree, which
+doubled the port skew (the earliest port register, ``u_ingress.done_seq[1]``,
+sits on one of them) and the registers' spread, both still within 53.6 ps.
+Paths through the SRAMs rest on their typical-only views, so slack and power
+are estimates.
+
+Worst paths of the final run, from sign-off's timing reports shortened by
+``scripts/path_excerpts.py``:
+
+::
+
+   setup func SS: slack 80.1 ps (clk)
+     from u_lsu.op_seq[1]$_DFFE_PP_
+     to   u_order_window.entry_older[0]$_DFFE_PP_
+     23 stages from 356.5 to 1272.8 ps; largest:
+         88.0 ps  u_lsu.op_seq[1]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+         65.4 ps  _105473_/Y (AO332x1_ASAP7_75t_R)
+         60.4 ps  _105492_/Y (OA332x1_ASAP7_75t_R)
+   hold func FF: slack 0.8 ps (clk)
+     from l2_rsp_data[72] (input port clocked by clk)
+     to   u_lsu.rsp_data[72]$_DFF_P_
+     4 stages from 223.4 to 264.1 ps; largest:
+         18.4 ps  rebuffer1149/Y (BUFx4_ASAP7_75t_R)
+         16.6 ps  hold77071/Y (BUFx4_ASAP7_75t_R)
+          5.6 ps  l2_rsp_data[72] (in)
+   setup shift SS: slack 664.2 ps (path delay)
+     from u_reset_sync.release_n[1]$_DFF_PN0_
+     to   u_ahb_regs.u_in_reset_sync.stage$_DFF_P_
+     12 stages from 0.0 to 376.1 ps; largest:
+         55.4 ps  u_reset_sync.release_n[1]$_DFF_PN0_/QN (DFFASRHQNx1_ASAP7_75t_SL)
+         45.7 ps  rebuffer28926/Y (BUFx6f_ASAP7_75t_R)
+         45.6 ps  rebuffer28919/Y (BUFx5_ASAP7_75t_L)
+   hold shift FF: slack 0.8 ps (clk)
+     from l2_rsp_data[72] (input port clocked by clk)
+     to   u_lsu.rsp_data[72]$_DFF_P_
+     4 stages from 223.4 to 264.1 ps; largest:
+         18.4 ps  rebuffer1149/Y (BUFx4_ASAP7_75t_R)
+         16.6 ps  hold77071/Y (BUFx4_ASAP7_75t_R)
+          5.6 ps  l2_rsp_data[72] (in)
+
+The worst setup path now runs from the load-store unit's operation sequence
+to the order window's age matrix, 23 stages. The path from ``snot_valid`` to
+``u_ingress.snot_ready`` that set it in the closing run now has +98.5 ps.
+Hold is still set by the L2 response inputs.
+

@@ -517,11 +517,11 @@ netlist, SPEF and the B0 constraints) and a new GDS.
 
 On the routed A0 layout of commit 7942858, ``make b0-margins`` counted 10 nets
 over 90 ps at SS and 66 endpoints with less than 10 ps of hold slack at FF,
-76 fixes against 115,123 cells (0.07%). On the closing A0 layout the ECO
-added 1,244 cells and resized 97 (1.15%), and sign-off's slack check of the
-B0 layout read +75.4 ps of setup at SS and +5.3 ps of hold at FF with 10 ps
-of uncertainty. The run record *B0 timing ECO* gives the figures, and the
-open clock-net slew that B0 inherits from A0's frozen tree.
+76 fixes against 115,123 cells (0.07%). In the final run (commit 2b85421)
+the ECO added 839 cells and resized 117 (0.82%), and B0's sign-off passed
+with +80.0 ps of setup at SS and +0.2 ps of hold at FF with 10 ps of
+uncertainty, every net under 90 ps. The run record *B0 timing ECO* gives the
+figures.
 
 Building the views
 ------------------

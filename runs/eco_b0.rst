@@ -4,8 +4,10 @@ B0 timing ECO
 B0 adopts two correlation rules on the routed A0 layout: hold uncertainty
 rises from 5 to 10 ps, and data nets are held to 90 ps of transition instead
 of 120 ps. ``make b0`` builds it from A0's unchanged RTL and scripts. It
-extracts the routed A0 layout with sign-off's own extraction
-(``signoff run --only parasitics``), then ``eco/b0_eco.tcl`` repairs slew and
+starts from sign-off's extraction of the routed A0 layout: the SS and FF
+parasitics of the A0 sign-off where that run's report names the present
+``final.def`` (``scripts/signoff_input.py``), and otherwise its own
+``signoff run --only parasitics``. Then ``eco/b0_eco.tcl`` repairs slew and
 hold by sizing and buffering, legalizes only the new and resized cells,
 destroys the wires of their nets and routes them again incrementally. Later
 rounds time on the ECO's own extraction and repeat while a miss remains, up
@@ -26,6 +28,87 @@ also pads every endpoint that meets hold narrowly, for coupling and
 variation: on the routed 7942858 layout that took 3,197 hold buffers and
 954 resized cells for 38 endpoints under 4 ps, 3.51% of the cells, which is
 over the whole budget. A margin of -0.01 ps leaves that out.
+
+Final run
+---------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+2b85421 built A0 with the split clock buffers, signed it off, then ran
+``make b0`` in the same checkout. ``make b0`` took 129 s: the A0 sign-off's
+report named the present ``final.def``, so its SS and FF parasitics served
+and no extraction ran; the ECO took 18 s and the GDS the rest. Figures before
+are on sign-off's parasitics of the A0 layout, after on the ECO's own
+extraction, both with B0's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Nets over 90 ps at SS
+     - 3
+     - 0
+   * - Hold endpoints under 0 ps at FF (10 ps uncertainty)
+     - 2
+     - 0
+   * - Hold WNS / TNS at FF
+     - -0.5 ps / -0.6 ps
+     - +6.4 ps / 0
+   * - Setup WNS / TNS at SS
+     - +78.3 ps / 0
+     - +70.9 ps / 0
+   * - Cells added, resized, moved
+     -
+     - 839, 117, 0 (830 of the added are hold buffers)
+   * - Share of 116,783 cells, of the 3% budget
+     -
+     - 0.82%, 27% of the budget
+   * - Router violations
+     -
+     - 0
+
+The ECO converged in one round (956 cells changed, 1,917 nets rerouted). Its
+hold buffers mend the endpoints that miss at 16 ps of uncertainty, the 6 ps
+guard above B0's 10 ps, which is why 830 buffers answer two misses.
+
+B0's sign-off, ``signoff run signoff/thrymr_mxd_b0.toml -j 4 --record``,
+took 5,482 s and ended:
+
+::
+
+   SIGNOFF PASS thrymr_mxd_b0: 29 passed; not applicable: antenna, rebuilt,
+   levels, faults, record
+   PASS  frozen       5 of 5 items passed (logic, clock_tree, pins, pin_order, outline: 0 changes)
+   PASS  electrical   13 of 13 items passed
+         slew/func/SS: 0 pins over; worst rebuffer10771/A 0.08299 ns (at most 0.09)
+   PASS  goals        6 of 6 items passed (eco_cells_pct 0.82289, at most 3)
+
+Setup is +80.0 ps at SS and hold +0.2 ps at FF with 10 ps of uncertainty,
+port skew 38.7 ps, IR drop 1.80% and 2.01%, power 195.6 mW (estimate), DRC,
+LVS and routing clean. The worst clock-net pin reads 80.9 ps at SS, the
+worst data-net pin 83.0 ps. The worst hold path:
+
+::
+
+   hold func FF: slack 0.2 ps (clk)
+     from l2_rsp_data[195] (input port clocked by clk)
+     to   u_lsu.rsp_data[195]$_DFF_P_
+     5 stages from 223.5 to 271.3 ps; largest:
+         18.7 ps  rebuffer245/Y (BUFx4_ASAP7_75t_R)
+         12.0 ps  hold76978/Y (BUFx2_ASAP7_75t_R)
+         11.4 ps  hold76979/Y (BUFx2_ASAP7_75t_R)
+
+The ECO's own timer read that layout's hold at +6.4 ps, sign-off at +0.2 ps:
+on the L2 response inputs the two differ by about 6 ps here, against 4 ps on
+the closing layout, so the 6 ps guard was used up. The own steps passed:
+``make equiv-b0`` proved ``build/b0/final.v`` equivalent to the RTL (11 s,
+scan_en held at 0, the 18 macros compared at their pins), scan shift through
+the 16 chains of ``build/b0/final.v``, every macro in A0's place and
+orientation, hold buffers 5.13% of cell area (11,647 listed, A0's and the
+ECO's), SLVT 0.003%, clock nets 80.9 ps at SS and 78.3 ps at FF, and the
+SRAM clock pins within 41.2 ps of the register mean. Paths through the SRAMs
+rest on their typical-only views, so slack and power are estimates.
 
 Results on the closing A0 layout
 --------------------------------
@@ -90,8 +173,8 @@ in A0's place and orientation (``check_floorplan.py --reference``). Their
 clock-net slew reads 86.7 ps on that extraction. With sign-off's it is the
 92.5 ps above.
 
-Whole run
----------
+Closing run
+-----------
 
 ``make signoff`` of the closing run went on from A0 to B0 in the same
 checkout, after the ECO script of commit e3368f5 was pulled into it (that

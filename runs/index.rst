@@ -107,3 +107,21 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 0 router violations
      - 0 beyond stock classes
      - 17,746 + 25,366
+   * - `Final run, A0 <closure_a0.rst>`_
+     - 2b85421
+     - routed, GDS, SIGNOFF PASS, own checks pass
+     - +80.1 (SS)
+     - 0
+     - +0.8 (FF)
+     - 0 after detailed routing
+     - 0 beyond stock classes
+     - 17,579 + 25,366
+   * - `Final run, B0 <eco_b0.rst>`_
+     - 2b85421
+     - ECO, routed, GDS, SIGNOFF PASS, own checks pass
+     - +80.0 (SS)
+     - 0
+     - +0.2 (FF, 10 ps)
+     - 0 router violations
+     - 0 beyond stock classes
+     - 17,643 + 25,366

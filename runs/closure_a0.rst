@@ -401,3 +401,20 @@ to the order window's age matrix, 23 stages. The path from ``snot_valid`` to
 ``u_ingress.snot_ready`` that set it in the closing run now has +98.5 ps.
 Hold is still set by the L2 response inputs.
 
+
+Release bars
+------------
+
+``signoff run signoff/thrymr_mxd.toml -j 4 --release`` ran in the final
+run's checkout of 2b85421, on its layout and on the figures it had written
+to ``runs/signoff.csv`` (committed unchanged in 6dd6e0e), with its own
+output folder. It took 6,697 s and ended:
+
+::
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS thrymr_mxd: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+Every recorded figure was repeated exactly. B0's run with ``--release`` has
+not been made.

@@ -416,5 +416,5 @@ output folder. It took 6,697 s and ended:
    SIGNOFF PASS thrymr_mxd: 29 passed; not applicable: frozen, antenna,
    rebuilt, levels, faults
 
-Every recorded figure was repeated exactly. B0's run with ``--release`` has
-not been made.
+Every recorded figure was repeated exactly. B0's run with ``--release``
+passed too (``runs/eco_b0.rst``, section Release bars).

@@ -110,6 +110,27 @@ ECO's), SLVT 0.003%, clock nets 80.9 ps at SS and 78.3 ps at FF, and the
 SRAM clock pins within 41.2 ps of the register mean. Paths through the SRAMs
 rest on their typical-only views, so slack and power are estimates.
 
+Release bars
+------------
+
+``signoff run signoff/thrymr_mxd_b0.toml -j 4 --release`` ran in the final
+run's checkout of 2b85421, on its B0 layout and on the figures it had written
+to ``runs/signoff.csv`` (committed unchanged in 6dd6e0e), with its own output
+folder. It took 6,502 s and ended:
+
+::
+
+   PASS  frozen       5 of 5 items passed, 411 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... setup_slack_ns=0.080032 hold_slack_ns=0.000156
+   ... eco_cells_pct=0.82289
+   SIGNOFF PASS thrymr_mxd_b0: 30 passed; not applicable: antenna, rebuilt,
+   levels, faults
+
+Every recorded figure was repeated exactly. Both levels have now passed with
+the release bars.
+
 Results on the closing A0 layout
 --------------------------------
 

@@ -125,3 +125,21 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 0 router violations
      - 0 beyond stock classes
      - 17,643 + 25,366
+   * - `Release bars, A0 <closure_a0.rst>`_
+     - 2b85421
+     - sign-off with ``--release`` on the final run's layout, SIGNOFF PASS
+     - +80.1 (SS)
+     - 0
+     - +0.8 (FF)
+     - 0 after detailed routing
+     - 0 beyond stock classes
+     - 17,579 + 25,366
+   * - `Release bars, B0 <eco_b0.rst>`_
+     - 2b85421
+     - sign-off with ``--release`` on the final run's layout, SIGNOFF PASS
+     - +80.0 (SS)
+     - 0
+     - +0.2 (FF, 10 ps)
+     - 0 router violations
+     - 0 beyond stock classes
+     - 17,643 + 25,366

@@ -3,6 +3,14 @@
 include = "signoff/thrymr_mxd_b0.limits.toml"
 design = "design.json"
 
+# Sign-off's constraint audit searches from each of the block's 2,981 ports in
+# turn, once with the path exceptions held back and once with them. On a
+# 15-core host the audit of func at SS took 35.5 minutes of its 60-minute
+# time-out with the crossing exceptions as register lists, and 37.3 with them
+# named by clock (runs/signoff_time.rst). Three times every time-out keeps each
+# step within a third of it on a host up to three times slower.
+patience = 3
+
 [files]
 synth = "build/synth/thrymr_mxd.v"
 def = "build/b0/final.def"

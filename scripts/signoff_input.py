@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
-"""Tell whether a sign-off report was made from a file's present content.
+"""Sign-off report input check"""
 
-Sign-off's report.json lists the sha256 of each input that it read. The B0
-ECO starts from sign-off's extraction of the routed A0 layout; where the A0
-sign-off of the same checkout has already extracted that very layout, its
-parasitics serve and the ECO need not extract it again.
-
-Exit 0 when the report names the file with the file's present sha256, 1 when
-it names another content or not the file, 2 when the report can't be read.
-"""
+# Sign-off's report.json lists the sha256 of each input that it read. The B0
+# ECO starts from sign-off's extraction of the routed A0 layout; where the A0
+# sign-off of the same checkout has already extracted that very layout, its
+# parasitics serve and the ECO need not extract it again.
+#
+# Exit 0 when the report names the file with the file's present sha256, 1 when
+# it names another content or not the file, 2 when the report can't be read.
 
 import argparse
 import hashlib
@@ -25,7 +24,7 @@ def sha256(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Tell whether a sign-off report was made from a file's present content.")
     parser.add_argument("--report", required=True, help="sign-off's report.json")
     parser.add_argument("--file", required=True, help="input path as the report names it, from the project's root")
     args = parser.parse_args()

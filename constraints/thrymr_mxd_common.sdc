@@ -55,41 +55,40 @@ set bus_scan {scan_in[15] scan_out[15]}
 # Clock domain crossings
 # Receivers are the first stage of every two-flop synchronizer and the data
 # register of every four-phase handshake, found by name in the flat netlist.
-# A crossing ends at a receiver's data input.
-proc crossing_inputs {clock} {
+proc crossing_receivers {clock} {
   set found {}
   foreach cell [all_registers -clock $clock -cells] {
     set name [get_full_name $cell]
     if {[string match {*_sync.stage*} $name] || [string match {*.receive_data*} $name]} {
-      lappend found {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+      lappend found $cell
     }
   }
   return $found
 }
-set engine_inputs [crossing_inputs clk]
-set bus_inputs [crossing_inputs hclk]
+set engine_receivers [crossing_receivers clk]
+set bus_receivers [crossing_receivers hclk]
+set engine_registers [all_registers -clock clk -cells]
+set bus_registers [all_registers -clock hclk -cells]
 set crossing_bound 1071
 
 # The AHB slave hands words to the engine through handshakes and
 # synchronizers. hclk and clk are asynchronous, so bound these paths to one
 # functional engine period, in every mode, rather than to an edge pair that
 # has no meaning. That also lets a handshake word settle before its
-# synchronized request loads it. The launch side is named by its clock and
-# the capture side by the receivers' data inputs: the same paths as a list of
-# the domain's registers gives, without each register's name in every
-# exception.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to $engine_inputs
+# synchronized request loads it.
+set_max_delay $crossing_bound -ignore_clock_latency -from $bus_registers -to $engine_receivers
 
-# Drop hold from hclk into the engine receivers, because asynchronous clocks
-# have no hold relation and the synchronizers absorb any capture edge.
-set_false_path -hold -from [get_clocks hclk] -to $engine_inputs
+# Drop hold from the AHB registers into the engine receivers, because
+# asynchronous clocks have no hold relation and the synchronizers absorb any
+# capture edge.
+set_false_path -hold -from $bus_registers -to $engine_receivers
 
 # The engine returns its snapshot, its mode copy and its reset state to the
 # AHB slave the same way, so these paths get the same one-period bound.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $bus_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $engine_registers -to $bus_receivers
 
-# Drop hold from clk into the AHB receivers, for the same reason.
-set_false_path -hold -from [get_clocks clk] -to $bus_inputs
+# Drop hold from the engine registers into the AHB receivers, for the same reason.
+set_false_path -hold -from $engine_registers -to $bus_receivers
 
 # Engine reset
 # rst_n is asynchronous. It is released through the reset synchronizer, or

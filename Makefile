@@ -213,7 +213,8 @@ own-checks: $(FLOW_BUILD)/8_route.def $(FLOW_BUILD)/8_route.hold_cells $(FLOW_BU
 	python3 scripts/check_targets.py --def $(FLOW_BUILD)/final.def --config flow/config_finish.tcl \
 	  --hold-cells $(FLOW_BUILD)/8_route.hold_cells --clock-report $(FLOW_BUILD)/clock_report.txt
 
-# Show that the target check rejects too much SLVT, too many hold buffers and a wide clock
+# Show that the target check rejects too much SLVT, too many hold buffers, listed
+# or not, and a wide clock
 own-checks-bad:
 	@mkdir -p $(FLOW_BUILD)
 	@if python3 scripts/check_targets.py --def tests/cases/targets_bad.def --config flow/config_finish.tcl \
@@ -224,6 +225,12 @@ own-checks-bad:
 	  grep "^FAIL $$item" $(FLOW_BUILD)/targets_bad.log || { \
 	    cat $(FLOW_BUILD)/targets_bad.log; echo "own-checks-bad: no failure on $$item"; exit 1; }; \
 	done
+	@if python3 scripts/check_targets.py --def tests/cases/targets_bad.def --config flow/config_finish.tcl \
+	    --hold-cells tests/cases/targets_bad_unlisted.hold_cells --clock-report tests/cases/clock_report_bad.txt \
+	    > $(FLOW_BUILD)/targets_bad_unlisted.log 2>&1; then \
+	  cat $(FLOW_BUILD)/targets_bad_unlisted.log; echo "own-checks-bad: the check passed a bad layout"; exit 1; fi
+	@grep "^FAIL hold buffers: 0 of 1 listed remain and 1 unlisted" $(FLOW_BUILD)/targets_bad_unlisted.log || { \
+	  cat $(FLOW_BUILD)/targets_bad_unlisted.log; echo "own-checks-bad: an unlisted hold buffer was not counted"; exit 1; }
 	@echo "own-checks-bad: each planted miss was rejected"
 
 include eco/eco.mk

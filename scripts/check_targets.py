@@ -10,6 +10,10 @@ from collections import defaultdict
 SETTINGS = ("DESIGN TECH_LEF CELL_LEFS MACRO_LEFS TAP_MASTER FILL_CELLS CORNERS SLVT_MAX_PCT HOLD_AREA_MAX_PCT "
             "CLOCK_SLEW_MAX CLOCK_SPREAD_PCT CLOCK_SPREAD_MIN CLOCK_INSERTION_MAX SRAM_CLOCK_OFFSET_MAX").split()
 SLVT_SUFFIX = "_ASAP7_75t_SL"
+# Repair names its hold buffers hold<N>, also those that setup repair inserts
+# for hold, which the stages' hold lists leave out
+HOLD_NAMES = re.compile(r"^hold\d+$")
+BUFFER_LIKE = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
 class Report:
@@ -113,15 +117,19 @@ def main():
     share = 100.0 * slvt / len(cells)
     report.check("slvt share", share <= limit, f"{slvt} of {len(cells)} cells ({share:.2f}%), limit {limit}%")
 
-    # Hold buffers still in the layout
+    # Hold buffers in the layout: the listed ones and the unlisted hold buffers
     print(f"check_targets: reading {args.hold_cells}", flush=True)
     names = [line.strip() for line in open(args.hold_cells) if line.strip()]
-    present = [cells[name] for name in names if name in cells]
-    hold_area = sum(sizes[master] for master in present)
+    listed = set(names)
+    present = [name for name in names if name in cells]
+    unlisted = sorted(name for name, master in cells.items()
+                      if name not in listed and HOLD_NAMES.match(name) and BUFFER_LIKE.match(master))
+    hold_area = sum(sizes[cells[name]] for name in present + unlisted)
     limit = args.hold_area_max_pct if args.hold_area_max_pct is not None else float(settings["HOLD_AREA_MAX_PCT"])
     share = 100.0 * hold_area / area
     report.check("hold buffers", share <= limit,
-                 f"{len(present)} of {len(names)} listed remain, {hold_area:.1f} of {area:.1f} um2 ({share:.2f}%), limit {limit}%")
+                 f"{len(present)} of {len(names)} listed remain and {len(unlisted)} unlisted, "
+                 f"{hold_area:.1f} of {area:.1f} um2 ({share:.2f}%), limit {limit}%")
 
     # Clocks at each corner
     print(f"check_targets: reading {args.clock_report}", flush=True)

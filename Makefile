@@ -204,6 +204,18 @@ $(FLOW_BUILD)/sram_paths.txt: scripts/sram_paths.tcl $(FINISH_COMMON) $(SDC_FILE
 	  || { tail -20 $(FLOW_BUILD)/sram_paths.log; rm -f $@; exit 1; }
 	@cat $@
 
+# Worst port hold with the budgets' reference register chosen before and after
+# the parasitics are read, on the flow's or on sign-off's extraction
+.PHONY: hold-reference
+hold-reference: $(FLOW_BUILD)/hold_reference.txt
+$(FLOW_BUILD)/hold_reference.txt: scripts/hold_reference.tcl $(FINISH_COMMON) $(SDC_FILES) $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef \
+    $(if $(CLOCK_PARASITICS),$(CLOCK_PARASITICS)/SS.spef $(CLOCK_PARASITICS)/FF.spef)
+	@rm -f $@
+	@$(if $(CLOCK_PARASITICS),HOLD_REFERENCE_PARASITICS=$(CLOCK_PARASITICS)) FLOW_SDC=constraints/$(DESIGN)_func.sdc \
+	  $(PNR) -exit -threads $(LAYOUT_THREADS) scripts/hold_reference.tcl > $(FLOW_BUILD)/hold_reference.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/hold_reference.log; rm -f $@; exit 1; }
+	@cat $@
+
 # Threshold-voltage, hold-buffer and clock targets on the final layout.
 # Utilization is the specification's on the placed design, which
 # check-floorplan holds; the routed figure is printed for the record.

@@ -135,7 +135,11 @@ means that the run has not landed yet.
      - The budget after a macro read left out uncertainty and OCV. It is
        about 720 ps, not 780 ps. No path fails.
      - Budget corrected.
-     - Placed timing report (WNS +77 ps overall, estimate); macro-to-register paths not reported apart, pending
+     - Placed timing report (WNS +77 ps overall, estimate); macro paths
+       reported apart by ``make sram-paths`` on the closing A0 run
+       (8656aa1): with each macro's clock offset taken out, setup into the
+       SRAMs has 181.9 ps and out of them 203.5 ps at SS, estimates
+       (floorplan document, section SRAM clock pins)
    * - SR-1
      - critical
      - A STORE has sent 10 of its 64 writes and all are acknowledged. A
@@ -212,7 +216,8 @@ RTL. Its findings are AR-1 to AR-6.
      - CTRL accesses never wait while IN_RESET reads 1. A write goes to a
        pending mode, the last one wins, and the slave delivers it after the
        reset.
-     - ``+test=engine_reset`` (writes during a 500-cycle reset), pending
+     - ``+test=engine_reset`` (writes during a 500-cycle reset), passes in
+       the bench check of the 1.0.1 final run (``runs/signoff_time.rst``)
    * - AR-2
      - serious
      - A second COMPUTE issues while the first streams, and its source rows
@@ -220,7 +225,8 @@ RTL. Its findings are AR-1 to AR-6.
        of the first leaves after 5 to 7 cycles, not 4.
      - A COMPUTE takes forwarded rows only once the older one has at most
        three pairs left. Its earlier rows are read from the banks.
-     - ``+test=forward`` (second COMPUTE with early rows), pending
+     - ``+test=forward`` (second COMPUTE with early rows), passes in the
+       bench check of the 1.0.1 final run (``runs/signoff_time.rst``)
    * - AR-3
      - moderate
      - Every depth from 16 to 48 is over 50,000 cells, so "nearest 50,000"
@@ -236,7 +242,9 @@ RTL. Its findings are AR-1 to AR-6.
        reads 1 until about R+11, so a CTRL read in between returns 0x3.
      - A CTRL read while IN_RESET reads 1 returns the pending mode if a write
        is pending or being delivered.
-     - ``+test=engine_reset``, pending
+     - ``+test=engine_reset`` (CTRL reads between writes in the reset),
+       passes in the bench check of the 1.0.1 final run
+       (``runs/signoff_time.rst``)
    * - AR-5
      - low
      - With shared write rows, a load row beside a result burst slips up to
@@ -305,6 +313,52 @@ second whole sign-off.
        clk phases from 0.03 to 1.05 ns. Three outcomes the specification
        leaves open are listed in ``tb/pending.txt``.
      - ``+test=engine_reset``, pass
+
+R5-1 to R5-4 are findings on the records of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R5-1
+     - moderate
+     - Sign-off reads hold on the L2 response inputs worse than the flow's
+       timer and the B0 ECO's read it on the same parasitics. The ECO covers
+       the gap with a 6 ps guard on every hold path; in B0 of 1.0 it added
+       830 hold buffers for two misses.
+     - The routing and final stages and the ECO read the constraints before
+       their parasitics, so the port budgets' reference register is chosen
+       without wires and its clock comes 8.2 ps after the register that
+       sign-off counts from. Reading the constraints again after the
+       parasitics closes the gap to 0.5 ps, on the safe side. That fix and a
+       guard derived from sign-off's B0 hold change the layout and wait for
+       the next release.
+     - ``runs/hold_correlation.rst`` (cause, ``make hold-reference``); fix
+       pending
+   * - R5-2
+     - low
+     - The hold-area check left out the hold buffers that setup repair
+       inserts, which the stages' hold lists do not name.
+     - The check counts them: 10,817 listed and 134 unlisted on the A0
+       layout of 1.0 and 1.0.1, 4.85% of cell area against 4.79%.
+     - ``make own-checks-bad`` (an unlisted hold buffer fails), in CI
+   * - R5-3
+     - low
+     - DR-13, AR-1, AR-2 and AR-4 still said pending although their runs
+       had landed.
+     - Each names its covering run and result.
+     - this document
+   * - R5-4
+     - low
+     - ``scripts/signoff_input.py`` opened with a long docstring where the
+       other scripts open with a short title.
+     - Short title; the explanation is a comment below it.
+     - commit aa71240
 
 The first review also worked these cases through and found that they close
 (hand estimates): the one-cycle ordering check over 32 entries (about 515 ps

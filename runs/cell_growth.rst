@@ -271,3 +271,63 @@ What was not checked
 * Sign-off's placed-cell count for commit 7fafc75 was not yet available when
   this was written, so 114,560 is the script's figure alone.
 * The repeater estimate has had no placement, routing or timing.
+
+Baseline of release 1.0.1
+-------------------------
+
+``make cell-growth`` on the routed A0 layout of release 1.0.1, which is the
+layout of 1.0 (the final run of commit cd4e8bd in ``runs/signoff_time.rst``,
+``final.def`` sha256 df2b45875ba1...), printed the table below. It is the
+baseline that the area and power recovery of the next release is compared
+against. The hold buffers inside setup repair are those that the hold-area
+check counts since b9214af.
+
+::
+
+   cell_growth: synthesized standard cells 65951, 11259.3 um2 (18 macros left out)
+   cell_growth: routed standard cells 125864, 17868.5 um2 (1555530 fillers and 18 macros left out)
+   cell_growth: routed standard cells without taps and end caps 115944, 17579.3 um2
+
+   cause                                                   cells   share  area_um2
+   Tap cells                                                3440    5.7%     100.3
+   End caps                                                 6480   10.8%     189.0
+   Port buffers                                             2542    4.2%     222.4
+   Scan flops swapped in (not new)                             0    0.0%    1700.5
+   Scan enable and scan-in buffering                        3045    5.1%     319.3
+   Clock tree buffers                                       1605    2.7%     382.8
+   SRAM clock feed buffers and delay cells                    60    0.1%       8.8
+   Hold buffers, listed                                    10817   18.1%     842.6
+   Hold buffers inside setup repair, not listed              134    0.2%      10.5
+   Repair buffering, 512-bit rows                          24078   40.2%    2021.7
+   Repair buffering, bank selects and row enables           5792    9.7%     579.0
+   Repair buffering, rest                                   3675    6.1%     298.0
+   Logic rebuilt by repair                                    60    0.1%       4.5
+   Synthesis buffers and inverters removed by repair       -1946   -3.2%    -196.0
+   Tie cells split by repair                                 131    0.2%       5.7
+   Sizing and threshold-voltage changes (not new)              0    0.0%     120.2
+   Other                                                       0    0.0%       0.0
+   Growth                                                  59913  100.0%    6609.3
+
+   fillers (not counted)                                 1555530
+   netlist cells resized or given another Vt               41263
+   flops swapped to scan flops                             21504
+   listed hold buffers missing from the layout                 0
+
+   hold buffers before scan inputs                                  7230
+   hold buffers before register inputs                              3209
+   hold buffers before SRAM inputs                                   293
+   hold buffers before logic                                          40
+   hold buffers before logic and register inputs                      20
+   hold buffers before logic and scan inputs                          19
+   hold buffers before logic and register inputs and scan inputs        6
+
+   repair buffering                                     512-bit rows   bank selects and row enables                           rest
+     setup                                                     22133                           5627                           3480
+     slew and load                                              1945                            165                            195
+     in the spine                                              17119                           5491                            974
+     in the channels                                            6931                            297                            600
+     in the rest of the macro field                                8                              0                            187
+     in the control band                                          20                              4                           1914
+
+   cell_growth: row nets longer than 50 um: 5583, carrying 20266 repair buffers (1744.4 um2); fixed repeaters every 50 um would take 10765
+   cell_growth: row nets longer than 100 um: 3321, carrying 15201 repair buffers (1317.6 um2); fixed repeaters every 100 um would take 3757

@@ -143,3 +143,30 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 0 router violations
      - 0 beyond stock classes
      - 17,643 + 25,366
+   * - `Audit repeated, exceptions named by clock <signoff_time.rst>`_
+     - b16a3f4
+     - routed; sign-off's constraint checks alone; layout not taken
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - not run
+     - 17,986 + 25,366
+   * - `Final run, A0, release 1.0.1 <signoff_time.rst>`_
+     - cd4e8bd
+     - routed, GDS, SIGNOFF PASS, own checks pass
+     - +80.1 (SS)
+     - 0
+     - +0.8 (FF)
+     - 0 after detailed routing
+     - 0 beyond stock classes
+     - 17,579 + 25,366
+   * - `Port hold against the reference register <hold_correlation.rst>`_
+     - 76bf097
+     - analysis on the 1.0.1 final run's layout and parasitics
+     - n/a
+     - n/a
+     - +0.8 sign-off, +9.0 flow, +0.3 flow re-read (FF)
+     - n/a
+     - n/a
+     - 17,579 + 25,366

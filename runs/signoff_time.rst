@@ -184,7 +184,10 @@ Final run
 cd4e8bd on the 15-core host. The layout took 824 s at eight threads and gave
 ``final.def`` sha256 df2b45875ba1f46022123580f6cb38800cfb5867e9225e1466c6bc01a732deee,
 with the flow's figures of 1.0 (setup +70.9 ps, hold +4.2 ps at FF on its own
-extraction). ``signoff run`` took 8,693 s at four jobs and ended:
+extraction). The records of 1.0 hold no sha256 of its ``final.def``; the
+flow's inputs (RTL, constraints, flow scripts and settings) are those of
+2b85421 byte for byte, and every figure below matched, so this is taken to
+be the same layout. ``signoff run`` took 8,693 s at four jobs and ended:
 
 ::
 

@@ -2,7 +2,7 @@ Hold correlation on the port inputs
 ===================================
 
 Sign-off reads hold on the L2 response inputs worse than the flow's timer and
-the B0 ECO's timer read it on the same parasitics; the ECO carries a 6 ps
+the B0 ECO's timer read it on the same parasitics. The ECO carries a 6 ps
 guard for the difference. This record finds the cause on the A0 layout of
 releases 1.0 and 1.0.1 (``final.def`` sha256 df2b45875ba1...), with
 sign-off's extraction of it, both from the final run in
@@ -65,7 +65,7 @@ On the flow's own extraction the same holds: the worst port path
 picosecond on these paths and do not explain the gap.
 
 ``make hold-reference`` (``scripts/hold_reference.tcl``) writes both
-readings; with ``CLOCK_PARASITICS`` it times on sign-off's extraction. The
+readings. With ``CLOCK_PARASITICS`` it times on sign-off's extraction. The
 figures above are from that script on the layout and parasitics named above.
 
 Next

@@ -4,7 +4,7 @@ Sign-off time-out (release 1.0.1)
 Release 1.0 (commit 2b85421) passed sign-off in its release record, but one
 ``make signoff`` from a clean checkout of 76d5fad (the same design) on a
 slower host ended SIGNOFF FAIL for A0. Every figure that it measured matched
-the release record; one step did not finish:
+the release record. One step did not finish:
 
 ::
 
@@ -19,7 +19,7 @@ the release record; one step did not finish:
 
 That host ran the whole A0 sign-off in 15,409 s against 6,480 s in the
 release record. The audit of func at SS was stopped at 60 minutes in its
-per-port pass; the shift audit had finished in 47 minutes.
+per-port pass. The shift audit had finished in 47 minutes.
 
 The audit repeated
 ------------------
@@ -105,9 +105,9 @@ one at a time here): the lists do not set it.
 
 The 1,000 warnings that clk and hclk have no common period come from the
 pass with the exceptions held back, where the crossing paths are timed
-between the 1,071 ps and 4,000 ps clocks; the timer stops printing them at
+between the 1,071 ps and 4,000 ps clocks. The timer stops printing them at
 1,000. The func audit of the final run, with the register lists, has the
-same 1,000; the shift audit has none, because both clocks run at 10 ns
+same 1,000. The shift audit has none, because both clocks run at 10 ns
 there.
 
 The crossing exceptions named by clock
@@ -121,7 +121,7 @@ maximum delay and once for the hold false path). On the 1.0 layout, with the
 layout constraints, every crossing path into the 209 receivers had the same
 startpoint and the same setup and hold slack as before, and the effective SDC
 of func fell from 52,569 to 9,525 lines. Its commit message gives the timing
-session of func at SS as 8 against 13 minutes; that was read from folder
+session of func at SS as 8 against 13 minutes. That was read from folder
 dates, and the sessions' own start and end give 468 against 361 s.
 
 The layout built on it differed from the 1.0 layout from the first
@@ -156,7 +156,7 @@ two routed layouts:
      - 23,764
 
 The exceptions covered the same paths, so this is the flow's answer to a
-different form of the same constraints, not a need of the design; it still
+different form of the same constraints, not a need of the design. It still
 cost 5,074 cells and 407 um2. Since the audit took as long with either form,
 the register lists were not the cause, and release 1.0.1 keeps them and the
 layout of 1.0 (commit cd4e8bd takes b16a3f4 back). The message of cd4e8bd
@@ -171,7 +171,7 @@ The fix
 Sign-off's ``patience`` multiplies every tool's time-out. Both sign-off
 configurations now set ``patience = 3``, with the reason beside it. Without
 it the audits' 27 minutes are 45% of their 60-minute time-out and the
-longest bench run's 6 minutes are 60% of its 10 minutes; with it each of
+longest bench run's 6 minutes are 60% of its 10 minutes. With it each of
 the longest tool runs of the final run below finishes within a fifth of its
 time-out. Nothing
 else changed: the constraints, the flow and the design are those of release
@@ -184,7 +184,7 @@ Final run
 cd4e8bd on the 15-core host. The layout took 824 s at eight threads and gave
 ``final.def`` sha256 df2b45875ba1f46022123580f6cb38800cfb5867e9225e1466c6bc01a732deee,
 with the flow's figures of 1.0 (setup +70.9 ps, hold +4.2 ps at FF on its own
-extraction). The records of 1.0 hold no sha256 of its ``final.def``; the
+extraction). The records of 1.0 hold no sha256 of its ``final.def``. The
 flow's inputs (RTL, constraints, flow scripts and settings) are those of
 2b85421 byte for byte, and every figure below matched, so this is taken to
 be the same layout. ``signoff run`` took 8,693 s at four jobs and ended:
@@ -201,7 +201,7 @@ be the same layout. ``signoff run`` took 8,693 s at four jobs and ended:
    SIGNOFF PASS thrymr_mxd: 27 passed; not applicable: lock, frozen, antenna,
    rebuilt, levels, faults, record
 
-The lock check had nothing to compare in that checkout; ``signoff lock`` in
+The lock check had nothing to compare in that checkout. ``signoff lock`` in
 the project's own checkout passes. The 17 figures it wrote to
 ``runs/signoff.csv`` are those of release 1.0, every one (setup +80.1 ps,
 hold +0.8 ps, 195.57 mW, 17,579 um2 of cells, 98,205 timed endpoints, 10
@@ -248,5 +248,5 @@ last output, against the time-out that ``patience = 3`` gives it:
      - 90 min
 
 B0's part of the run (the ECO, its sign-off and its own steps) started after
-these and had not ended when this record was written; B0 of release 1.0.1 is
+these and had not ended when this record was written. B0 of release 1.0.1 is
 not judged here.

@@ -1,18 +1,11 @@
-# Port hold against the reference register of the port budgets
-#
-# The port budgets count from the register whose clock arrives nearest the
-# mean (at_mean_arrival), chosen when the constraints are read. This reads the
-# final layout as the routing and final stages and the B0 ECO do, constraints
-# first and parasitics after, reports the worst hold path from an input port
-# at the fast corner, then reads the constraints again with the parasitics in
-# place and reports the same path. The constraints are the flow's unless
-# FLOW_SDC names others; HOLD_REFERENCE_PARASITICS names a folder of SS.spef
-# and FF.spef to time on in place of the flow's own extraction.
+# Port hold against the budgets' reference register
 
 source [file join [file dirname [info script]] .. flow corners.tcl]
 set def [stage_path final.def]
 set output [expr {[info exists ::env(HOLD_REFERENCE)] ? $::env(HOLD_REFERENCE) : [stage_path hold_reference.txt]}]
 
+# Read the layout as the routing and final stages and the B0 ECO do,
+# constraints first and parasitics after
 read_def $def
 load_timing
 lassign $CORNERS slow fast
@@ -24,7 +17,7 @@ foreach corner $CORNERS {
   }
 }
 
-# Reference pin, its arrival and the slack of one path report
+# Pick the reference pin, its arrival and the slack out of a path report
 proc path_figures {text} {
   set reference ""
   set arrival ""
@@ -46,12 +39,14 @@ proc path_figures {text} {
   return [list $reference $arrival $slack]
 }
 
+# Find the input port with the worst hold at the fast corner
 proc worst_port_hold {fast} {
   set paths [find_timing_paths -path_delay min -from [all_inputs] -scene $fast -group_path_count 1]
   if {![llength $paths]} { error "hold_reference: no hold path from an input port" }
   return [get_full_name [get_property [lindex $paths 0] startpoint]]
 }
 
+# Report the path through one port
 proc report_port {port fast} {
   with_output_to_variable text {
     report_checks -path_delay min -scene $fast -through [get_ports $port] -format full_clock_expanded -digits 4
@@ -59,12 +54,14 @@ proc report_port {port fast} {
   return [path_figures $text]
 }
 
+# Report the worst port path as the stages see it
 set report [open $output w]
 set port [worst_port_hold $fast]
 lassign [report_port $port $fast] reference arrival slack
 puts $report "read_before_parasitics $port reference $reference arrival_ps $arrival hold_slack_ps $slack"
 
-# Read the constraints again, now that the parasitics are in place
+# Read the constraints again, so that at_mean_arrival picks its register
+# on the extracted parasitics, as sign-off does
 read_sdc $::SDC
 set_propagated_clock [all_clocks]
 lassign [report_port $port $fast] reference arrival slack

@@ -75,3 +75,36 @@ Read the constraints again after the parasitics in the routing stage, the
 final stage and the B0 ECO, and then derive the ECO's guard from sign-off's
 B0 hold against the ECO's last figure, in place of the blanket 6 ps. Both
 change the layout and belong to the next release.
+
+Trial of the fix
+----------------
+
+The routing stage was run again from the clock-tree database of the 1.0.1
+final run with one change, ``load_timing`` right after the first
+``estimate_parasitics -global_routing``, and the final stage with
+``load_timing`` after its ``read_spef``. The change was not committed.
+``signoff run signoff/thrymr_mxd.toml --only slack`` then timed the trial
+layout with its own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0.1
+     - Trial
+   * - Listed hold buffers
+     - 10,817
+     - 11,250
+   * - Worst port hold, flow, constraints read after the parasitics
+     - +0.4 ps
+     - +5.0 ps
+   * - Sign-off hold at FF, worst path
+     - +0.8 ps (``l2_rsp_data[72]``)
+     - +3.7 ps (``l2_rsp_data[429]``)
+   * - Sign-off setup at SS, worst path
+     - +80.1 ps
+     - +91.8 ps
+
+Hold repair in the routing stage now sees the port inputs as sign-off does,
+and 433 more hold buffers give them the margin that the stage asks for. The
+trial is not signed off as a whole, and the ECO was not run on it.

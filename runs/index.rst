@@ -170,3 +170,12 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - n/a
      - n/a
      - 17,579 + 25,366
+   * - `Final run, B0, release 1.0.1 <signoff_time.rst>`_
+     - cd4e8bd
+     - ECO, routed, GDS, SIGNOFF PASS, own checks pass
+     - +80.0 (SS)
+     - 0
+     - +0.2 (FF, 10 ps)
+     - 0 router violations
+     - 0 beyond stock classes
+     - 17,643 + 25,366

@@ -247,6 +247,12 @@ last output, against the time-out that ``patience = 3`` gives it:
      - 335 s
      - 90 min
 
-B0's part of the run (the ECO, its sign-off and its own steps) started after
-these and had not ended when this record was written. B0 of release 1.0.1 is
-not judged here.
+B0's part followed in the same run. ``make b0`` took 157 s: A0's sign-off
+report named the present ``final.def``, so its parasitics served, and the
+ECO made the changes of 1.0 (839 cells added, 117 resized, 0 moved, 0.819%
+of 116,783). ``signoff run signoff/thrymr_mxd_b0.toml`` took 7,422 s and
+ended SIGNOFF PASS, with every recorded figure of B0 equal to 1.0's (setup
++80.0 ps, hold +0.2 ps at FF with 10 ps uncertainty). Its audits took
+1,622 s (func) and 1,567 s (shift) of 180 minutes. B0's
+equivalence to the RTL, its scan shift and its own checks passed. The whole
+``make signoff`` took 17,294 s.

@@ -51,6 +51,11 @@ set block [ord::get_db_block]
 load_timing
 read_spef -corner slow [file join $parasitics SS.spef]
 read_spef -corner fast [file join $parasitics FF.spef]
+
+# Read the constraints again on sign-off's parasitics, so that the port
+# budgets' reference register is chosen on them as sign-off chooses it
+# (runs/hold_correlation.rst)
+load_timing
 set_dont_use $DONT_USE
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 set_global_routing_layer_adjustment $SIGNAL_LAYERS $LAYER_ADJUSTMENT
@@ -173,6 +178,7 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
   foreach corner $CORNERS {
     read_spef -corner $corner [stage_path final.spef]
   }
+  load_timing
   set misses [eco_figures round${round}_]
   if {[lindex $misses 0] == 0 && [lindex $misses 1] == 0 && [lindex $misses 2] >= -0.05} { break }
 }

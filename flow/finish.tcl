@@ -26,6 +26,10 @@ foreach corner $CORNERS {
   read_spef -corner $corner [stage_path final.spef]
 }
 
+# Read the constraints again on the extracted wires, so that the port
+# budgets' reference register is chosen on them (runs/hold_correlation.rst)
+load_timing
+
 # Report the routed design
 foreach corner $CORNERS {
   report_clock_skew -corner $corner -digits 1

@@ -13,6 +13,12 @@ file delete [stage_path 8_route.summary]
 # Route globally; overflow is left for detailed routing to judge
 global_route -allow_congestion -congestion_report_file [stage_path 8_route.congestion.rpt] -verbose
 estimate_parasitics -global_routing
+
+# Read the constraints again on the global routes. The port budgets take
+# their reference register's clock arrival when the constraints are read,
+# and on placement estimates that register's FF clock came 8.2 ps after
+# sign-off's, so port hold read about 8 ps optimistic (runs/hold_correlation.rst).
+load_timing
 timing_summary 8_route groute_
 
 # Repair timing on the global routes, listing the new hold cells

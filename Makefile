@@ -85,14 +85,21 @@ $(PICTURE_DIR)/layout_placed.png: flow/picture.tcl flow/config.tcl $(FLOW_BUILD)
 check-floorplan: $(FLOW_BUILD)/5_3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/5_3_place.def --config flow/config.tcl
 
-# Show that the check rejects a macro in the wrong orientation
+# Show that the check rejects a macro in the wrong orientation, a die off the
+# frozen outline and a utilization over the ceiling
 check-floorplan-bad:
 	@mkdir -p $(FLOW_BUILD)
 	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad_orientation.def \
 	    > $(FLOW_BUILD)/check_bad.log 2>&1; then \
 	  echo "check-floorplan-bad: the check passed a mirrored C1 macro"; exit 1; fi
 	@grep "FAIL macro orientation" $(FLOW_BUILD)/check_bad.log
-	@echo "check-floorplan-bad: the mirrored C1 macro was rejected"
+	@grep "FAIL outline" $(FLOW_BUILD)/check_bad.log
+	@echo "check-floorplan-bad: the mirrored C1 macro and the 194.67 um die were rejected"
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad_orientation.def \
+	    --config tests/cases/floorplan_low_ceiling.tcl > $(FLOW_BUILD)/check_bad_ceiling.log 2>&1; \
+	  then echo "check-floorplan-bad: the check passed a utilization over its ceiling"; exit 1; fi
+	@grep "FAIL utilization" $(FLOW_BUILD)/check_bad_ceiling.log
+	@echo "check-floorplan-bad: the utilization over a 30% ceiling was rejected"
 
 clean:
 	rm -rf $(FLOW_BUILD)

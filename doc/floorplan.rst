@@ -60,6 +60,21 @@ cells against 13,127 um2 after the swap), so the factor was set to 1.32. Once
 the outline is frozen, set ``FROZEN_DIE_WIDTH`` and the derivation is only
 printed beside it.
 
+The outline is frozen at 217.08 x 434.16 um. The integration notes hand it
+to the chip, and the die-area goal of the limits holds it. The
+specification's 46% sized it, and was set low because the block is
+wire-bound: the rows and the bank channels need the tracks, and the spine
+overflowed when it was shorter. Area recovered in a later release therefore
+lowers the placed utilization under 46% and does not shrink the outline,
+and the floorplan check bounds utilization from above (``UTILIZATION_MAX``,
+47%, the target and the one point of tolerance that the check held before)
+rather than around the target. Release 1.1 places at 45.82% (16,538 um2 of
+cells and taps and 25,366 um2 of macros in a 91,453 um2 core, run P of
+``runs/area_recovery.rst``), as 1.0 did (45.83%), since it recovered no
+area at placement. At 46% that placed area would give a die of
+216.81 x 433.62 um, which is the candidate outline of a later derivative,
+not of this block.
+
 Macro field
 -----------
 

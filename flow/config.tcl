@@ -41,6 +41,14 @@ set PLACE_GROWTH 1.28
 # Frozen at RTL freeze from the outline that the netlist derived then.
 set FROZEN_DIE_WIDTH 217.08
 
+# Most placed utilization (cells, taps and macros over the core) that the
+# floorplan check takes. The block is wire-bound: its outline was sized at
+# 46% so that the rows and the bank channels find tracks, and global route
+# overflowed in the spine when it was shorter. Area recovered at the frozen
+# outline only lowers utilization, so the check bounds it from above, at
+# the 46% target and the one point of tolerance that the check gave it.
+set UTILIZATION_MAX 0.47
+
 # Macro field
 set BANK_MACRO fakeram7_64x256
 set QUEUE_MACRO fakeregfile_64x64

@@ -11,7 +11,7 @@ from collections import defaultdict
 
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 NORTH_PORTS = ("ahb_", "scan_", "test_mode", "clk", "hclk", "rst_n", "hresetn")
-SETTINGS = ("DESIGN TECH_LEF CELL_LEFS MACRO_LEFS TARGET_UTILIZATION ASPECT CORE_MARGIN BANK_MACRO "
+SETTINGS = ("DESIGN TECH_LEF CELL_LEFS MACRO_LEFS FROZEN_DIE_WIDTH UTILIZATION_MAX ASPECT CORE_MARGIN BANK_MACRO "
             "QUEUE_MACRO SPINE_HEIGHT CHANNEL_MIN CHANNEL_MAX HALO_X HALO_Y MIN_STRIP SPINE_LAYERS "
             "BAND_LAYER NORTH_LAYER PIN_TRACKS SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_CLOCKS "
             "SCAN_TARGET SCAN_EXCLUDE SCAN_SYNC").split()
@@ -212,9 +212,14 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = sum(macros[m]["size"][0] * macros[m]["size"][1] for m, _ in components.values() if m in macros)
     utilization = area / core_area
-    target = number("TARGET_UTILIZATION")
-    report.check("utilization", abs(utilization - target) <= 0.01,
-                 f"{100 * utilization:.2f}% of {core_area:.1f} um2 (cells, taps and macros), target {100 * target:.0f} +/- 1")
+    frozen = number("FROZEN_DIE_WIDTH")
+    if frozen > 0:
+        frozen_height = frozen * number("ASPECT")
+        report.check("outline", abs(width - frozen) < 0.001 and abs(height - frozen_height) < 0.001,
+                     f"die {width:.3f} x {height:.3f} um, frozen at {frozen:.3f} x {frozen_height:.3f} um")
+    ceiling = number("UTILIZATION_MAX")
+    report.check("utilization", utilization <= ceiling,
+                 f"{100 * utilization:.2f}% of {core_area:.1f} um2 (cells, taps and macros), at most {100 * ceiling:.0f}%")
 
     # Macro columns, orientations and bank slots
     banks = {name: place for name, (master, place) in components.items() if master == settings["BANK_MACRO"] and place}

@@ -70,6 +70,8 @@ $(FLOW_BUILD)/5_2_scan.v: $(FLOW_BUILD)/5_2_scan.odb
 	@test -f $@
 $(FLOW_BUILD)/5_3_place.v: $(FLOW_BUILD)/5_3_place.odb
 	@test -f $@
+$(FLOW_BUILD)/5_2_scan.chains: $(FLOW_BUILD)/5_2_scan.odb
+	@test -f $@
 
 .SECONDARY: $(addprefix $(FLOW_BUILD)/,$(addsuffix .hash,$(STAGES)))
 
@@ -125,7 +127,7 @@ ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE     ?= python3
 GDS_ALLOW_EMPTY ?= fakeram.*|fakeregfile.*
 
-INPUTS_7_cts   := $(FINISH_COMMON) flow/cts.tcl $(SDC_FILES) $(FLOW_BUILD)/5_3_place.odb
+INPUTS_7_cts   := $(FINISH_COMMON) flow/cts.tcl flow/scan_order.tcl $(SDC_FILES) $(FLOW_BUILD)/5_3_place.odb $(FLOW_BUILD)/5_2_scan.chains
 INPUTS_8_route := $(FINISH_COMMON) flow/route.tcl $(SDC_FILES) $(FLOW_BUILD)/7_cts.odb
 INPUTS_9_final := $(FINISH_COMMON) flow/finish.tcl $(SDC_FILES) $(FLOW_BUILD)/8_route.odb
 

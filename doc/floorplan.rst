@@ -332,18 +332,43 @@ a serpentine of 10.8 um stripes, and cut into 15 chains on ``clk`` and one on
 ``scan_in[i]`` to ``scan_out[i]`` and never ends on the first stage of a
 synchronizer. ``SDFH`` has only an inverted output, so every flop of a chain
 inverts. The stitching stage writes the order of each chain to
-``build/flow/scan_chains.txt``.
+``build/flow/5_2_scan.chains``.
+
+Scan order
+~~~~~~~~~~
+
+Once the clock tree is built, ``flow/scan_order.tcl`` orders the chains
+again along it. A shift path from a flop to the next on the same clock leaf
+net sees only the leaf's own skew, and on the 1.0 layout none of its 5,592
+such links had a hold buffer, while 7,351 hold buffers sat on the 15,896
+links between leaves. Each domain's flops are grouped by leaf net, the
+leaves are put in a greedy nearest-neighbour tour from the scan ports on
+the north edge, and the flops of a leaf follow each other, each leaf
+entered at the flop nearest the last one. The domain is then cut, as the
+stitch cut it, into 15 chains on ``clk`` and one on ``hclk`` that differ by
+one flop at most, with no chain ending on a synchronizer's first stage.
+Buffers that served the old shift paths alone are removed, and the repair
+after the tree buffers the new ones. The stage writes the final order to
+``build/flow/scan_chains.txt``, which the scan shift check reads.
+
+A link between two leaves is mended with hold buffers, not a lockup latch.
+A ``DLLx1`` latch takes as much area as three ``BUFx2`` hold buffers, adds a
+clock pin to the tree and a state to every shift, and the crossings need
+fewer buffers than that: ``make cell-growth`` reports the hold buffers on
+every link between leaves, and how many of them exceed a latch's area.
 
 Checks
 ------
 
 ``make check-floorplan`` holds the placed DEF and ``flow/config.tcl`` to the
-floorplan and scan targets: utilization, aspect ratio, macro columns,
+floorplan and scan targets: the frozen outline, utilization at or under its
+ceiling (section Outline), aspect ratio, macro columns,
 orientations and bank slots, channel widths, the spine, the blocked gap,
 halos, row strips, pin sides, stretches, layers and spacing, supply pins,
 routing layers, and the chains (count, coverage, domains, balance, scan
 enables of flops and clock gates, chain ends). It exits non-zero on any miss.
-``make check-floorplan-bad`` shows that a mirrored C1 macro is rejected.
+``make check-floorplan-bad`` shows that a mirrored C1 macro, a die off the
+frozen outline and a utilization over a lowered ceiling are each rejected.
 
 Results
 -------

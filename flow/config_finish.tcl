@@ -81,6 +81,11 @@ foreach vt {L R SL} {
 }
 set FINAL_REMOVE_CELLS [concat $FILL_CELLS $TAP_MASTER]
 
+# Scan crossings between clock leaves take hold buffers; a lockup latch
+# would pay where their area exceeds the latch's (runs/cell_growth.rst)
+set SCAN_LOCKUP_LATCH DLLx1_ASAP7_75t_R
+set SCAN_HOLD_BUFFER BUFx2_ASAP7_75t_R
+
 # Targets of the own checks
 set SLVT_MAX_PCT 25.0
 set HOLD_AREA_MAX_PCT 10.0

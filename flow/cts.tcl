@@ -541,6 +541,10 @@ for {set round 1} {$round <= $CLOCK_SLEW_ROUNDS} {incr round} {
   detailed_placement
 }
 
+# Order the scan chains along the tree's leaves
+source [file join [file dirname [info script]] scan_order.tcl]
+detailed_placement
+
 # Read the constraints again, now that budgets can count from the tree
 estimate_parasitics -placement
 load_timing

@@ -132,7 +132,7 @@ if {$chain != $SCAN_CHAINS} {
 }
 
 # Stitch scan_in, SI to QN along the chain, and the last QN to scan_out
-set report [open [stage_path scan_chains.txt] w]
+set report [open [stage_path 5_2_scan.chains] w]
 puts $report "# chain clock length first last"
 dict for {index entry} $chains {
   lassign $entry clock members

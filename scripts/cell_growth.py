@@ -9,7 +9,7 @@ import subprocess
 import time
 from collections import Counter, defaultdict
 
-SETTINGS = "DESIGN PLATFORM CELL_LEFS MACRO_LEFS TAP_MASTER FILL_CELLS BANK_MACRO SCAN_TARGET".split()
+SETTINGS = "DESIGN PLATFORM CELL_LEFS MACRO_LEFS TAP_MASTER FILL_CELLS BANK_MACRO SCAN_TARGET SCAN_LOCKUP_LATCH SCAN_HOLD_BUFFER".split()
 
 # Names given by the flow scripts and by the repair tools
 PORT_BUFFER_NAMES = re.compile(r"^(input|output)\d+$|_port\d*$")
@@ -513,6 +513,41 @@ def main():
                         reached.add("logic")
         ends[" and ".join(sorted(reached)) or "nothing"] += 1
 
+    # Scan links: the hold buffers in front of each SI pin, by whether the
+    # flop before it on the chain hangs on the same clock leaf net
+    say("following the scan links")
+    pin_net = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = net
+    hold_names = hold_listed | {name for name in components if HOLD_NAMES.match(name)}
+    links = {"same": Counter(), "other": Counter()}
+    scan_target = settings["SCAN_TARGET"]
+    for name, (master, x, y) in components.items():
+        if not master.startswith(scan_target) or (name, "SI") not in pin_net:
+            continue
+        net, buffers, source = pin_net[(name, "SI")], 0, None
+        for _ in range(64):
+            driver = next(((inst, pin) for inst, pin in nets[net] if inst != "PIN"
+                           and pin in outputs.get(masters[inst], ())), None)
+            if driver is None:
+                break
+            inst = driver[0]
+            if masters[inst].startswith(scan_target):
+                source = inst
+                break
+            if inst not in inserted or (inst, "A") not in pin_net:
+                break
+            buffers += inst in hold_names
+            net = pin_net[(inst, "A")]
+        if source is None:
+            continue
+        same = pin_net.get((source, "CLK")) == pin_net.get((name, "CLK"))
+        links["same" if same else "other"][buffers] += 1
+    latch_area = area(settings["SCAN_LOCKUP_LATCH"])
+    hold_area = area(settings["SCAN_HOLD_BUFFER"])
+    over_latch = sum(count for buffers, count in links["other"].items() if buffers * hold_area > latch_area)
+
     # Check that the causes add up
     synth_cells = len(synthesized) - len(synth_macros)
     routed_cells = len(components) - fill_count - len(macros)
@@ -555,6 +590,13 @@ def main():
     print()
     for reached, count in ends.most_common():
         print(f"{'hold buffers before ' + reached:60s} {count:8d}")
+    print()
+    for kind, text in (("same", "on the same clock leaf"), ("other", "across clock leaves")):
+        counts = links[kind]
+        print(f"{'scan links ' + text:52s} {sum(counts.values()):8d}   hold buffers {sum(b * c for b, c in counts.items()):6d}   "
+              + "  ".join(f"{b} buffers: {counts[b]}" for b in sorted(counts)))
+    print(f"{'crossings whose hold buffers exceed a lockup latch':52s} {over_latch:8d}   "
+          f"({settings['SCAN_LOCKUP_LATCH']} {latch_area:.4f} um2, {latch_area / hold_area:.1f} x {settings['SCAN_HOLD_BUFFER']})")
     print()
     labels = [ROWS, SELECTS, REST]
     print(f"{'repair buffering':34s} " + " ".join(f"{label:>30s}" for label in labels))

@@ -24,10 +24,12 @@ xcheck-bad:
 	@grep -m 3 "arr_cmd_valid is x" $(XCHECK_DIR)/bad.log
 	@echo "xcheck-bad: the unreset arr_cmd_valid was caught"
 
-# Scan shift through every chain of a layout netlist
+# Scan shift through every chain of a layout netlist. The placed netlist
+# carries the stitch's order; the clock-tree stage orders the chains again,
+# and scan_chains.txt gives that order for the final netlist.
 SCAN_DIR     ?= build/scan
 SCAN_NETLIST ?= build/flow/5_3_place.v
-SCAN_CHAINS  ?= build/flow/scan_chains.txt
+SCAN_CHAINS  ?= build/flow/5_2_scan.chains
 SCAN_BAD_CHAIN ?= 5
 
 .PHONY: scan-shift scan-shift-bad

@@ -20,7 +20,8 @@ INPUTS_3_pdn             := $(FLOW_COMMON) flow/pdn.tcl $(FLOW_BUILD)/2_macros.o
 INPUTS_4_pins            := $(FLOW_COMMON) flow/pins.tcl $(FLOW_BUILD)/3_pdn.odb
 INPUTS_5_1_global_place  := $(FLOW_COMMON) flow/global_place.tcl $(SDC_FILES) $(FLOW_BUILD)/4_pins.odb
 INPUTS_5_2_scan          := $(FLOW_COMMON) flow/scan_stitch.tcl $(FLOW_BUILD)/5_1_global_place.odb
-INPUTS_5_3_place         := $(FLOW_COMMON) flow/place.tcl $(SDC_FILES) $(FLOW_BUILD)/5_2_scan.odb
+INPUTS_5_3_rows          := $(FLOW_COMMON) flow/rows.tcl $(SDC_FILES) $(FLOW_BUILD)/5_2_scan.odb
+INPUTS_5_3_place         := $(FLOW_COMMON) flow/place.tcl $(SDC_FILES) $(FLOW_BUILD)/5_3_rows.odb
 INPUTS_6_groute          := $(FLOW_COMMON) flow/groute.tcl $(SDC_FILES) $(FLOW_BUILD)/5_3_place.odb
 
 SCRIPT_1_floorplan      := flow/floorplan.tcl
@@ -29,10 +30,11 @@ SCRIPT_3_pdn            := flow/pdn.tcl
 SCRIPT_4_pins           := flow/pins.tcl
 SCRIPT_5_1_global_place := flow/global_place.tcl
 SCRIPT_5_2_scan         := flow/scan_stitch.tcl
+SCRIPT_5_3_rows         := flow/rows.tcl
 SCRIPT_5_3_place        := flow/place.tcl
 SCRIPT_6_groute         := flow/groute.tcl
 
-STAGES := 1_floorplan 2_macros 3_pdn 4_pins 5_1_global_place 5_2_scan 5_3_place 6_groute
+STAGES := 1_floorplan 2_macros 3_pdn 4_pins 5_1_global_place 5_2_scan 5_3_rows 5_3_place 6_groute
 
 .PHONY: floorplan place groute pictures check-floorplan check-floorplan-bad clean FORCE
 
@@ -53,7 +55,8 @@ $(FLOW_BUILD)/3_pdn.hash: $(FLOW_BUILD)/2_macros.odb
 $(FLOW_BUILD)/4_pins.hash: $(FLOW_BUILD)/3_pdn.odb
 $(FLOW_BUILD)/5_1_global_place.hash: $(FLOW_BUILD)/4_pins.odb
 $(FLOW_BUILD)/5_2_scan.hash: $(FLOW_BUILD)/5_1_global_place.odb
-$(FLOW_BUILD)/5_3_place.hash: $(FLOW_BUILD)/5_2_scan.odb
+$(FLOW_BUILD)/5_3_rows.hash: $(FLOW_BUILD)/5_2_scan.odb
+$(FLOW_BUILD)/5_3_place.hash: $(FLOW_BUILD)/5_3_rows.odb
 $(FLOW_BUILD)/6_groute.hash: $(FLOW_BUILD)/5_3_place.odb
 
 # Run a stage and keep its log; a failed stage leaves no database behind
@@ -201,6 +204,14 @@ $(FLOW_BUILD)/clock_report.txt: scripts/clock_report.tcl $(FINISH_COMMON) $(SDC_
 	  $(PNR) -exit -threads $(LAYOUT_THREADS) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/clock_report.log; rm -f $@; exit 1; }
 	@test -s $@
+
+# Repeater cell and pitch of the planned row and select trees, from the
+# slow-corner Liberty and the platform's layer resistance and capacitance
+.PHONY: repeater-pitch
+repeater-pitch:
+	@python3 scripts/repeater_pitch.py \
+	  --liberty $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz --set-rc $(ASAP7_DIR)/setRC.tcl \
+	  --cells BUFx2_ASAP7_75t_R,BUFx3_ASAP7_75t_R,BUFx4_ASAP7_75t_R,BUFx4f_ASAP7_75t_R,BUFx5_ASAP7_75t_R,BUFx6f_ASAP7_75t_R,BUFx8_ASAP7_75t_R
 
 # Slack into and out of each SRAM beside its clock offset, for the offset bound
 .PHONY: sram-paths

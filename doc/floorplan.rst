@@ -121,6 +121,78 @@ neighbouring macros, which offer about 27 tracks per micron of macro width.
 The channels are therefore set as wide as the plan allows, and the M6 over
 the macro rows takes the jogs onto the macros.
 
+Row repeaters
+-------------
+
+The 512-bit rows cross the floorplan from the L2 pins to the array pins and
+climb the channels to the banks, and the bank enables reach every bank pin
+of a pair. Release 1.0 left these nets to the placer's and the repair's
+buffering, which put about 24,000 buffers on the rows and 5,800 on the
+selects and enables (``runs/cell_growth.rst``). The stage ``5_3_rows``
+(``flow/rows.tcl``), between scan stitching and placement repair, buffers
+the ports and can plan these nets instead. The plan is off in release 1.1
+(``ROW_PLAN 0``): on every routed trial it left more cells and area than
+the repair it replaced, and with the write gates at the banks it crowded
+the channels until routing failed (``runs/area_recovery.rst``). With the
+plan on, the stage does the following.
+
+* It takes the placer's buffers off every net with an end on a row
+  register, a bank row or select pin, a 512-bit port or a bank write gate.
+  A tree of the placer's buffers and inverter pairs goes whole, and only
+  when each load sits behind an even number of inverters.
+* It moves each bank write gate, the gate whose only loads are ``wd_in``
+  pins (one gate serves both banks of a pair), to the middle of its pins on
+  the channel side, outside the macro halo. The write row and the bank's
+  enables then fan out to the banks along the spine and the channels,
+  rather than each bank pin reaching back into the spine.
+* Every net found by that query (ends on row registers, bank pins, 512-bit
+  ports and the moved gates) whose pins span more than one segment gets a
+  repeater tree: a spanning tree of its pins rooted at the driver, with
+  L-shaped edges that bend off the macros, cut bottom-up wherever the wire
+  below a point exceeds the pitch or its wire and pins exceed the segment
+  load. A cut that would fall on a macro moves sideways to the macro's halo,
+  into the channel or the strip beside it.
+* The repeaters and the segments between them are kept from later repair
+  (``dont_touch``), so that setup and slew repair neither buffer those
+  segments again nor resize the repeaters. The segment from the net's
+  driver to its first repeaters, and every segment into a row register's
+  data pin or a port, stay free: hold repair, in the flow and in the B0 ECO,
+  mends the L2 response inputs with buffers on their last segment, and port
+  buffering needs the port's net.
+
+The repeater and its pitch come from ``scripts/repeater_pitch.py``, which
+reads the slow-corner Liberty of the buffers and the platform's resistance
+and capacitance of M4 to M6, the layers that the rows run on. It takes the
+far-end transition as the driver's transition into the whole load, joined
+in quadrature with ln 9 times the wire's Elmore delay, for an input slew at
+the target and 4 fF of pins at the far end. The target is 82.8 ps, 8% under
+the 90 ps limit of B0, which is the margin that the B0 ECO repairs slew to on
+the flow's extraction, so that B0 needs no slew fix on the planned
+segments. The routed length is taken as 1.2 times the planned one.
+
+::
+
+   repeater_pitch: target 82.8 ps (8% under 90 ps), input slew at the target, 4 fF of pins at the end, routes 1.2 times the planned length
+   repeater_pitch: M4: 20.3 ohm/um, 0.189 fF/um
+   repeater_pitch: M5: 19.3 ohm/um, 0.172 fF/um
+   repeater_pitch: M6: 11.9 ohm/um, 0.176 fF/um
+   cell                      area_um2  input_fF  wire_um  pitch_um  cells_per_mm  area_per_mm
+   BUFx2_ASAP7_75t_R           0.0729     0.506     35.5        29          34.5        2.514
+   BUFx3_ASAP7_75t_R           0.0875     0.588     59.5        49          20.4        1.785
+   BUFx4_ASAP7_75t_R           0.1021     0.511     74.0        61          16.4        1.673
+   BUFx4f_ASAP7_75t_R          0.1166     0.949     77.5        64          15.6        1.823
+   BUFx5_ASAP7_75t_R           0.1166     0.588     87.0        72          13.9        1.620
+   BUFx6f_ASAP7_75t_R          0.1458     1.119     96.5        80          12.5        1.823
+   BUFx8_ASAP7_75t_R           0.1750     0.796    102.5        85          11.8        2.058
+   repeater_pitch: chosen BUFx5_ASAP7_75t_R: pitch 72 um, 13.9 cells and 1.620 um2 per mm, input 0.588 fF
+   repeater_pitch: segment load: 20.4 fF with 86 um of wire (4.0 fF of pins), 25.4 fF with 5 um
+
+Above about 90 um the wire's own resistance sets the transition, so larger
+buffers reach little further. ``BUFx5`` takes the least area per millimetre,
+and ``ROW_PITCH`` (72 um) and ``ROW_SEGMENT_LOAD`` (20 fF) in
+``flow/config.tcl`` carry its figures. Run ``make repeater-pitch`` to print
+the table again.
+
 Pins
 ----
 

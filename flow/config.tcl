@@ -113,6 +113,33 @@ set SCAN_EXCLUDE {u_reset_sync.* *.u_reset_sync.*}
 set SCAN_SYNC {*_sync.stage*}
 set SCAN_STRIPE 10.8
 
+# Planned repeaters on the 512-bit rows and the bank selects (Floorplan guide,
+# section Row repeaters). scripts/repeater_pitch.py derives cell and pitch
+# from the slow-corner Liberty and the platform's M4 to M6 resistance and
+# capacitance: BUFx5 keeps 82.8 ps, 8% under the B0 limit of 90 ps, over
+# 87 um of M4 with 4 fF of pins at the end, which is 72 um of planned route
+# at 1.2 times the planned length once routed.
+# Off in release 1.1: every routed trial of the plan left more cells and
+# area than the repair that it replaces (runs/area_recovery.rst)
+set ROW_PLAN 0
+set ROW_REPEATER BUFx5_ASAP7_75t_R
+set ROW_PITCH 72.0
+# Most load (fF) on one segment, wire and pins: the script's 20.4 fF at the
+# pitch's routed length, rounded down
+set ROW_SEGMENT_LOAD 20.0
+# Wire capacitance of M4 (fF/um) and the input pin of a gate or register (fF)
+set ROW_WIRE_CAP 0.189
+set ROW_PIN_LOAD 0.6
+set ROW_MAX_PINS 600
+# A net into the moved write gates with this many loads is a bank enable
+set SELECT_MIN_LOADS 16
+set ROW_REGISTERS {(row_data|rsp_data|store_data|result_data|opa_data|opb_data|load_data|res_data|ch[12]_[abs])\\?\[\d+\\?\]}
+set SELECT_REGISTERS {^u_bank_arbiter\.bank_|^u_crossbar\.ch[12]_[abs]_(read|valid)}
+set ROW_PORTS {^(l2_req_data|l2_rsp_data|arr_opa_data|arr_opb_data|arr_res_data)\[}
+set BANK_ROW_INPUTS {^wd_in\[}
+set BANK_ROW_PINS {^(wd_in|rd_out)\[}
+set BANK_SELECT_PINS {^(ce_in|we_in|addr_in)(\[|$)}
+
 # Placement and repair
 # SLVT is held back for closure after the clock tree, where its share is watched.
 set DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* *_SL}

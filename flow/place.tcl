@@ -1,67 +1,12 @@
 # Placement repair and legalization
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 5_2_scan
+load_stage 5_3_rows
 load_timing
 
 set_dont_use $DONT_USE
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 estimate_parasitics -placement
-
-# Buffer every port, as sign-off asks of each port that switches
-buffer_ports -inputs -outputs
-
-# Buffer the inputs that port buffering left out
-# It skips inputs that the constraints hold constant (test_mode), and it
-# left arr_res_valid, which feeds a clock gate's enable, without one.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL RESET}} {
-    continue
-  }
-  if {[$bterm getName] in $clock_ports} {
-    continue
-  }
-  set loads [$net getITerms]
-  if {[llength $loads] == 0} {
-    continue
-  }
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  set name [string map {[ _ ] _} [$bterm getName]]
-  insert_buffer -buffer_cell $PORT_BUFFER -net [$net getName] -buffer_name ${name}_port -net_name ${name}_buffered
-  puts "flow: input buffer added on [$bterm getName]"
-}
-
-# Keep the port buffers through later repair
-# Setup repair after the tree removed the buffer of arr_res_valid, whose
-# path into a clock gate's enable is short of slack.
-set kept 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getName] in $clock_ports} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[$bterm getIoType] eq "INPUT" && [llength $iterms] != 1} {
-    continue
-  }
-  foreach iterm $iterms {
-    set inst [$iterm getInst]
-    if {([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]) && [string match BUF* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr kept
-    }
-  }
-}
-puts "flow: $kept port buffers kept from later repair"
 
 # Repair slew, load and fanout, which also builds the scan_en tree
 repair_design

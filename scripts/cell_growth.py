@@ -19,6 +19,8 @@ HOLD_NAMES = re.compile(r"^hold\d+$")
 SETUP_REPAIR_NAMES = re.compile(r"^(rebuffer|split)\d+$")
 DESIGN_REPAIR_NAMES = re.compile(r"^(load_slew|wire|fanout|max_cap|max_length)\d+$")
 REBUILT_NAMES = re.compile(r"^(remap|clone)\d+$")
+PLANNED_ROW_NAMES = re.compile(r"^row_rep_\d+$")
+PLANNED_SELECT_NAMES = re.compile(r"^sel_rep_\d+$")
 TAP_NAMES = re.compile(r"^TAP_TAPCELL_ROW_")
 ENDCAP_NAMES = re.compile(r"^PHY_EDGE_ROW_")
 
@@ -46,7 +48,8 @@ REST = "rest"
 ORDER = [
     "Tap cells", "End caps", "Port buffers", "Scan flops swapped in (not new)", "Scan enable and scan-in buffering",
     "Clock tree buffers", "SRAM clock feed buffers and delay cells", "Hold buffers, listed",
-    "Hold buffers inside setup repair, not listed", f"Repair buffering, {ROWS}", f"Repair buffering, {SELECTS}",
+    "Hold buffers inside setup repair, not listed", f"Planned repeaters, {ROWS}", f"Planned repeaters, {SELECTS}",
+    f"Repair buffering, {ROWS}", f"Repair buffering, {SELECTS}",
     f"Repair buffering, {REST}", "Logic rebuilt by repair", "Synthesis buffers and inverters removed by repair",
     "Tie cells split by repair", "Sizing and threshold-voltage changes (not new)", "Other"]
 
@@ -429,6 +432,10 @@ def main():
             add("SRAM clock feed buffers and delay cells", name, master)
         elif CLOCK_TREE_NAMES.match(name) and buffer:
             add("Clock tree buffers", name, master)
+        elif PLANNED_ROW_NAMES.match(name) and buffer:
+            add(f"Planned repeaters, {ROWS}", name, master)
+        elif PLANNED_SELECT_NAMES.match(name) and buffer:
+            add(f"Planned repeaters, {SELECTS}", name, master)
         elif (SETUP_REPAIR_NAMES.match(name) or DESIGN_REPAIR_NAMES.match(name)) and buffer:
             repair[name] = "setup" if SETUP_REPAIR_NAMES.match(name) else "slew and load"
         elif REBUILT_NAMES.match(name):

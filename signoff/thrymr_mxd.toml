@@ -11,6 +11,28 @@ design = "design.json"
 # step within a third of it on a host up to three times slower.
 patience = 3
 
+# Release 1.1 goals, against release 1.0's sign-off figures on the final A0
+# layout (runs/signoff.csv of 1.0 and 1.0.1): standard-cell power at the
+# workload at least 5% under 39.9 mW, total power no higher than 195.6 mW,
+# placed cells at least 10% under 115,944 and cell area at least 5% under
+# 17,579 um2. The SRAM views are typical only, so both powers are estimates.
+[[goal]]
+figure = "std_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 37.9
+
+[[goal]]
+figure = "power_mw"
+max = 195.6
+
+[[goal]]
+figure = "placed_cells"
+max = 104350
+
+[[goal]]
+figure = "cell_area_um2"
+max = 16700
+
 [files]
 synth = "build/synth/thrymr_mxd.v"
 def = "build/flow/final.def"

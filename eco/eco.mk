@@ -26,10 +26,11 @@ A0_SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 $(B0_EXTRACT)/parasitics/SS.spef: $(B0_BUILD)/extract.hash
 	@rm -rf $(B0_EXTRACT)
-	@mkdir -p $(B0_EXTRACT)/parasitics
+	@mkdir -p $(B0_BUILD)
 	@if [ "$(FLOW_BUILD)" = build/flow ] && [ -s $(A0_SIGNOFF_OUT)/parasitics/SS.spef ] && [ -s $(A0_SIGNOFF_OUT)/parasitics/FF.spef ] \
 	    && python3 scripts/signoff_input.py --report $(A0_SIGNOFF_OUT)/report.json --file $(FLOW_BUILD)/final.def; then \
 	   echo "b0: taking the A0 sign-off's extraction of the same layout"; \
+	   mkdir -p $(B0_EXTRACT)/parasitics; \
 	   cp $(A0_SIGNOFF_OUT)/parasitics/SS.spef $(A0_SIGNOFF_OUT)/parasitics/FF.spef $(B0_EXTRACT)/parasitics/; \
 	 else \
 	   echo "b0: extracting the A0 layout"; \

@@ -7,11 +7,15 @@ source [file join [file dirname [info script]] .. flow config_finish.tcl]
 # 3,000 buffers on the A0 layout and would spend the whole cell budget.
 set ECO_HOLD_MARGIN -0.01
 
-# Repair hold against 6 ps more than B0's 10 ps of uncertainty. On the
-# routed A0 layout, with sign-off's parasitics, sign-off timed the worst
-# input-port hold path about 4 ps worse than the flow's timer does.
+# Repair hold against a guard above B0's 10 ps of uncertainty, for what the
+# ECO's own extraction reads better than sign-off. With the constraints read
+# after the parasitics, the ECO's last figure on its own extraction stood
+# 0.2 ps (guard 6) and 1.1 ps (guard 1) above sign-off's B0 hold on the
+# release 1.1 candidate (runs/eco_b0.rst, section Guard of release 1.1), so
+# the guard is the larger gap rounded up. It was 6 ps while the constraints
+# were read before the parasitics, which cost 830 hold buffers for 2 misses.
 set B0_HOLD_UNCERTAINTY 10
-set ECO_HOLD_GUARD 6
+set ECO_HOLD_GUARD 2
 
 # Repair slew to 8% under the limit. The flow's own extraction, which later
 # rounds time on, reads slew about 5% under sign-off's, and routing the new

@@ -245,3 +245,55 @@ Earlier development runs
      - 16, 19, 0 (0.03%)
      - 2 (clock nets, A0's own misses), +1.3 ps
 
+
+Guard of release 1.1
+--------------------
+
+The ECO repairs hold against B0's 10 ps of uncertainty plus a guard for what
+its own extraction reads better than sign-off. Release 1.0 used 6 ps, set
+when the flow and the ECO read the constraints before the parasitics
+(R5-1, ``runs/hold_correlation.rst``). With that fixed (commit 30e9f44), the
+guard was derived on the A0 layout of the 1.1 candidate (run P of
+``runs/area_recovery.rst``, ``final.def`` sha256 1a37253496be...): the ECO
+ran from sign-off's extraction of that layout, in a checkout of its own,
+and ``signoff run signoff/thrymr_mxd_b0.toml --only slack`` timed each
+result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guard
+     - Added
+     - Resized
+     - Hold cells
+     - ECO share
+     - ECO's last hold at FF, own extraction
+     - Sign-off hold, B0
+     - Sign-off setup, B0
+     - Gap
+   * - 6 ps
+     - 54
+     - 53
+     - 12
+     - 0.096%
+     - +8.4 ps
+     - +8.2 ps
+     - +58.5 ps
+     - 0.2 ps
+   * - 1 ps
+     - 42
+     - 52
+     - 0
+     - 0.084%
+     - +3.5 ps
+     - +2.4 ps
+     - +55.7 ps
+     - 1.1 ps
+
+Before the ECO the candidate's A0 layout read +2.5 ps of hold at FF under
+B0's uncertainty on sign-off's parasitics, with no miss, and 5 nets over the
+B0 ECO's slew target. The guard is the larger gap rounded up, 2 ps. With it
+the ECO makes the same layout as with 1 ps (``final.def`` sha256
+f848d99e2237... in both), because no path read under 2.5 ps, so the 1 ps
+row above is its sign-off result. The B0 ECO of 1.0 took 839 cells and 117
+resizings for the same job.

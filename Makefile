@@ -331,7 +331,16 @@ $(PICTURE_DIR)/layout_routed.png: flow/picture_routed.tcl flow/config.tcl $(FLOW
 	@test -s $@
 
 # Cell growth and hand-off views, from finished layouts only
-.PHONY: cell-growth handoff
+.PHONY: cell-growth power-by-cause handoff
+
+# Standard-cell power of a signed-off layout by cause, from sign-off's
+# per-instance power report of that layout
+POWER_REPORT ?= build/signoff/$(DESIGN)/power/instances.tsv
+power-by-cause:
+	@for file in $(FLOW_BUILD)/final.def $(FLOW_BUILD)/8_route.hold_cells $(NETLIST) $(POWER_REPORT); do \
+	  test -s $$file || { echo "power-by-cause: $$file is missing"; exit 1; }; done
+	@python3 scripts/power_by_cause.py --def $(FLOW_BUILD)/final.def --netlist $(NETLIST) \
+	  --hold-cells $(FLOW_BUILD)/8_route.hold_cells --power $(POWER_REPORT)
 
 # Account for the cells that layout added to the synthesized netlist
 CELL_GROWTH_DIR ?= build/cell_growth

@@ -334,12 +334,13 @@ R5-1 to R5-4 are findings on the records of release 1.0.
      - The routing and final stages and the ECO read the constraints before
        their parasitics, so the port budgets' reference register is chosen
        without wires and its clock comes 8.2 ps after the register that
-       sign-off counts from. Reading the constraints again after the
-       parasitics closes the gap to 0.5 ps, on the safe side. That fix and a
-       guard derived from sign-off's B0 hold change the layout and wait for
-       the next release.
-     - ``runs/hold_correlation.rst`` (cause, ``make hold-reference``); fix
-       pending
+       sign-off counts from. They now read them again after the parasitics
+       (30e9f44), and the ECO's guard is derived from sign-off's B0 hold:
+       2 ps (207757e).
+     - ``runs/hold_correlation.rst`` (cause, ``make hold-reference``, fix
+       in release 1.1: A0 hold +7.4 ps at sign-off, flow +8.5 ps);
+       ``runs/eco_b0.rst``, section Guard of release 1.1 (B0 hold +2.4 ps,
+       ECO 0.084%)
    * - R5-2
      - low
      - The hold-area check left out the hold buffers that setup repair

@@ -108,3 +108,45 @@ layout with its own extraction.
 Hold repair in the routing stage now sees the port inputs as sign-off does,
 and 433 more hold buffers give them the margin that the stage asks for. The
 trial is not signed off as a whole, and the ECO was not run on it.
+
+Fix in release 1.1
+------------------
+
+Commit 30e9f44 reads the constraints again after the parasitics in the
+routing stage, in the final stage, and in the B0 ECO after sign-off's
+parasitics and after each round's own extraction. The release candidate of
+1.1 (run P of ``runs/area_recovery.rst``, rebuilt from a clean checkout of
+commit 292f557) was timed by sign-off at A0 and, after the ECO, at B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0.1
+     - 1.1 candidate
+   * - Hold at FF, flow's final stage
+     - +4.2 ps
+     - +8.5 ps
+   * - Hold at FF, A0 sign-off
+     - +0.8 ps (``l2_rsp_data[72]``)
+     - +7.4 ps (``scan_in[15]`` to the hclk chain's first flop)
+   * - Setup at SS, A0 sign-off
+     - +80.1 ps
+     - +57.9 ps (``disp_valid`` to ``u_ingress.entry_data[53]``)
+   * - Hold buffers in the A0 layout
+     - 10,951
+     - 7,356
+   * - B0 ECO: cells added and resized
+     - 839 and 117 (0.819%)
+     - 42 and 52 (0.084%), with the derived guard below
+   * - B0 ECO: hold at FF, own extraction, last round
+     - +6.4 ps
+     - +3.5 ps
+   * - Hold at FF, B0 sign-off
+     - +0.2 ps
+     - +2.4 ps (``runs/eco_b0.rst``, section Guard of release 1.1)
+
+The flow's final hold now reads 1.1 ps over sign-off's worst (+8.5 against
++7.4 ps), where it read 3.4 ps over in 1.0.1, and the L2 response inputs are
+no longer the worst hold paths of A0: sign-off's worst is the hclk chain's
+scan-in port. The worst register-to-register hold paths read +10.5 ps.

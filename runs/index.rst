@@ -179,3 +179,39 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 0 router violations
      - 0 beyond stock classes
      - 17,643 + 25,366
+   * - `Scan order after the tree, trial C <area_recovery.rst>`_
+     - scan order of eec2da9 without R5-1, in a trial checkout
+     - routed, flow's extraction
+     - +22.5 (SS, flow)
+     - 0
+     - +7.1 (FF, flow)
+     - 0 router violations
+     - not run
+     - 17,230 + 25,366
+   * - `Planned row repeaters, trial H <area_recovery.rst>`_
+     - 5bf4ea8 with ``ROW_PLAN 1`` (in a trial checkout)
+     - routed with 31,225 violations; plan not taken
+     - -6.3 (SS, flow)
+     - -6.7
+     - +8.0 (FF, flow)
+     - 31,225 router violations
+     - not run
+     - 17,970 + 25,366
+   * - `Release 1.1 candidate, A0 <area_recovery.rst>`_
+     - 292f557
+     - routed, GDS, SIGNOFF FAIL on goals and record alone, own checks pass
+     - +57.9 (SS)
+     - 0
+     - +7.4 (FF)
+     - 0 router violations
+     - 0 beyond stock classes
+     - 17,316 + 25,366
+   * - `B0 ECO guard derived on the 1.1 candidate <eco_b0.rst>`_
+     - 207757e
+     - ECO and sign-off's slack check alone
+     - +55.7 (SS)
+     - 0
+     - +2.4 (FF, 10 ps)
+     - 0 router violations
+     - not run
+     - not recorded

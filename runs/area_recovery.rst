@@ -1,0 +1,342 @@
+Area and power recovery for release 1.1
+=======================================
+
+Release 1.1 recovers cells from the A0 layout of release 1.0.1 by changing
+the flow, with the RTL, the testbench and the netlist unchanged. This
+record gives the trials that decided what went in, the layout of the
+release candidate, and where the 1.1 targets stand. The baseline is the
+cell-growth table of 1.0.1 (``runs/cell_growth.rst``, section Baseline of
+release 1.0.1) and the sign-off figures of 1.0.1 (``runs/signoff.csv``).
+
+Trials
+------
+
+Each trial ran ``make final`` with ``LAYOUT_THREADS`` of 5 to 8 in a
+checkout of its own, from the 1.0.1 build's synthesized netlist and its
+stages up to ``4_pins``, which no trial changes. Cells and area are the
+routed standard cells without fillers, taps and end caps, which is
+sign-off's placed-cell count (``make cell-growth`` on each trial's
+``final.def`` gives them; on the 1.0.1 layout it gives 115,944, sign-off's
+figure). Slacks are the final stage's own figures on the flow's extraction,
+setup at SS and hold at FF, not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 10 9 9 8 8
+
+   * - Run
+     - Change against 1.0.1
+     - Cells
+     - Area (um2)
+     - Hold buffers
+     - Before scan-in
+     - Setup (ps)
+     - Hold (ps)
+   * - base
+     - none (1.0.1 final run)
+     - 115,944
+     - 17,579.3
+     - 10,951
+     - 7,230
+     - +70.9
+     - +4.2
+   * - A
+     - placer's own repair off (``-keep_resize_below_overflow 0``)
+     - 125,076
+     - 18,880.3
+     - 12,320
+     - 7,328
+     - -3.2
+     - +2.0
+   * - B
+     - ``set_opt_config -spend_slack 1``
+     - 119,707
+     - 17,976.0
+     - 12,018
+     - 7,616
+     - +46.4
+     - +6.4
+   * - C
+     - scan order after the tree
+     - 110,371
+     - 17,230.4
+     - 5,977
+     - 1,100
+     - +22.5
+     - +7.1
+   * - H
+     - C with the row plan: 13,464 planned repeaters kept from repair
+     - 115,201
+     - 17,969.5
+     - 8,556
+     - 1,115
+     - -6.3
+     - +8.0
+   * - L
+     - C with the constraints read after the parasitics (R5-1), and the
+       placer's repair at its later pass only (``-keep_resize_below_overflow 0.2``)
+     - 112,287
+     - 17,324.1
+     - 6,964
+     - 1,020
+     - +39.2
+     - +5.8
+   * - P
+     - C with R5-1 (the release candidate)
+     - 111,511
+     - 17,316.0
+     - 7,356
+     - 940
+     - +51.5
+     - +8.5
+   * - N
+     - P with ``set_opt_config -area_per_period 0.4``
+     - 110,677
+     - 17,338.8
+     - 6,285
+     - 988
+     - +56.1
+     - +13.3
+   * - O
+     - P with ``set_opt_config -area_per_period 0.15``
+     - 111,775
+     - 17,284.7
+     - 7,277
+     - 886
+     - +53.4
+     - +8.3
+
+Run H routed with 31,225 violations left and missed setup. Run K, the row
+plan with placement's setup repair off, stood at -82 ps and 2,310 ps of
+negative slack after repair on global routes, and was stopped in detailed
+routing with about 57,000 shorts. Runs E, F, G and M were earlier forms of
+the plan, judged at placement and stopped there. A scan_en tree built the
+same way (run Q, P with 1,540 planned ``BUFx5`` in place of the placer's
+2,483 buffers) came to 112,158 cells, because repair added hold buffers in
+front of the faster enable; it is not in the flow.
+
+Between runs of one flow the counts moved by about 1,000 cells: N and O
+differ from P by less than that, in either direction, so the price of speed
+was left at its default.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Cells by cause come from ``make cell-growth`` on the 1.0.1 final run's
+layout and on the candidate's; the other figures are sign-off's on each
+layout unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - 1.0.1
+     - 1.1 candidate
+     - Change
+   * - Port buffers
+     - 2,542
+     - 2,542
+     - 0
+   * - Scan enable and scan-in buffering
+     - 3,045
+     - 2,914
+     - -131
+   * - Clock tree buffers and SRAM clock feeds
+     - 1,665
+     - 1,647
+     - -18
+   * - Hold buffers (listed and inside setup repair)
+     - 10,951
+     - 7,356
+     - -3,595
+   * - Repair buffering, 512-bit rows
+     - 24,078
+     - 23,427
+     - -651
+   * - Repair buffering, bank selects and row enables
+     - 5,792
+     - 5,826
+     - +34
+   * - Repair buffering, rest
+     - 3,675
+     - 3,659
+     - -16
+   * - Placed standard cells
+     - 115,944
+     - 111,511
+     - -4,433 (-3.8%)
+   * - Standard-cell area
+     - 17,579.3 um2
+     - 17,316.0 um2
+     - -263.3 (-1.5%)
+   * - Hold buffers before scan-in pins
+     - 7,230
+     - 940
+     - -6,290
+   * - Standard-cell power at the workload
+     - 39.876 mW
+     - 40.119 mW
+     - +0.243 (+0.6%)
+   * - Total power at the workload (SRAMs estimated)
+     - 195.571 mW
+     - 195.815 mW
+     - +0.244
+   * - Setup at SS, A0
+     - +80.1 ps
+     - +57.9 ps (``disp_valid`` to ``u_ingress.entry_data[53]``)
+     - -22.2
+   * - Hold at FF, A0
+     - +0.8 ps (``l2_rsp_data[72]``)
+     - +7.4 ps (``scan_in[15]`` to the hclk chain's first flop)
+     - +6.6
+   * - Port skew at SS, clk
+     - 38.7 ps
+     - 31.2 ps
+     - -7.5
+   * - B0 ECO cells added and resized
+     - 839 and 117 (0.82%)
+     - 42 and 52 (0.084%)
+     - -862 and -65
+   * - B0 ECO hold guard
+     - 6 ps, set by hand
+     - 2 ps, derived (``runs/eco_b0.rst``)
+     - -4
+   * - Setup and hold at B0 (sign-off)
+     - +80.0 and +0.2 ps
+     - +55.7 and +2.4 ps (slack check alone)
+     - -24.3 and +2.2
+
+Scan order
+~~~~~~~~~~
+
+Ordering the chains along the clock leaves (``doc/floorplan.rst``, section
+Scan order) is what recovered cells. On P's layout 20,153 shift links join
+flops of one leaf and carry no hold buffer, and 1,321 links cross between
+leaves and carry 966. The hold buffers in front of SI pins fell from 7,230
+to 940. Four crossings take more hold buffers than a ``DLLx1`` lockup
+latch's area (four ``BUFx2`` each, against three for the latch), so hold
+buffers stay the fix on every crossing.
+
+Hold correlation
+~~~~~~~~~~~~~~~~
+
+P against C is the fix of R5-1 alone: the routing and final stages read the
+constraints again once their wires are estimated or extracted. Hold repair
+then sees the port inputs as sign-off does, and P carries 1,379 more hold
+buffers than C, most of them on the register inputs (5,099 in P). The
+flow's final hold at FF is +8.5 ps in P.
+
+Planned repeaters
+~~~~~~~~~~~~~~~~~
+
+The plan (``doc/floorplan.rst``, section Row repeaters) is in the flow and
+off. What the trials showed:
+
+* The placer's buffers on the row and select nets are many (18,726 on 6,159
+  nets in the 1.0.1 placement), but the plan needed 13,300 to 15,700 repeaters to
+  replace them, and repair then added thousands on the segments left free.
+* Where repair could resize the repeaters (run F), it turned 10,300 of
+  13,500 ``BUFx5`` into ``BUFx6f`` of LVT and ``BUFx16f`` on segments with
+  more than 200 ps of setup slack, for about 800 um2.
+* With the repeaters kept, routing length grew past the plan where a
+  spanning tree joined pins on both sides of a macro: on run H one
+  repeater drove 62 fF at 210 ps of transition across macro row 2.
+* Moving the 2,048 write gates to the bank pins filled the channels, where
+  the repeaters, the gates and the rows' wires met, and detailed routing
+  failed on runs H and K.
+
+A plan that pays would route the trees along the spine and the channels
+rather than across the macros, and leave the write gates where the placer
+puts them. That was not tried.
+
+Power by cause
+--------------
+
+Sign-off's power check writes the power of every instance at the workload
+(``power/instances.tsv`` of its run). ``make power-by-cause`` sums it over
+the causes of the cell-growth table. On the A0 sign-off of the candidate
+(below) and on the 1.0.1 final run, the standard cells spend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - 1.0.1 (mW)
+     - Candidate (mW)
+   * - netlist cells (flops, logic, clock gates)
+     - 16.348
+     - 16.397
+   * - repair buffers on the 512-bit rows
+     - 13.874
+     - 13.838
+   * - clock tree buffers
+     - 6.617
+     - 6.644
+   * - repair buffers on the bank selects and row enables
+     - 1.234
+     - 1.231
+   * - hold buffers
+     - 0.820
+     - 1.018
+   * - port buffers
+     - 0.653
+     - 0.653
+   * - other repair buffers
+     - 0.307
+     - 0.301
+   * - new cells of no other cause
+     - 0.024
+     - 0.038
+   * - standard cells
+     - 39.876
+     - 40.119
+
+The hold buffers that the scan order removed sat on shift paths, which
+toggle little in functional mode, so they took little power with them. The
+hold buffers that R5-1 adds sit on the L2 response inputs, which toggle
+with the data, and cost 0.2 mW. The repair buffers on the 512-bit rows
+spend a third of the standard cells' power; the 5% power target can only be
+met there, which is what the planned repeaters were meant to do.
+
+Release candidate
+-----------------
+
+P is the release candidate, built again from a clean checkout of commit
+292f557 for sign-off. The layout came out identical (``final.def`` sha256
+1a37253496be...). ``make signoff SIGNOFF_STEPS="layout sign-off xcheck
+scan-shift check-floorplan own-checks"`` ran the A0 steps alone, in 9,311 s
+on the 15-core host; B0's steps were not run in it.
+
+::
+
+   signoff: layout PASS in 739 s
+   signoff: sign-off FAIL in 8488 s
+   signoff: xcheck PASS in 1 s
+   signoff: scan-shift PASS in 4 s
+   signoff: check-floorplan PASS in 4 s
+   signoff: own-checks PASS in 75 s
+
+   FAIL  goals        4 of 8 items passed, 0 s
+           fail std_cell_power_mw: 40.119 (at most 37.9)
+           fail power_mw: 195.82 (at most 195.6)
+           fail placed_cells: 1.1151e+05 (at most 1.0435e+05) [open: ...]
+           fail cell_area_um2: 17316 (at most 16700) [open: ...]
+   FAIL  record       17 of 19 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): std_cell_power_mw
+           fail setup_slack_ns: 0.057869, recorded as 0.080123 (within 0.0214)
+   SIGNOFF FAIL thrymr_mxd (not signed off): 26 passed; failed: goals, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+.. image:: layout_routed_1_1_candidate.png
+   :width: 240
+
+The picture shows the candidate's routed A0 layout (``make picture-routed``
+on its build).
+
+Every other check passed, among them slack, electrical, clocks, power, IR
+drop, DRC, LVS and the constraint checks. The goals fail as the targets
+say; the two power goals were not yet in ``signoff/pending`` at 292f557 and
+are listed after the run. The record check fails because
+``runs/signoff.csv`` holds 1.0.1's figures and the run did not renew it;
+the release run of 1.1 will write it. The longest step was routing, which
+ended 8,475 s into the run.

@@ -338,5 +338,7 @@ drop, DRC, LVS and the constraint checks. The goals fail as the targets
 say; the two power goals were not yet in ``signoff/pending`` at 292f557 and
 are listed after the run. The record check fails because
 ``runs/signoff.csv`` holds 1.0.1's figures and the run did not renew it;
-the release run of 1.1 will write it. The longest step was routing, which
-ended 8,475 s into the run.
+the release run of 1.1 will write it. The longest tool runs were the
+constraint audits, 1,814 s for func and 1,719 s for shift (from the times of
+their command files and logs), a sixth of their 180-minute time-out under
+``patience = 3``; the timing runs took 320 to 336 s each.

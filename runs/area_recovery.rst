@@ -49,7 +49,7 @@ setup at SS and hold at FF, not sign-off's.
      - -3.2
      - +2.0
    * - B
-     - ``set_opt_config -spend_slack 1``
+     - repair set to give slack beyond its target for area and power
      - 119,707
      - 17,976.0
      - 12,018
@@ -90,7 +90,7 @@ setup at SS and hold at FF, not sign-off's.
      - +51.5
      - +8.5
    * - N
-     - P with ``set_opt_config -area_per_period 0.4``
+     - P with repair pricing area three times higher against slack
      - 110,677
      - 17,338.8
      - 6,285
@@ -98,7 +98,7 @@ setup at SS and hold at FF, not sign-off's.
      - +56.1
      - +13.3
    * - O
-     - P with ``set_opt_config -area_per_period 0.15``
+     - P with repair pricing area eight times higher against slack
      - 111,775
      - 17,284.7
      - 7,277
@@ -116,7 +116,7 @@ same way (run Q, P with 1,540 planned ``BUFx5`` in place of the placer's
 front of the faster enable; it is not in the flow.
 
 Between runs of one flow the counts moved by about 1,000 cells: N and O
-differ from P by less than that, in either direction, so the price of speed
+differ from P by less than that, in either direction, so repair's pricing
 was left at its default.
 
 Before and after

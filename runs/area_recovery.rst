@@ -89,6 +89,16 @@ setup at SS and hold at FF, not sign-off's.
      - 940
      - +51.5
      - +8.5
+   * - R
+     - P with the placer's buffers taken off the row and select nets after
+       placement and nothing planned (a change to the rows stage made in
+       the trial's checkout alone, not committed)
+     - 111,240
+     - 17,337.2
+     - 6,682
+     - 1,106
+     - +57.4
+     - +3.6
    * - N
      - P with repair pricing area three times higher against slack
      - 110,677
@@ -114,6 +124,11 @@ the plan, judged at placement and stopped there. A scan_en tree built the
 same way (run Q, P with 1,540 planned ``BUFx5`` in place of the placer's
 2,483 buffers) came to 112,158 cells, because repair added hold buffers in
 front of the faster enable; it is not in the flow.
+
+Run R shows where the row buffers come from: with the placer's 18,726
+buffers taken off those nets, placement repair and the stages after it put
+22,682 back on the rows, against 23,427 in P. The repair, not the placer,
+sets their number.
 
 Between runs of one flow the counts moved by about 1,000 cells: N and O
 differ from P by less than that, in either direction, so repair's pricing

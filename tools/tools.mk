@@ -12,6 +12,9 @@ ORDER_DEPTH ?= 16
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 SDC_FILES   := $(wildcard constraints/*.sdc)
 
+# Layout estimate hook, read by the stages on global routes
+export FLOW_ESTIMATE_HOOK := tools/pnr_estimates.tcl
+
 # Slow-corner Liberty, as synthesis reads it
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA,\

@@ -124,7 +124,7 @@ check-placed-bad: $(FLOW_BUILD)/5_3_place.odb
 	@echo "check-placed-bad: the unclocked domain was rejected"
 
 # Clock tree, routing and the final layout
-FINISH_COMMON  := $(FLOW_COMMON) flow/config_finish.tcl flow/corners.tcl
+FINISH_COMMON  := $(FLOW_COMMON) flow/config_finish.tcl flow/corners.tcl $(FLOW_ESTIMATE_HOOK)
 FINISH_STAGES  := 7_cts 8_route 9_final
 ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE     ?= python3
@@ -207,6 +207,12 @@ $(FLOW_BUILD)/clock_report.txt: scripts/clock_report.tcl $(FINISH_COMMON) $(SDC_
 
 # Repeater cell and pitch of the planned row and select trees, from the
 # slow-corner Liberty and the platform's layer resistance and capacitance
+# Signal wire values weighted by the routed length on each layer
+WIRE_RC_DEF ?= $(FLOW_BUILD)/final.def
+.PHONY: wire-rc
+wire-rc:
+	@python3 scripts/wire_rc.py --def $(WIRE_RC_DEF) --set-rc $(ASAP7_DIR)/setRC.tcl
+
 .PHONY: repeater-pitch
 repeater-pitch:
 	@python3 scripts/repeater_pitch.py \

@@ -148,3 +148,10 @@ set PLACE_DENSITY 0.60
 set PLACE_TIMING_DRIVEN 1
 set PLACE_REPAIR_TIMING 1
 set SETUP_MARGIN 0
+
+# Signal wires on estimates, in kohm/um and fF/um, or empty for the platform's.
+# The platform's 32 ohm/um suits short nets on M2 and M3. The kit's layer
+# values weighted by the routed length on each layer give 23.5 ohm/um on the
+# 1.1 candidate's layout (make wire-rc), where nets over 20 um run mostly on
+# M4 to M7. Placement then buffers the 512-bit rows less.
+set SIGNAL_WIRE_RC {0.0235 0.1708}

@@ -33,6 +33,10 @@ proc save_stage {name} {
   puts "flow: saved [stage_path $name.odb] and $name.def"
 }
 
+# Stages on global routes set this, and then take the layout tool's estimate
+# hook where it gives one (tools/README.rst)
+set ROUTED_ESTIMATES 0
+
 # Read the constraints with the tree built, so that port budgets count from
 # the registers' mean clock arrival
 proc load_timing {} {
@@ -42,7 +46,13 @@ proc load_timing {} {
   source $::PLATFORM/setRC.tcl
   set_layer_rc -layer M8 -resistance $::M8_RESISTANCE
   set_layer_rc -layer M9 -resistance $::M9_RESISTANCE
+  if {[llength $::SIGNAL_WIRE_RC] == 2} {
+    set_wire_rc -signal -resistance [lindex $::SIGNAL_WIRE_RC 0] -capacitance [lindex $::SIGNAL_WIRE_RC 1]
+  }
   set_wire_rc -clock -layer $::CTS_WIRE_LAYER
+  if {$::ROUTED_ESTIMATES && [info exists ::env(FLOW_ESTIMATE_HOOK)]} {
+    source $::env(FLOW_ESTIMATE_HOOK)
+  }
 }
 
 # Give the cut layers the kit's via resistance before extraction. The

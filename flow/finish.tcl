@@ -1,6 +1,9 @@
 # Fill, final layout and parasitics
 
 source [file join [file dirname [info script]] corners.tcl]
+
+# Estimate wires as the extraction will, now that each net has its layers
+set ROUTED_ESTIMATES 1
 load_stage 8_route
 load_timing
 file delete [stage_path 9_final.summary]

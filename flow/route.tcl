@@ -1,6 +1,9 @@
 # Global and detailed routing
 
 source [file join [file dirname [info script]] corners.tcl]
+
+# Estimate wires as the extraction will, now that each net has its layers
+set ROUTED_ESTIMATES 1
 load_stage 7_cts
 load_timing
 

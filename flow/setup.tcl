@@ -33,6 +33,9 @@ proc load_timing {} {
   source $::PLATFORM/setRC.tcl
   set_layer_rc -layer M8 -resistance $::M8_RESISTANCE
   set_layer_rc -layer M9 -resistance $::M9_RESISTANCE
+  if {[llength $::SIGNAL_WIRE_RC] == 2} {
+    set_wire_rc -signal -resistance [lindex $::SIGNAL_WIRE_RC 0] -capacitance [lindex $::SIGNAL_WIRE_RC 1]
+  }
 }
 
 proc um {dbu} {

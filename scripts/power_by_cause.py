@@ -10,7 +10,6 @@ import argparse
 import os
 import re
 import sys
-from collections import Counter
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -43,21 +42,22 @@ def main():
     power = {}
     with open(args.power) as report:
         header = report.readline().rstrip("\n").split("\t")
-        if header[:2] != ["instance", "cell"] or "total_w" not in header:
-            fail(f"{args.power} does not start with instance, cell and a total_w column")
-        column = header.index("total_w")
+        parts = ["internal_w", "switching_w", "leakage_w", "total_w"]
+        if header[:2] != ["instance", "cell"] or any(part not in header for part in parts):
+            fail(f"{args.power} does not start with instance and cell, or lacks one of {' '.join(parts)}")
+        columns = [header.index(part) for part in parts]
         for number, line in enumerate(report, start=2):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != len(header):
                 fail(f"{args.power} line {number} has {len(fields)} fields, not {len(header)}")
-            power[fields[0].replace("\\", "")] = float(fields[column])
+            power[fields[0].replace("\\", "")] = [float(fields[column]) for column in columns]
 
     masters = {name: master for name, (master, x, y) in components.items()}
     inserted = {name for name, master in masters.items()
                 if name not in synthesized and cell_growth.BUFFER_LIKE.match(master)}
     groups = cell_growth.Groups(nets, set(synthesized), inserted, masters, outputs, settings["BANK_MACRO"])
 
-    sums = Counter()
+    sums = {}
     missing = 0
     for name, (master, x, y) in components.items():
         key = name.replace("\\", "")
@@ -82,14 +82,18 @@ def main():
             cause = f"repair buffers, {groups.label.get(groups.group_of(name), cell_growth.REST)}"
         else:
             cause = "new cells of no other cause"
-        sums[cause] += watts
+        sums[cause] = [total + part for total, part in zip(sums.get(cause, [0.0] * 4), watts)]
     if missing:
         fail(f"{missing} cells of the layout have no power in {args.power}")
 
-    total = sum(sums.values())
-    for cause, watts in sorted(sums.items(), key=lambda item: -item[1]):
-        print(f"{cause:52s} {1e3 * watts:9.3f} mW")
-    print(f"{'standard cells (total less macros)':52s} {1e3 * (total - sums['macros']):9.3f} mW")
+    # Print internal, switching, leakage and total power of each cause
+    print(f"{'cells':52s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'total':>9s}  (mW)")
+    cells = [0.0] * 4
+    for cause, watts in sorted(sums.items(), key=lambda item: -item[1][3]):
+        print(f"{cause:52s} " + " ".join(f"{1e3 * part:9.3f}" for part in watts))
+        if cause != "macros":
+            cells = [total + part for total, part in zip(cells, watts)]
+    print(f"{'standard cells (total less macros)':52s} " + " ".join(f"{1e3 * part:9.3f}" for part in cells))
     return 0
 
 

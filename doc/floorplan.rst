@@ -193,6 +193,46 @@ and ``ROW_PITCH`` (72 um) and ``ROW_SEGMENT_LOAD`` (20 fF) in
 ``flow/config.tcl`` carry its figures. Run ``make repeater-pitch`` to print
 the table again.
 
+Wire estimates
+--------------
+
+Until global routing, timing and repair see each wire only as its length,
+priced at one resistance and capacitance per micron. The platform's values,
+32.3 ohm/um and 0.173 fF/um, come from a correlation on small designs, whose
+nets run mostly on M2 and M3. On this block the long nets run higher. On the
+1.1 candidate's routed layout, nets shorter than 20 um average 32.5 ohm/um,
+nets from 20 to 50 um 23.3 ohm/um and longer nets 19 to 20 ohm/um. Priced at
+32.3 ohm/um, the buffered segments of the 512-bit rows looked slower to the
+placer and to repair than they route, and the rows took more buffers than
+their timing needed.
+
+The flow therefore prices signal wires before global routing at the kit's
+layer values weighted by the length routed on each layer of that layout
+(``SIGNAL_WIRE_RC`` in ``flow/config.tcl``). Run ``make wire-rc`` to derive
+them from a routed layout (``WIRE_RC_DEF``, by default the build's
+``final.def``). On the candidate's layout (commit 292f557) it printed::
+
+   wire_rc: M2     226947.2 um   11.6%   46.2 ohm/um  0.1845 fF/um
+   wire_rc: M3     333696.9 um   17.0%   36.3 ohm/um  0.1540 fF/um
+   wire_rc: M4     396298.1 um   20.2%   20.3 ohm/um  0.1894 fF/um
+   wire_rc: M5     464408.8 um   23.6%   19.3 ohm/um  0.1716 fF/um
+   wire_rc: M6     264740.6 um   13.5%   11.9 ohm/um  0.1761 fF/um
+   wire_rc: M7     278579.2 um   14.2%   12.5 ohm/um  0.1470 fF/um
+   wire_rc: total 1964670.7 um
+   wire_rc: nets of 0 to 20 um: 84674, 377739.5 um, 32.5 ohm/um
+   wire_rc: nets of 20 to 50 um: 25440, 836553.5 um, 23.3 ohm/um
+   wire_rc: nets of 50 to 100 um: 3681, 230426.8 um, 20.2 ohm/um
+   wire_rc: nets of 100 um and more: 3243, 519950.9 um, 19.0 ohm/um
+   wire_rc: SIGNAL_WIRE_RC 0.0235 0.1708 (kohm/um, fF/um)
+
+The layouts of trials S and Z, built with these values, give 0.0234 and
+0.1707 again (``runs/area_recovery.rst``), so the values need no second pass.
+Short nets are priced low by about a quarter, which moves a 10 um net's
+delay by well under 1 ps. Once every net has global routes, the
+routing and final stages estimate from the routes' own layers and, where the
+layout tool offers it, from the kit's extraction rules (``tools/README.rst``,
+section Layout estimates). The clock tree keeps its own value for M5.
+
 Pins
 ----
 

@@ -28,8 +28,8 @@ def read_layer_rc(path):
 
 
 def routed_lengths(path):
-    """Wire length in um by layer over the regular wiring of the NETS section"""
-    lengths = {}
+    """Wire length in um by layer of each net's regular wiring in the NETS section"""
+    lengths = []
     units = None
     in_nets = False
     statement = []
@@ -54,6 +54,7 @@ def routed_lengths(path):
             if "+ ROUTED" not in text:
                 continue
             nets += 1
+            net = {}
             wiring = text.split("+ ROUTED", 1)[1]
             for segment in re.split(r"\bNEW\b", wiring):
                 words = segment.split()
@@ -67,14 +68,15 @@ def routed_lengths(path):
                     y = previous[1] if y == "*" else int(y)
                     if previous is not None:
                         step = abs(x - previous[0]) + abs(y - previous[1])
-                        lengths[layer] = lengths.get(layer, 0) + step
+                        net[layer] = net.get(layer, 0) + step
                     previous = (x, y)
+            lengths.append({layer: length / units for layer, length in net.items() if length > 0})
     if units is None:
         fail(f"no UNITS DISTANCE MICRONS in {path}")
     if nets == 0:
         fail(f"no routed net in {path}")
     say(f"{nets} routed nets in {path}")
-    return {layer: length / units for layer, length in lengths.items() if length > 0}
+    return lengths
 
 
 def main():
@@ -84,7 +86,11 @@ def main():
     args = parser.parse_args()
 
     layers = read_layer_rc(args.set_rc)
-    lengths = routed_lengths(args.def_file)
+    nets = routed_lengths(args.def_file)
+    lengths = {}
+    for net in nets:
+        for layer, length in net.items():
+            lengths[layer] = lengths.get(layer, 0) + length
     missing = sorted(set(lengths) - set(layers))
     if missing:
         fail(f"routed layers without values in {args.set_rc}: {' '.join(missing)}")
@@ -97,6 +103,16 @@ def main():
         say(f"{layer} {lengths[layer]:12.1f} um  {100 * lengths[layer] / total:5.1f}%  "
             f"{1000 * layers[layer][0]:5.1f} ohm/um  {layers[layer][1]:.4f} fF/um")
     say(f"total {total:.1f} um")
+
+    # Show the same weighting over nets of each length
+    for low, high in ((0, 20), (20, 50), (50, 100), (100, None)):
+        group = [net for net in nets if sum(net.values()) >= low and (high is None or sum(net.values()) < high)]
+        wire = sum(sum(net.values()) for net in group)
+        if wire == 0:
+            continue
+        ohms = sum(layers[layer][0] * length for net in group for layer, length in net.items()) / wire
+        span = f"{low} to {high} um" if high else f"{low} um and more"
+        say(f"nets of {span}: {len(group)}, {wire:.1f} um, {1000 * ohms:.1f} ohm/um")
     say(f"SIGNAL_WIRE_RC {resistance:.4f} {capacitance:.4f} (kohm/um, fF/um)")
 
 

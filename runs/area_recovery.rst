@@ -115,6 +115,54 @@ setup at SS and hold at FF, not sign-off's.
      - 886
      - +53.4
      - +8.3
+   * - S
+     - P with signal wires estimated at the routed layer mix (23.5 ohm/um, 0.171 fF/um) in every stage
+     - 106,868
+     - 17,016.0
+     - 6,299
+     - 844
+     - +43.2
+     - +7.6
+   * - W
+     - S with the setup slack beyond 10 ps given to power and area on global routes (``repair_timing -recover_power 100``)
+     - 106,846
+     - 17,013.7
+     - 6,300
+     - 843
+     - +43.8
+     - +7.6
+   * - V
+     - S with placement and repair pricing the power of random inputs at the ports
+     - 115,485
+     - 17,999.3
+     - 7,953
+     - 1,353
+     - +78.4
+     - +6.6
+   * - X
+     - P with every stage estimating from the kit's extraction rules
+     - 108,750
+     - 16,957.3
+     - 4,789
+     - 903
+     - +64.8
+     - +11.9
+   * - Y
+     - S, with the tree and later stages estimating from the extraction rules
+     - 106,828
+     - 16,903.3
+     - 6,157
+     - 875
+     - +63.4
+     - +12.7
+   * - Z
+     - S, with the routing and final stages estimating from the extraction rules (commit 1de2324)
+     - 105,959
+     - 16,902.8
+     - 5,491
+     - 1,006
+     - +28.0
+     - +7.5
 
 Run H routed with 31,225 violations left and missed setup. Run K, the row
 plan with placement's setup repair off, stood at -82 ps and 2,310 ps of
@@ -133,6 +181,69 @@ sets their number.
 Between runs of one flow the counts moved by about 1,000 cells: N and O
 differ from P by less than that, in either direction, so repair's pricing
 was left at its default.
+
+Runs S to Z found the cause of R's result in the wire estimate. Before
+global routing the flow priced every signal wire at the platform's 32.3
+ohm/um, while the nets that the rows' buffers drive route at 19 to 23 ohm/um
+on M4 to M7 (``doc/floorplan.rst``, section Wire estimates). Timing-driven
+placement buffers the rows by that estimate, and repair does the same when
+the placer's buffers are gone. At the routed layer mix (S), the placer left
+29,890 buffers of its own against 35,213 in P, and the routed rows carry
+20,677 repair buffers against 23,427, with setup still met on the flow's
+extraction. The kit's extraction rules read in every stage (X) priced the
+placement higher than the platform did and gave 108,750 cells. Read only
+once every net has global routes (Z), they left the rows as S did, and the
+routing stage's hold repair added 1,570 hold buffers against S's 2,354,
+most of the difference before register inputs (3,630 against 4,598 in the
+whole layout), for the same final hold slack. Z is the new candidate.
+
+Giving slack to power on global routes (W) changed 22 cells, and pricing
+the power of random inputs in placement and repair (V) added 8,600. Neither
+is in the flow.
+
+Sign-off's power check alone (``signoff run ... --only power``) on S's
+layout read 195.572 mW in all and 39.852 mW for the standard cells, 0.27 mW
+under the candidate P. By cause (``make power-by-cause``, in mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Internal
+     - Switching
+     - Total
+   * - netlist cells (flops, logic, clock gates)
+     - 13.194
+     - 3.090
+     - 16.297
+   * - repair buffers on the 512-bit rows
+     - 3.326
+     - 10.114
+     - 13.443
+   * - clock tree buffers
+     - 3.025
+     - 3.878
+     - 6.912
+   * - repair buffers on the bank selects and row enables
+     - 0.289
+     - 0.921
+     - 1.213
+   * - hold buffers
+     - 0.647
+     - 0.288
+     - 0.936
+   * - port buffers
+     - 0.278
+     - 0.435
+     - 0.716
+
+Leakage adds 0.040 mW at the typical corner of the power check. Three
+quarters of the rows' power is the switching of the row wires that the
+buffers drive, which any driver of those wires would draw. The 2,750 row
+buffers that S removed saved 0.40 mW. Even with no buffer on the rows, the
+standard cells would save at most their 3.3 mW of internal power, less what
+larger drivers would spend, so the 37.9 mW target asks for less toggling or
+shorter row wires, which the frozen RTL and outline rule out.
 
 Before and after
 ~~~~~~~~~~~~~~~~

@@ -61,6 +61,10 @@ set CTS_SETUP_MARGIN 0
 # Hold is repaired at both corners with a few ps in hand for routing.
 set HOLD_MARGIN 10
 set HOLD_BUFFER_PERCENT 10
+# Hold repair alone may also take the kit's delay cells, which DONT_USE bars
+# with the other fractional-drive cells. HB1xp67 is four fifths of a BUFx2,
+# and HB4xp67 gives about 38 ps at the fast corner into a light load.
+set HOLD_DELAY_CELLS {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 
 # Routing
 set ROUTE_BOTTOM_LAYER M2

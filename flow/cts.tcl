@@ -556,7 +556,9 @@ repair_design
 repair_timing -setup -setup_margin $CTS_SETUP_MARGIN
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+unset_dont_use $HOLD_DELAY_CELLS
 repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
+set_dont_use $HOLD_DELAY_CELLS
 set hold_cells [open [stage_path 7_cts.hold_cells] w]
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} { puts $hold_cells [$inst getName] }

@@ -163,6 +163,14 @@ setup at SS and hold at FF, not sign-off's.
      - 1,006
      - +28.0
      - +7.5
+   * - HB
+     - Z with the kit's delay cells free for hold repair (commit 0212536)
+     - 104,401
+     - 16,762.5
+     - 3,920
+     - 1,066
+     - +39.4
+     - +7.3
 
 Run H routed with 31,225 violations left and missed setup. Run K, the row
 plan with placement's setup repair off, stood at -82 ps and 2,310 ps of
@@ -195,7 +203,15 @@ placement higher than the platform did and gave 108,750 cells. Read only
 once every net has global routes (Z), they left the rows as S did, and the
 routing stage's hold repair added 1,570 hold buffers against S's 2,354,
 most of the difference before register inputs (3,630 against 4,598 in the
-whole layout), for the same final hold slack. Z is the new candidate.
+whole layout), for the same final hold slack.
+
+Run HB frees the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the
+flow's ``DONT_USE`` bars with the other fractional-drive cells, for the hold
+repair of the tree and routing stages, and bars them again after it.
+Hold repair then took 3,878 delay cells and 42 buffers: 3,920 hold cells
+of 272.8 um2 in place of Z's 5,491 of 462.7 um2, for the same final hold
+slack. HB comes to 51 cells and 62.5 um2 over the targets for placed cells
+and cell area.
 
 Giving slack to power on global routes (W) changed 22 cells, and pricing
 the power of random inputs in placement and repair (V) added 8,600. Neither

@@ -58,8 +58,11 @@ set CLOCK_UPSIZE {
 
 # Repair after the tree
 set CTS_SETUP_MARGIN 0
-# Hold is repaired at both corners with a few ps in hand for routing.
-set HOLD_MARGIN 10
+# Hold is repaired at both corners with a few ps in hand for routing. The
+# routing stage repairs hold again at ROUTE_HOLD_MARGIN, so the tree's
+# margin keeps 2 ps over that one; at 10 ps it bought buffers that the
+# routed layout did not need (runs/area_recovery.rst, trial HM).
+set HOLD_MARGIN 7
 set HOLD_BUFFER_PERCENT 10
 # Hold repair alone may also take the kit's delay cells, which DONT_USE bars
 # with the other fractional-drive cells. HB1xp67 is four fifths of a BUFx2,

@@ -171,6 +171,15 @@ setup at SS and hold at FF, not sign-off's.
      - 1,066
      - +39.4
      - +7.3
+   * - HM
+     - HB with hold repaired after the tree at 7 ps in place of 10 (commit
+       f1bae8c)
+     - 104,336
+     - 16,665.1
+     - 3,881
+     - 1,073
+     - +42.7
+     - +9.0
 
 Run H routed with 31,225 violations left and missed setup. Run K, the row
 plan with placement's setup repair off, stood at -82 ps and 2,310 ps of
@@ -212,6 +221,19 @@ Hold repair then took 3,878 delay cells and 42 buffers: 3,920 hold cells
 of 272.8 um2 in place of Z's 5,491 of 462.7 um2, for the same final hold
 slack. HB comes to 51 cells and 62.5 um2 over the targets for placed cells
 and cell area.
+
+Run HM lowers the margin of the hold repair after the tree from 10 to 7 ps.
+The routing stage repairs hold again at 5 ps on the routed wires, and HB's
+final hold at FF was +7.3 ps, so the tree's margin only needs a little in
+hand over routing's. HM took 3,881 hold cells (3,834 listed and 47 inside
+setup repair) against HB's 3,920, and its final hold at FF is +9.0 ps. It
+comes to 104,336 cells and 16,665.1 um2, within the targets of 104,350 and
+16,700 um2. Of the 97 um2 that it saves against HB, the hold cells give
+only about 6; the rest comes with the changed tree-stage repair, and is of
+the size that runs of one flow differ by (runs N and O above), so the
+margin to the targets, 14 cells and 35 um2, rests on this one layout. Each
+commit rebuilds its layout exactly (the release run of 3e30295 rebuilt
+HB's ``final.def`` to the same sha256, 933e182defac...).
 
 Giving slack to power on global routes (W) changed 22 cells, and pricing
 the power of random inputs in placement and repair (V) added 8,600. Neither
@@ -392,6 +414,21 @@ A plan that pays would route the trees along the spine and the channels
 rather than across the macros, and leave the write gates where the placer
 puts them. That was not tried.
 
+Sign-off of HM, in part
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/thrymr_mxd.toml --only
+placement,power,parasitics,slack,electrical,goals`` on HM's layout (commit
+f1bae8c) passed placement, power, parasitics, slack (42 of 42) and
+electrical (13 of 13), and read 104,336 placed cells, 16,665.1 um2 of cell
+area, 46.3% utilization, setup +60.2 ps at SS, hold +9.4 ps at FF, 39.028 mW
+for the standard cells and 194.74 mW in all (SRAM power estimated). Goals
+failed only on standard-cell power and on the two bench figures, which a
+run without the bench does not measure. The other checks, B0 and the own
+steps were not run on HM. A release run of 3e30295 (HB) rebuilt HB's layout
+and was stopped in its A0 sign-off to make way for HM; no figure of it is
+used here.
+
 Power by cause
 --------------
 
@@ -472,8 +509,8 @@ on the 15-core host; B0's steps were not run in it.
 .. image:: layout_routed_1_1_candidate.png
    :width: 240
 
-The picture shows the candidate's routed A0 layout (``make picture-routed``
-on its build).
+The picture shows the routed A0 layout of HM, commit f1bae8c (``make
+picture-routed`` on its build), not P's.
 
 Every other check passed, among them slack, electrical, clocks, power, IR
 drop, DRC, LVS and the constraint checks. The goals fail as the targets

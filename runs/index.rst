@@ -215,3 +215,13 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 0 router violations
      - not run
      - not recorded
+   * - `Trial HM, hold after the tree at 7 ps <area_recovery.rst>`_
+     - f1bae8c
+     - routed; sign-off's placement, power, parasitics, slack and electrical
+       checks alone pass; goals miss standard-cell power
+     - +60.2 (SS)
+     - 0
+     - +9.4 (FF)
+     - 0 router violations
+     - not run
+     - 16,665 + 25,366

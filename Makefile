@@ -132,7 +132,7 @@ GDS_ALLOW_EMPTY ?= fakeram.*|fakeregfile.*
 
 INPUTS_7_cts   := $(FINISH_COMMON) flow/cts.tcl flow/scan_order.tcl $(SDC_FILES) $(FLOW_BUILD)/5_3_place.odb $(FLOW_BUILD)/5_2_scan.chains
 INPUTS_8_route := $(FINISH_COMMON) flow/route.tcl $(SDC_FILES) $(FLOW_BUILD)/7_cts.odb
-INPUTS_9_final := $(FINISH_COMMON) flow/finish.tcl $(SDC_FILES) $(FLOW_BUILD)/8_route.odb
+INPUTS_9_final := $(FINISH_COMMON) flow/finish.tcl flow/clock_repeaters.tcl $(SDC_FILES) $(FLOW_BUILD)/8_route.odb
 
 SCRIPT_7_cts   := flow/cts.tcl
 SCRIPT_8_route := flow/route.tcl

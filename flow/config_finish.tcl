@@ -55,6 +55,11 @@ set CLOCK_UPSIZE {
   BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 }
+# Clock slew at the slow corner on the routed, extracted wires, above which
+# a net of few loads gets a repeater in the final stage: 90 ps less the 8%
+# that the B0 ECO keeps for the difference between this extraction and
+# sign-off's, rounded down
+set CLOCK_REPEATER_SLEW 80
 
 # Repair after the tree
 set CTS_SETUP_MARGIN 0

@@ -77,6 +77,23 @@ proc instances_of {pattern} {
   return $found
 }
 
+# Centre of a pin's shapes, a net's driving pin, and a pin's full name
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 # Write worst and total slack of setup and hold at each corner
 proc timing_summary {stage {step ""}} {
   set summary [open [stage_path $stage.summary] a]

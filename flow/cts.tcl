@@ -54,18 +54,6 @@ proc clock_buffer_nets {root} {
   return $nets
 }
 
-proc iterm_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
 # Latency of a rising clock at a pin, midway between early and late
 proc clock_arrival {pin_name clock corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_pins $pin_name]]
@@ -75,9 +63,6 @@ proc clock_arrival {pin_name clock corner} {
   return ""
 }
 
-proc iterm_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
 
 # Put an SRAM pin's own buffer, and the delay buffers in front of it, at a
 # fixed share of the way from the feed to the pin, so that the feed and the

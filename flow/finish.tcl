@@ -8,6 +8,9 @@ load_stage 8_route
 load_timing
 file delete [stage_path 9_final.summary]
 
+# Repeat the clock nets that the tree stage left over its slew target
+source [file join [file dirname [info script]] clock_repeaters.tcl]
+
 # Fill the rows
 filler_placement $FILL_CELLS
 global_connect

@@ -68,12 +68,11 @@ overflowed when it was shorter. Area recovered in a later release therefore
 lowers the placed utilization under 46% and does not shrink the outline,
 and the floorplan check bounds utilization from above (``UTILIZATION_MAX``,
 47%, the target and the one point of tolerance that the check held before)
-rather than around the target. Release 1.1 places at 45.82% (16,538 um2 of
-cells and taps and 25,366 um2 of macros in a 91,453 um2 core, run P of
-``runs/area_recovery.rst``), as 1.0 did (45.83%), since it recovered no
-area at placement. At 46% that placed area would give a die of
-216.81 x 433.62 um, which is the candidate outline of a later derivative,
-not of this block.
+rather than around the target. The 1.1 design places at 45.58% (16,318 um2
+of cells and taps and 25,366 um2 of macros in a 91,453 um2 core, check
+floorplan of the release run of commit 68dd962), against 45.83% in 1.0.
+At 46% that placed area would give a die of 216.27 x 432.54 um, which is
+the candidate outline of a later derivative, not of this block.
 
 Macro field
 -----------
@@ -362,6 +361,18 @@ earlier attempts (``runs/closure_a0.rst``). Moving the drivers all the way to
 their groups' middles moved the long wire to their common input. A net with
 fewer than four loads is left alone for the same reason. An SRAM pin's own
 buffer at BUFx24 is moved halfway to its pin instead.
+
+A net that this leaves over the target is repeated on the routed layout.
+The final stage extracts the routed wires, and each pin of a clock net of
+fewer than four loads that reads over 80 ps at SS (90 ps less the 8% that
+the B0 ECO keeps for the extractions' difference) gets a repeater of its
+driver's size halfway from the driver. Only the repeaters are legalized, and
+only the touched nets are routed again (``flow/clock_repeaters.tcl``). On the
+release run of commit 68dd962 the early feed of the SRAM clock buffer
+``clkbuf_macro_11`` ran 160 um from a BUFx24 and its input read 109.5 ps at
+SS on sign-off's parasitics. With the repeater, on the same routed layout,
+the worst clock pin read 79.0 ps on the flow's extraction and 84.3 ps on
+sign-off's (``runs/area_recovery.rst``, section Clock repeater).
 
 The flow's final extraction gives the cut layers the kit's via resistance,
 which the technology LEF leaves out. It then reads clock slew within 2 to 7%

@@ -287,89 +287,109 @@ Before and after
 ~~~~~~~~~~~~~~~~
 
 Cells by cause come from ``make cell-growth`` on the 1.0.1 final run's
-layout and on the candidate's; the other figures are sign-off's on each
-layout unless the row says otherwise.
+layout, on P's and on HM's as the release run of f1bae8c rebuilt it; the
+other figures are sign-off's on each layout unless the row says otherwise.
+P is the earlier candidate (commit 292f557), HM the present one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 34 16 22 22 14
 
    * - Figure
      - 1.0.1
-     - 1.1 candidate
-     - Change
+     - P
+     - HM
+     - HM against 1.0.1
    * - Port buffers
      - 2,542
      - 2,542
-     - 0
+     - 2,646
+     - +104
    * - Scan enable and scan-in buffering
      - 3,045
      - 2,914
-     - -131
+     - 2,383
+     - -662
    * - Clock tree buffers and SRAM clock feeds
      - 1,665
      - 1,647
-     - -18
+     - 1,704
+     - +39
    * - Hold buffers (listed and inside setup repair)
      - 10,951
      - 7,356
-     - -3,595
+     - 3,881
+     - -7,070
    * - Repair buffering, 512-bit rows
      - 24,078
      - 23,427
-     - -651
+     - 20,577
+     - -3,501
    * - Repair buffering, bank selects and row enables
      - 5,792
      - 5,826
-     - +34
+     - 5,622
+     - -170
    * - Repair buffering, rest
      - 3,675
      - 3,659
-     - -16
+     - 3,265
+     - -410
    * - Placed standard cells
      - 115,944
      - 111,511
-     - -4,433 (-3.8%)
+     - 104,336
+     - -11,608 (-10.0%)
    * - Standard-cell area
      - 17,579.3 um2
      - 17,316.0 um2
-     - -263.3 (-1.5%)
+     - 16,665.1 um2
+     - -914.2 (-5.2%)
    * - Hold buffers before scan-in pins
      - 7,230
      - 940
-     - -6,290
+     - 1,073
+     - -6,157
    * - Standard-cell power at the workload
      - 39.876 mW
      - 40.119 mW
-     - +0.243 (+0.6%)
+     - 39.028 mW
+     - -0.848 (-2.1%)
    * - Total power at the workload (SRAMs estimated)
      - 195.571 mW
      - 195.815 mW
-     - +0.244
+     - 194.742 mW
+     - -0.829
    * - Setup at SS, A0
      - +80.1 ps
      - +57.9 ps (``disp_valid`` to ``u_ingress.entry_data[53]``)
-     - -22.2
+     - +60.2 ps (``u_order_window.entry_seq[1]`` to ``entry_older[0]``)
+     - -19.9
    * - Hold at FF, A0
      - +0.8 ps (``l2_rsp_data[72]``)
      - +7.4 ps (``scan_in[15]`` to the hclk chain's first flop)
-     - +6.6
+     - +9.4 ps (``scan_in[15]`` to the hclk chain's first flop)
+     - +8.6
    * - Port skew at SS, clk
      - 38.7 ps
      - 31.2 ps
-     - -7.5
+     - 29.6 ps
+     - -9.1
    * - B0 ECO cells added and resized
      - 839 and 117 (0.82%)
      - 42 and 52 (0.084%)
-     - -862 and -65
+     - 105 and 131, 12 moved (0.237%)
+     - -734 and +14
    * - B0 ECO hold guard
      - 6 ps, set by hand
      - 2 ps, derived (``runs/eco_b0.rst``)
+     - 2 ps
      - -4
    * - Setup and hold at B0 (sign-off)
      - +80.0 and +0.2 ps
      - +55.7 and +2.4 ps (slack check alone)
-     - -24.3 and +2.2
+     - +60.2 and +3.6 ps
+     - -19.8 and +3.4
 
 Scan order
 ~~~~~~~~~~
@@ -380,7 +400,10 @@ flops of one leaf and carry no hold buffer, and 1,321 links cross between
 leaves and carry 966. The hold buffers in front of SI pins fell from 7,230
 to 940. Four crossings take more hold buffers than a ``DLLx1`` lockup
 latch's area (four ``BUFx2`` each, against three for the latch), so hold
-buffers stay the fix on every crossing.
+buffers stay the fix on every crossing. On HM's layout 20,130 links join
+flops of one leaf and carry 2 hold buffers, 1,343 cross between leaves and
+carry 1,063, 1,073 hold buffers stand in front of SI pins, and no crossing
+takes more than a lockup latch's area.
 
 Hold correlation
 ~~~~~~~~~~~~~~~~
@@ -414,76 +437,185 @@ A plan that pays would route the trees along the spine and the channels
 rather than across the macros, and leave the write gates where the placer
 puts them. That was not tried.
 
-Sign-off of HM, in part
-~~~~~~~~~~~~~~~~~~~~~~~
+Release run of HM
+~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/thrymr_mxd.toml --only
-placement,power,parasitics,slack,electrical,goals`` on HM's layout (commit
-f1bae8c) passed placement, power, parasitics, slack (42 of 42) and
-electrical (13 of 13), and read 104,336 placed cells, 16,665.1 um2 of cell
-area, 46.3% utilization, setup +60.2 ps at SS, hold +9.4 ps at FF, 39.028 mW
-for the standard cells and 194.74 mW in all (SRAM power estimated). Goals
-failed only on standard-cell power and on the two bench figures, which a
-run without the bench does not measure. The other checks, B0 and the own
-steps were not run on HM. A release run of 3e30295 (HB) rebuilt HB's layout
-and was stopped in its A0 sign-off to make way for HM; no figure of it is
-used here.
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+68dd962, whose design is HM's (f1bae8c), on the 15-core host. The layout
+came out as the trial's, figure for figure (``final.def`` sha256
+d36acd49ab29...). Its summary:
+
+::
+
+   signoff: layout PASS in 536 s
+   signoff: sign-off PASS in 7919 s
+   signoff: xcheck PASS in 1 s
+   signoff: scan-shift PASS in 5 s
+   signoff: check-floorplan PASS in 3 s
+   signoff: own-checks FAIL in 99 s
+   signoff: b0-layout PASS in 198 s
+   signoff: b0-sign-off FAIL in 7411 s
+   signoff: b0-equiv PASS in 14 s
+   signoff: b0-scan-shift PASS in 5 s
+   signoff: b0-own-checks FAIL in 125 s
+
+A0's sign-off ended:
+
+::
+
+   OPEN  goals        7 of 8 items passed, 0 s
+           fail std_cell_power_mw: 39.028 (at most 37.9) [open: ...]
+   SIGNOFF OPEN thrymr_mxd (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every A0 check passed but the standard-cell power goal, which
+``signoff/pending`` lists: DRC and LVS, slack (42 of 42), electrical (13 of
+13), clocks, IR drop (2.01%), power, the constraint checks and the bench.
+Sign-off read 104,336 placed cells, 16,665.1 um2, setup +60.2 ps at SS,
+hold +9.4 ps at FF, port skew 29.6 ps and 194.742 mW, as the run in part
+before it did. The record check compared nothing, since ``--record`` wrote
+the figures to ``runs/signoff.csv``. The longest tool runs were the
+constraint audits, 1,668 s for shift and 1,636 s for func (from the times
+of their command files and logs), under a sixth of their 180-minute
+time-out; the timing runs took 288 to 308 s each.
+
+The own checks failed on one clock pin. The input of the SRAM clock buffer
+``clkbuf_macro_11`` read 109.5 ps at SS and 104.1 ps at FF on sign-off's
+parasitics, over the 90 ps clock limit; sign-off's electrical check held
+that pin to the data limit of 120 ps (its ``max_slew.rpt``: 109.4 ps,
+met), as it does every pin in A0 (``doc/floorplan.rst``, section Clock
+slew). Its feed, ``clknet_6_0_0_clk``, runs 160 um from a BUFx24 that also
+drives one tree buffer. The tree stage reported that driver "left over the
+target" in its last round: it can neither upsize nor split a BUFx24 with
+two loads, and moving the SRAM buffer halfway to its pin in an earlier
+round had lengthened the feed. Every other own check passed: SLVT 0.00%,
+hold buffers 1.62% of cell area with the 47 that setup repair inserts,
+clock skew, insertion and the SRAM clock pins (within 26.9 ps of the
+register mean at SS). P's layout passed the same check in its candidate
+run (section Earlier candidate P).
+
+.. image:: layout_routed_1_1_candidate.png
+   :width: 240
+
+The picture shows the routed A0 layout of HM (``make picture-routed`` on
+the trial build of commit f1bae8c, whose figures the release run repeated).
+
+B0's sign-off ended:
+
+::
+
+   FAIL  electrical   7 of 13 items passed, 3252 s
+           fail slew/func/SS: 1 pins over; worst clkbuf_macro_11/A 0.1094 ns (at most 0.09)
+           (the same pin in func and shift at TT and FF)
+   SIGNOFF FAIL thrymr_mxd_b0 (not signed off): 27 passed; failed: electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+B0 holds every pin to 90 ps, so sign-off caught there the pin that the own
+check caught in A0; no other pin was over. The ECO may not touch the clock
+tree, which the frozen check holds to A0's. Every other B0 check passed:
+slack (setup +60.2 ps at SS, hold +3.6 ps at FF on ``l2_rsp_data[256]``
+with 10 ps of uncertainty), DRC, LVS, routing, frozen, IR drop and the
+goals (ECO 0.237% of cells: 105 added, 131 resized, 12 moved). B0 was
+proved equivalent to the RTL (``make equiv-b0``), its chains shifted, and
+its own checks failed on the same clock pin alone. The B0 ECO is in
+``runs/eco_b0.rst``, section B0 on HM. The run took 16,316 s in all; B0's
+longest tool runs were the constraint audits, 1,596 s and 1,558 s.
+
+Clock repeater
+~~~~~~~~~~~~~~
+
+Commit c11dc12 gives the final stage a clock repeater step
+(``doc/floorplan.rst``, section Clock slew). It was run on the release
+run's routed A0 layout (``8_route.odb``), in a checkout of its own: it put
+one BUFx24 halfway from ``clkbuf_6_0_0_clk`` to ``clkbuf_macro_11``, routed
+the two nets with no violation, and the stage ended at setup +42.7 ps at SS
+and hold +8.8 ps at FF (against +9.0). On the flow's extraction the worst
+clock pin fell from 101.1 ps (``clkbuf_macro_11/A``) to 79.0 ps
+(``clkbuf_macro_9/A``, which sign-off's parasitics read at 84.3 ps on the
+release layout), and the SRAM pins stay within 20.4 ps of the register
+mean at SS. Hold into that SRAM had 33.8 ps at FF before the repeater.
+
+``signoff run signoff/thrymr_mxd.toml -j 2 --only
+placement,parasitics,slack,electrical`` on that layout passed all four:
+setup +60.2 ps at SS and hold +9.4 ps at FF as before, 104,337 placed cells
+and 16,665.5 um2; its worst data pin at SS is ``load_slew43340/A`` at 97.2
+ps. The own target checks (``scripts/check_targets.py``) on sign-off's
+parasitics of that run passed every item: clock-net pins at most 84.3 ps at
+SS and 80.8 ps at FF (``clkbuf_macro_9/A``), SRAM clock pins within 22.1 ps
+of the register mean at SS and 26.2 ps at FF, hold buffers 1.62%. The
+whole sign-off of c11dc12, and B0 on its layout, have not been run.
 
 Power by cause
 --------------
 
 Sign-off's power check writes the power of every instance at the workload
 (``power/instances.tsv`` of its run). ``make power-by-cause`` sums it over
-the causes of the cell-growth table. On the A0 sign-off of the candidate
-(below) and on the 1.0.1 final run, the standard cells spend:
+the causes of the cell-growth table. On the A0 sign-off of the candidate P
+(below), on the release run's A0 sign-off of HM and on the 1.0.1 final run,
+the standard cells spend:
 
 .. list-table::
    :header-rows: 1
 
    * - Cells
      - 1.0.1 (mW)
-     - Candidate (mW)
+     - P (mW)
+     - HM (mW)
    * - netlist cells (flops, logic, clock gates)
      - 16.348
      - 16.397
+     - 16.195
    * - repair buffers on the 512-bit rows
      - 13.874
      - 13.838
+     - 13.444
    * - clock tree buffers
      - 6.617
      - 6.644
+     - 6.853
    * - repair buffers on the bank selects and row enables
      - 1.234
      - 1.231
+     - 1.206
    * - hold buffers
      - 0.820
      - 1.018
+     - 0.257
    * - port buffers
      - 0.653
      - 0.653
-   * - other repair buffers
+     - 0.742
+   * - other repair buffers (scan included)
      - 0.307
      - 0.301
+     - 0.306
    * - new cells of no other cause
      - 0.024
      - 0.038
+     - 0.025
    * - standard cells
      - 39.876
      - 40.119
+     - 39.028
+
+In HM the repair buffers on the 512-bit rows spend 3.260 mW in their
+cells and 10.181 mW in switching the wires they drive; leakage is 0.038 mW
+for all standard cells at the power check's typical corner.
 
 The hold buffers that the scan order removed sat on shift paths, which
 toggle little in functional mode, so they took little power with them. The
 hold buffers that R5-1 adds sit on the L2 response inputs, which toggle
-with the data, and cost 0.2 mW. The repair buffers on the 512-bit rows
+with the data, and cost 0.2 mW in P. In HM the kit's delay cells and the
+7 ps margin after the tree bring the hold buffers down to 0.257 mW, and
+the row buffers' share falls with 2,850 fewer of them; together that is
+0.848 mW under 1.0.1, short of the 2.0 mW that the target asks. The repair buffers on the 512-bit rows
 spend a third of the standard cells' power; the 5% power target can only be
 met there, which is what the planned repeaters were meant to do.
 
-Release candidate
------------------
+Earlier candidate P
+-------------------
 
-P is the release candidate, built again from a clean checkout of commit
-292f557 for sign-off. The layout came out identical (``final.def`` sha256
-1a37253496be...). ``make signoff SIGNOFF_STEPS="layout sign-off xcheck
+P was the release candidate before HM, built again from a clean checkout
+of commit 292f557 for sign-off. The layout came out identical
+(``final.def`` sha256 1a37253496be...). ``make signoff SIGNOFF_STEPS="layout sign-off xcheck
 scan-shift check-floorplan own-checks"`` ran the A0 steps alone, in 9,311 s
 on the 15-core host; B0's steps were not run in it.
 
@@ -505,12 +637,6 @@ on the 15-core host; B0's steps were not run in it.
            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): std_cell_power_mw
            fail setup_slack_ns: 0.057869, recorded as 0.080123 (within 0.0214)
    SIGNOFF FAIL thrymr_mxd (not signed off): 26 passed; failed: goals, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-
-.. image:: layout_routed_1_1_candidate.png
-   :width: 240
-
-The picture shows the routed A0 layout of HM, commit f1bae8c (``make
-picture-routed`` on its build), not P's.
 
 Every other check passed, among them slack, electrical, clocks, power, IR
 drop, DRC, LVS and the constraint checks. The goals fail as the targets

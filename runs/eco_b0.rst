@@ -297,3 +297,26 @@ the ECO makes the same layout as with 1 ps (``final.def`` sha256
 f848d99e2237... in both), because no path read under 2.5 ps, so the 1 ps
 row above is its sign-off result. The B0 ECO of 1.0 took 839 cells and 117
 resizings for the same job.
+
+B0 on HM
+--------
+
+The release run of commit 68dd962 made B0 on HM's A0 layout (``make b0``,
+198 s) with the 2 ps guard. Before the ECO that layout read, on sign-off's
+parasitics under B0's uncertainty, 12 nets over the ECO's slew target, no
+hold miss, hold +4.5 ps at FF and setup +51.6 ps at SS. The ECO took three
+rounds (96, 143 and 5 cells changed) and ended with 105 cells added and 131
+resized of 104,441 (0.226%), no hold cell, no routing violation, setup
++42.7 ps and hold +3.9 ps on its own extraction. One net stayed over its
+slew target: ``clknet_6_0_0_clk``, the clock feed of the SRAM buffer
+``clkbuf_macro_11``, which the ECO keeps frozen with the rest of the tree
+(``runs/area_recovery.rst``, section Release run of HM).
+
+B0's sign-off read hold +3.6 ps at FF (``l2_rsp_data[256]`` to its
+register, 10 ps of uncertainty) against the ECO's last +3.9 ps on its own
+extraction: a gap of 0.3 ps, inside the 2 ps guard, which therefore stands.
+Setup read +60.2 ps at SS. Sign-off counted 105 cells added, 131 resized
+and 12 moved by legalization (0.237%, at most 3%). Its electrical check
+failed on ``clkbuf_macro_11/A`` alone (109.4 ps at SS against B0's 90 ps),
+the A0 clock pin that the ECO leaves alone; commit c11dc12 repeats that net
+in A0 (``runs/area_recovery.rst``, section Clock repeater).

@@ -225,3 +225,24 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 0 router violations
      - not run
      - 16,665 + 25,366
+   * - `Release run of HM, both levels <area_recovery.rst>`_
+     - 68dd962
+     - routed, GDS, A0 SIGNOFF OPEN on the standard-cell power goal alone,
+       own clock check fails on one pin; B0 SIGNOFF FAIL on the same pin alone
+     - +60.2 (SS)
+     - 0
+     - +9.4 (FF)
+     - 0 router violations
+     - 0 beyond stock classes
+     - 16,665 + 25,366
+   * - `Clock repeater on HM's routed layout <area_recovery.rst>`_
+     - c11dc12
+     - final stage alone on the release run's route database; sign-off's
+       placement, parasitics, slack and electrical checks alone pass, own
+       target checks pass
+     - +42.7 (SS, flow)
+     - 0
+     - +8.8 (FF, flow)
+     - 0 router violations
+     - not run
+     - 16,666 + 25,366

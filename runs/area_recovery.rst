@@ -540,8 +540,21 @@ and 16,665.5 um2; its worst data pin at SS is ``load_slew43340/A`` at 97.2
 ps. The own target checks (``scripts/check_targets.py``) on sign-off's
 parasitics of that run passed every item: clock-net pins at most 84.3 ps at
 SS and 80.8 ps at FF (``clkbuf_macro_9/A``), SRAM clock pins within 22.1 ps
-of the register mean at SS and 26.2 ps at FF, hold buffers 1.62%. The
-whole sign-off of c11dc12, and B0 on its layout, have not been run.
+of the register mean at SS and 26.2 ps at FF, hold buffers 1.62%.
+
+The B0 ECO on that layout, from sign-off's parasitics of the run above,
+took two rounds and added 103 cells and resized 128 (0.22% on its own
+count), with no net left over its slew target, setup +42.7 ps and hold
++2.8 ps on its own extraction. ``signoff run signoff/thrymr_mxd_b0.toml -j
+2 --only placement,parasitics,slack,electrical,frozen`` passed all five:
+setup +60.2 ps at SS, hold +3.3 ps at FF (``l2_rsp_data[256]``, 10 ps of
+uncertainty; a gap of 0.5 ps to the ECO's figure, inside the 2 ps guard),
+every pin within B0's 90 ps (worst ``clkbuf_macro_9/A``, 84.4 ps at SS),
+and 103 added, 128 resized and 12 moved (0.233%). The own target checks on
+sign-off's parasitics of that run passed, clock-net pins at most 84.4 ps
+at SS and 81.0 ps at FF. DRC, LVS, the bench, power, IR drop, the
+constraint checks, the goals and the B0 equivalence were not run on these
+layouts, nor the whole sign-off of c11dc12.
 
 Power by cause
 --------------

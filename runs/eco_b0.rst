@@ -320,3 +320,9 @@ and 12 moved by legalization (0.237%, at most 3%). Its electrical check
 failed on ``clkbuf_macro_11/A`` alone (109.4 ps at SS against B0's 90 ps),
 the A0 clock pin that the ECO leaves alone; commit c11dc12 repeats that net
 in A0 (``runs/area_recovery.rst``, section Clock repeater).
+
+On the A0 layout with that net repeated (commit c11dc12, run on the same
+routed layout), the ECO added 103 cells and resized 128, left no net over
+its slew target, and read hold +2.8 ps; sign-off's slack check read +3.3 ps
+and its electrical check passed every pin (``runs/area_recovery.rst``,
+section Clock repeater).

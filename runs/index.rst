@@ -239,7 +239,7 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - c11dc12
      - final stage alone on the release run's route database; sign-off's
        placement, parasitics, slack and electrical checks alone pass, own
-       target checks pass
+       target checks pass; B0 on it passes the same checks and frozen
      - +42.7 (SS, flow)
      - 0
      - +8.8 (FF, flow)

@@ -580,8 +580,8 @@ levels.
      - ``alloc_valid``, ``alloc_seq[15:0]``, ``alloc_line[37:0]`` (accepted
        allocate, registered), ``done_valid``, ``done_seq[15:0]``
    * - Window to ingress and AHB slave
-     - ``window_full`` and ``window_count[5:0]`` (levels), ``notice_error``
-       (a done matched nothing)
+     - ``window_count[5:0]`` (level), ``window_free`` (a done freed an
+       entry), ``notice_error`` (a done matched nothing)
    * - Scoreboard to LSU
      - ``lsu_issue_valid``, ``lsu_issue_ready``, ``lsu_issue_store``,
        ``lsu_issue_tile[2:0]``, ``lsu_issue_line[37:0]``,

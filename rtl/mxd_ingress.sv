@@ -35,7 +35,6 @@ module mxd_ingress #(
   output logic [37:0]  alloc_line,
   output logic         done_valid,
   output logic [15:0]  done_seq,
-  input  logic         window_full,
   input  logic [5:0]   window_count,
   input  logic         window_free
 );
@@ -86,7 +85,7 @@ module mxd_ingress #(
     if (reset) begin
       disp_ready <= 1'b0;
     end else begin
-      disp_ready <= ctrl_enable && !window_full && queue_room;
+      disp_ready <= ctrl_enable && window_room && queue_room;
     end
   end
 
@@ -110,7 +109,9 @@ module mxd_ingress #(
   // The window counts an allocate on the edge that takes it from the
   // link register, so two notices can be in flight beyond its count. An
   // entry freed by a done notice in this cycle is counted as free already,
-  // so that the ready rises in the second cycle after the notice.
+  // so that the ready rises in the second cycle after the notice. Both
+  // readies come from this count, so dispatch stops in the first cycle in
+  // which the window is full.
   assign window_claimed = 7'(window_count) + 7'(alloc_valid) + 7'(snot_accept) - 7'(window_free);
   assign window_room    = window_claimed < 7'(ORDER_DEPTH);
 

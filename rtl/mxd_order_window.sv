@@ -14,7 +14,6 @@ module mxd_order_window #(
   input  logic [15:0] done_seq,
 
   // occupancy
-  output logic        window_full,
   output logic [5:0]  window_count,
   output logic        window_free,
   output logic        notice_error,
@@ -110,11 +109,9 @@ module mxd_order_window #(
   always_ff @(posedge clk) begin
     if (reset) begin
       window_count <= '0;
-      window_full  <= 1'b0;
       notice_error <= 1'b0;
     end else begin
       window_count <= count_next;
-      window_full  <= (count_next == 6'(ORDER_DEPTH));
       notice_error <= done_valid & ~|done_match;
     end
   end

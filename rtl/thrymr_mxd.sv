@@ -108,7 +108,6 @@ module thrymr_mxd #(
   logic [37:0]  alloc_line;
   logic         done_valid;
   logic [15:0]  done_seq;
-  logic         window_full;
   logic [5:0]   window_count;
   logic         window_free;
   logic         head_valid;
@@ -142,7 +141,6 @@ module thrymr_mxd #(
     .alloc_line      (alloc_line),
     .done_valid      (done_valid),
     .done_seq        (done_seq),
-    .window_full     (window_full),
     .window_count    (window_count),
     .window_free     (window_free)
   );
@@ -175,7 +173,6 @@ module thrymr_mxd #(
     .alloc_line   (alloc_line),
     .done_valid   (done_valid),
     .done_seq     (done_seq),
-    .window_full  (window_full),
     .window_count (window_count),
     .window_free  (window_free),
     .notice_error (notice_error),

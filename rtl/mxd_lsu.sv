@@ -112,7 +112,7 @@ module mxd_lsu (
   logic          send_any;
   logic          last_row;
 
-  logic [6:0]    reads_pending;
+  logic [9:0]    reads_pending;
   logic [6:0]    writes_pending;
   logic [5:0]    req_credits;
   logic          credit_in;
@@ -357,7 +357,7 @@ module mxd_lsu (
       reads_pending  <= '0;
       writes_pending <= '0;
     end else begin
-      reads_pending  <= reads_pending + 7'(send_read) - 7'(rsp_read);
+      reads_pending  <= reads_pending + 10'(send_read) - 10'(rsp_read);
       writes_pending <= writes_pending + 7'(send_store) - 7'(rsp_ack);
     end
   end

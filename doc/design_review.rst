@@ -93,7 +93,7 @@ means that the run has not landed yet.
        a quarter of the time, so back-to-back COMPUTEs run at about 0.8 pairs
        a cycle, and load writes lose to both.
      - Results return in row order as one burst. The operand stream slips at
-       most one cycle per burst. The response buffer has eight rows.
+       most two cycles per burst. The response buffer has eight rows.
      - ``+test=conflicts`` (0.925 pairs a cycle), passes
    * - DR-9
      - critical

@@ -41,7 +41,7 @@ cycles of its own clock.
 a two-flop synchronizer. In this document, R is the second rising edge of
 ``clk`` that samples ``rst_n`` high. The engine is in reset before R and out of
 reset from R on. ``test_mode`` bypasses the synchronizer, and then R is the
-first edge that samples ``rst_n`` high.
+last edge that samples ``rst_n`` low.
 
 ``hresetn`` resets the AHB slave. As on any AHB-Lite bus it is released in step
 with ``hclk``, and the first transfer whose address phase follows the release
@@ -662,7 +662,8 @@ Ordering check against core stores
 Every request of an engine LOAD or STORE to line X is held while a core store
 to line X with a sequence number older than the instruction's is pending in
 the window (allocated, and its done notice not yet presented). A done notice
-presented in cycle t can release a held request from cycle t+1.
+presented in cycle t can release a held request from cycle t+1, and with a
+request credit free the held request is sent no later than cycle t+8.
 
 You can check this at every cycle with ``l2_req_valid``. For a request to line
 X from the instruction with sequence number s, every allocate notice with a
@@ -702,7 +703,7 @@ only after it has received the last operand pair of that COMPUTE. Bursts do not
 overlap and return in command order. The block takes every result row.
 
 A burst can overlap the next COMPUTE's operand stream. Without a LOAD or STORE
-alongside, a burst costs that stream at most one cycle.
+alongside, a burst costs that stream at most two cycles.
 
 Bank conflicts
 ~~~~~~~~~~~~~~
@@ -725,7 +726,7 @@ cycles after the beat that completes it was on ``l2_rsp_valid``.
 A pair counts as waiting when its completing beat (the later of the beats
 that carry its A and B rows, among rows that a LOAD in flight is writing)
 arrives in or after the cycle in which the previous pair of the COMPUTE was
-sent, or for row 0 after the command was accepted. The figure is the largest
+sent, or for row 0 in or after the cycle in which the command was accepted. The figure is the largest
 ``(cycle of arr_op_valid) - (cycle of the completing beat)`` over waiting
 pairs. The workload run prints it as ``FIGURE forward_cycles N``.
 
@@ -745,7 +746,7 @@ AHB registers
 
 Every access is a 32-bit word at ``ahb_haddr[11:2]``. Addresses not listed
 read 0, and writes to them are ignored, as are writes to read-only registers.
-``ahb_hresp`` is always OKAY.
+``ahb_hresp`` is always OKAY. Only CTRL accesses have wait states.
 
 .. list-table::
    :header-rows: 1
@@ -791,17 +792,21 @@ read 0, and writes to them are ignored, as are writes to read-only registers.
      - FORWARD_COUNT
      - RO
      - 0
-     - Operand rows taken from the forward path
+     - Operand rows taken from the forward path. A row taken once for both
+       A and B counts once.
    * - 0x01C
      - ORDER_STALL_COUNT
      - RO
      - 0
-     - Cycles in which an L2 request was held by the ordering check
+     - Cycles in which no L2 request could be sent because the ordering
+       check held the next row while a request credit was free
    * - 0x020
      - BANK_STALL_COUNT
      - RO
      - 0
-     - Cycles in which an operand pair lost bank arbitration
+     - Cycles in which a read of an operand row lost bank arbitration. A
+       read that runs ahead of its pair can lose without delaying the
+       stream.
 
 BUSY is 1 while the command queue holds an entry or an instruction has not
 finished. QUEUE_COUNT counts the queued entries that have not issued. The
@@ -815,7 +820,8 @@ The mode registers exist once, in the engine. STATUS (apart from IN_RESET),
 the counters, the engine's copy of CTRL and its error events reach the slave
 as snapshots that the engine sends continuously. An engine event shows in
 these registers no later than 16 ``hclk`` cycles after it happens. STATUS and
-counter reads have no wait states and return the last snapshot.
+counter reads have no wait states and return the last snapshot. While
+IN_RESET reads 1, STATUS (apart from IN_RESET) and the counters read 0.
 
 IN_RESET comes from a two-flop synchronizer of the engine reset that
 ``hresetn`` does not clear. It follows the engine reset within 3 ``hclk``
@@ -836,9 +842,10 @@ which is needed after ``hresetn``, after each CTRL write, and after the engine
 leaves reset.
 
 A CTRL write reaches the engine through a handshake. Its data phase has wait
-states while the previous CTRL write is still being delivered. It takes effect
-in the engine no later than 4 ``clk`` cycles after its data phase ends, while
-the engine is out of reset.
+states while the previous CTRL write is still being delivered. While the
+engine is out of reset, the write takes effect in the engine no later than 4
+``clk`` cycles after its data phase ends, and ``disp_ready`` follows one cycle
+later.
 
 While IN_RESET reads 1, CTRL accesses never wait, so that an engine reset of
 any length cannot hold the bus. A CTRL write then completes at once and its
@@ -940,7 +947,7 @@ Where requests meet
    * - Bank conflict among result, operands, load and store
      - Delays only, never a data change. Results are never delayed.
    * - Result burst during an operand stream
-     - The stream slips at most one cycle per burst when no LOAD or STORE
+     - The stream slips at most two cycles per burst when no LOAD or STORE
        runs alongside.
    * - COMPUTE reads a tile that a LOAD is writing
      - The COMPUTE issues at once. Each pair waits for its rows, and waiting

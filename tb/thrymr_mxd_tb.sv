@@ -63,7 +63,16 @@ module thrymr_mxd_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+  // window depth
+  // Define MXD_ORDER_DEPTH to build the RTL at another depth. Netlists carry
+  // no parameter, so the default instance stays bare.
+`ifdef MXD_ORDER_DEPTH
+  localparam int ORDER_DEPTH = `MXD_ORDER_DEPTH;
+  thrymr_mxd #(.ORDER_DEPTH(ORDER_DEPTH)) dut (.*);
+`else
+  localparam int ORDER_DEPTH = 16;
   thrymr_mxd dut (.*);
+`endif
 
   // run settings
   string   test_name;
@@ -72,6 +81,7 @@ module thrymr_mxd_tb;
   real     hclk_phase_ns;
   bit      verbose;
   bit      keep_going;
+  bit      window_monitor;
   int      watchdog_cycles;
 
   // clock counters
@@ -437,7 +447,7 @@ module thrymr_mxd_tb;
       Instr older = mem_ops[i];
       if (older.pos >= instr.pos) break;
       if (older.n_answered < 64 && (write || older.kind == OP_STORE))
-        fail($sformatf("%s row %0d sent while %s has %0d beats unanswered", instr.name(), row,
+        fail($sformatf("rule 6: %s row %0d sent while %s has %0d beats unanswered", instr.name(), row,
                        older.name(), 64 - older.n_answered));
     end
 
@@ -730,6 +740,21 @@ module thrymr_mxd_tb;
     arr_res_data = array.res_data;
   endfunction
 
+  // readies against the window occupancy
+  // The occupancy counts allocates taken and done notices presented before
+  // this cycle, so an entry freed in this cycle still counts as taken.
+  // The window run always checks, and +window_monitor adds the other runs.
+  function automatic void check_window_ready();
+    int taken = store_path.pending.size();
+    if (!window_monitor || taken < ORDER_DEPTH) return;
+    if (s_disp_ready)
+      fail($sformatf("rule 2: disp_ready high with the ordering window full (%0d of %0d entries)",
+                     taken, ORDER_DEPTH));
+    if (s_snot_ready)
+      fail($sformatf("rule 3: snot_ready high with the ordering window full (%0d of %0d entries)",
+                     taken, ORDER_DEPTH));
+  endfunction
+
   function automatic bit front_finished();
     if (inflight.size() == 0) return 0;
     return inflight[0].finished;
@@ -761,6 +786,7 @@ module thrymr_mxd_tb;
       if (enable_off && $realtime >= enable_off_from && s_disp_ready)
         fail($sformatf("disp_ready high with CTRL.ENABLE at 0 (written by %0.3f ns)",
                        enable_off_from - 6 * period_ns - 2.0));
+      check_window_ready();
       if (expect_ready_low && (s_disp_ready || s_snot_ready))
         fail($sformatf("ready high with the window full (disp %0b snot %0b)", s_disp_ready, s_snot_ready));
       if (free_expect_cycle >= 0) begin
@@ -2014,12 +2040,37 @@ module thrymr_mxd_tb;
       finish_checks(2'b11);
     endtask
 
+    // hold every read answer of the L2, or let them go
+    function automatic void hold_reads(bit on);
+      foreach (l2.hold_from[t]) l2.hold_from[t] = on ? 0 : 64;
+    endfunction
+
+    task automatic wait_credits_held(int count);
+      int start = cycle;
+      while (l2.req_grants < count) begin
+        @(posedge clk);
+        if (cycle - start > 200) fail($sformatf("engine holds %0d request credits, expected %0d", l2.req_grants, count));
+      end
+    endtask
+
+    // wait until every beat of the instructions is on l2_req_valid
+    task automatic wait_requests_sent(Instr instrs [$]);
+      int start = cycle;
+      foreach (instrs[k])
+        while (instrs[k].n_requested < 64) begin
+          @(posedge clk);
+          if (cycle - start > 2000)
+            fail($sformatf("%s sent %0d of 64 requests", instrs[k].name(), instrs[k].n_requested));
+        end
+    endtask
+
     // the engine's own STORE and LOAD order
     task automatic test_own_order();
       bit [37:0]  base;
       bit [511:0] old_lines [64];
       Instr       store;
       Instr       load;
+      Instr       loads [$];
       Instr       store_b;
       Instr       store_c;
       CoreStore   core;
@@ -2154,6 +2205,62 @@ module thrymr_mxd_tb;
       drain("chain");
       check_rows(load, tile_producer[5], "chain");
 
+      note("two LOADs with every read held, 63 request credits granted ahead, then a STORE");
+      l2.req_cap = 63;
+      hold_reads(1);
+      wait_credits_held(63);
+      l2.req_budget = 0;
+      loads.push_back(push_load(0, fresh_region(), 1));
+      loads.push_back(push_load(1, fresh_region(), 1));
+      store = push_store(7, fresh_region(), 1);
+      tick(150);
+      if (loads[0].n_requested + loads[1].n_requested != 63)
+        fail($sformatf("%0d reads sent on 63 request credits",
+                       loads[0].n_requested + loads[1].n_requested));
+      l2.req_budget = -1;
+      wait_requests_sent(loads);
+      tick(200);
+      if (store.n_requested != 0)
+        fail($sformatf("rule 6: STORE sent %0d writes with 128 reads of older LOADs unanswered",
+                       store.n_requested));
+      hold_reads(0);
+      drain("two held LOADs and a STORE");
+      for (int r = 0; r < 64; r++) check_line(store.base + 38'(r), store.prod_t.value[r], "STORE behind held LOADs");
+      loads.delete();
+
+      note("LOADs into all eight tiles with every read held, then a STORE");
+      hold_reads(1);
+      for (int t = 0; t < 8; t++) loads.push_back(push_load(t, fresh_region(), 1));
+      store = push_store(7, fresh_region(), 1);
+      wait_requests_sent(loads);
+      expect_settled(REG_STATUS, 32'h1, 32'h1, "STATUS.BUSY with 512 reads unanswered");
+      tick(100);
+      l2.hold_from[7] = 64;
+      wait_for(loads[7], 500);
+      tick(200);
+      if (store.n_requested != 0)
+        fail($sformatf("rule 6: STORE sent %0d writes with 448 reads of older LOADs unanswered",
+                       store.n_requested));
+      hold_reads(0);
+      drain("eight held LOADs and a STORE");
+      for (int r = 0; r < 64; r++) check_line(store.base + 38'(r), store.prod_t.value[r], "STORE behind eight LOADs");
+      loads.delete();
+
+      note("STORE with every write held, then a LOAD");
+      l2.hold = 1;
+      store = push_store(2, fresh_region(), 1);
+      load = push_load(3, fresh_region(), 1);
+      loads.push_back(store);
+      wait_requests_sent(loads);
+      loads.delete();
+      tick(200);
+      if (load.n_requested != 0)
+        fail($sformatf("rule 6: LOAD sent %0d reads with 64 writes of an older STORE unanswered",
+                       load.n_requested));
+      l2.hold = 0;
+      drain("held STORE and a LOAD");
+      l2.req_cap = 48;
+
       random_traffic(1000);
       finish_checks(2'b11);
     endtask
@@ -2207,6 +2314,42 @@ module thrymr_mxd_tb;
       end
     endtask
 
+    // Fill the window with held stores and offer dispatch entries behind
+    // them. With refill set, one more allocate waits ahead of the entries
+    // and takes the entry that a done notice frees, so the entries are
+    // offered from the cycle of that refill.
+    task automatic window_ready_round(int depth, bit refill);
+      bit [37:0] base = fresh_region();
+      CoreStore  stores [$];
+      Instr      entries [$];
+      int        full_from;
+
+      for (int k = 0; k < depth + refill; k++) stores.push_back(push_core(base + 38'(k), 1, 0));
+      for (int k = 0; k < 4; k++) entries.push_back(push_barrier());
+      wait_allocated(stores[depth - 1], 200 + depth);
+      full_from = stores[depth - 1].accept_cycle + 1;
+
+      // free one entry for the waiting allocate
+      if (refill) begin
+        tick(10);
+        stores[0].hold = 0;
+        wait_allocated(stores[depth], 200);
+        full_from = stores[depth].accept_cycle + 1;
+      end
+      tick(30);
+
+      // check the entries offered with the window full
+      note($sformatf("window full from cycle %0d%s", full_from, refill ? " after a refill" : ""));
+      foreach (entries[k])
+        if (entries[k].accepted && entries[k].accept_cycle >= full_from)
+          fail($sformatf("rule 2: %s taken in cycle %0d with the ordering window full since cycle %0d",
+                         entries[k].name(), entries[k].accept_cycle, full_from));
+
+      foreach (stores[k]) stores[k].hold = 0;
+      foreach (entries[k]) wait_for(entries[k]);
+      wait_core_stores();
+    endtask
+
     // full window with allocates waiting
     task automatic test_window();
       bit [37:0] base;
@@ -2218,6 +2361,7 @@ module thrymr_mxd_tb;
       int        depth;
       bit [31:0] status;
 
+      window_monitor = 1;
       load_all_tiles();
 
       note("fill the window until snot_ready falls");
@@ -2226,7 +2370,7 @@ module thrymr_mxd_tb;
       tick(MAX_ORDER_DEPTH + 40);
       depth = store_path.pending.size();
       note($sformatf("window holds %0d stores", depth));
-      if (depth < MIN_ORDER_DEPTH || depth > MAX_ORDER_DEPTH) fail($sformatf("window depth %0d", depth));
+      if (depth != ORDER_DEPTH) fail($sformatf("window holds %0d stores, ORDER_DEPTH is %0d", depth, ORDER_DEPTH));
       if (s_snot_ready) fail("snot_ready high with the window full");
       expect_settled(REG_STATUS, depth << 16, 32'h003F_0000, "WINDOW_COUNT when full");
       window_depth = depth;
@@ -2264,6 +2408,10 @@ module thrymr_mxd_tb;
       for (int k = 0; k < 6; k++)
         if (load.value[3 * k] != waiting[k].data) fail($sformatf("LOAD row %0d missed the core store", 3 * k));
       window_depth = 0;
+
+      note("dispatch entries offered behind a full window");
+      window_ready_round(depth, 0);
+      window_ready_round(depth, 1);
 
       note("every window entry holds a store older than a LOAD or STORE");
       for (int round = 0; round < 4; round++) window_entry_round(depth, round % 2, round);
@@ -3152,6 +3300,7 @@ module thrymr_mxd_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.071;
     verbose = $test$plusargs("verbose");
     keep_going = $test$plusargs("keep_going");
+    window_monitor = $test$plusargs("window_monitor");
     rand_seed(seed * 7919 + test_name.len() * 131 + int'(test_name[0]));
     hclk_phase_ns = real'(rand_range(0, 3999)) / 1000.0;
 

@@ -81,7 +81,6 @@ module thrymr_mxd_tb;
   real     hclk_phase_ns;
   bit      verbose;
   bit      keep_going;
-  bit      window_monitor;
   int      watchdog_cycles;
 
   // clock counters
@@ -743,10 +742,9 @@ module thrymr_mxd_tb;
   // readies against the window occupancy
   // The occupancy counts allocates taken and done notices presented before
   // this cycle, so an entry freed in this cycle still counts as taken.
-  // The window run always checks, and +window_monitor adds the other runs.
   function automatic void check_window_ready();
     int taken = store_path.pending.size();
-    if (!window_monitor || taken < ORDER_DEPTH) return;
+    if (taken < ORDER_DEPTH) return;
     if (s_disp_ready)
       fail($sformatf("rule 2: disp_ready high with the ordering window full (%0d of %0d entries)",
                      taken, ORDER_DEPTH));
@@ -2361,7 +2359,6 @@ module thrymr_mxd_tb;
       int        depth;
       bit [31:0] status;
 
-      window_monitor = 1;
       load_all_tiles();
 
       note("fill the window until snot_ready falls");
@@ -3300,7 +3297,6 @@ module thrymr_mxd_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.071;
     verbose = $test$plusargs("verbose");
     keep_going = $test$plusargs("keep_going");
-    window_monitor = $test$plusargs("window_monitor");
     rand_seed(seed * 7919 + test_name.len() * 131 + int'(test_name[0]));
     hclk_phase_ns = real'(rand_range(0, 3999)) / 1000.0;
 

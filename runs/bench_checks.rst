@@ -41,6 +41,17 @@ reset) and reads that line again. This line check catches the input. A second
 input, which performs the cut writes 12 cycles after the L2 release, is caught
 by the original data check.
 
+The forward bound now fails every waiting pair that leaves more than 4
+cycles after its completing beat, in every run, while FORWARD_ENABLE is known
+to be 1 from the beat to the pair. Its bad input is a change of
+``rtl/thrymr_mxd.sv``, a file that the mend of the late pairs leaves alone,
+and it runs in the workload run, which passes on the present RTL. The forward
+run fails on the present RTL (``tb/pending.txt``), so ``make bench-bad`` stops
+at its reference run of ``+test=forward`` with exit 2 until that mend lands.
+The forward-bound case was run alone, and the six cases outside the forward
+run together, each with its reference run, and all were caught. The held-B-row
+case was run with ``--no-reference`` and was caught.
+
 Survivors of the last mutant run (``build/signoff/tb3_mut``)
 ------------------------------------------------------------
 
@@ -182,6 +193,14 @@ Cases
      - ``make bench-bad``
      - Fails in "B row held by a core store, A ready" with ``operand row 3
        sent before its held B row``
+   * - Forward bound (workload)
+     - ``bench_forward_late.patch``, two registers delay the forwarded row
+       on its way from the load-store unit to the array sequencer
+     - ``scripts/bench_bad.py --only forward_late``
+     - Fails with ``forward bound: COMPUTE#16(seq 3b01) pair 0 left 5
+       cycles after its completing beat at 871, at most 4 allowed``. The
+       bench before the change passed the same input with ``125 waiting
+       pairs, 125 later than 4 cycles``.
    * - Survivor 8 (engine_reset, new section)
      - ``bench_mutant8.patch``, ``l2_rsp_credit`` not gated by the engine
        reset

@@ -31,6 +31,7 @@ package mxd_l2_pkg;
     int error_pct;
     bit hold;
     int hold_from [8];
+    int hold_row [8];
 
     // reset state
     bit in_reset;
@@ -58,12 +59,15 @@ package mxd_l2_pkg;
       error_pct = 0;
       hold = 0;
       foreach (hold_from[t]) hold_from[t] = 64;
+      foreach (hold_row[t]) hold_row[t] = -1;
       reset_begin();
     endfunction
 
-    // hold back a tile's read answers from row hold_from[tile] on
+    // hold back a tile's read answers from row hold_from[tile] on, and row hold_row[tile]
     function bit held(L2Response rsp);
-      return !rsp.write && int'(rsp.tag[5:0]) >= hold_from[rsp.tag[8:6]];
+      int row = rsp.tag[5:0];
+      int tile = rsp.tag[8:6];
+      return !rsp.write && (row >= hold_from[tile] || row == hold_row[tile]);
     endfunction
 
     function bit [511:0] read_line(bit [37:0] line);

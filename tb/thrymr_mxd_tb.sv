@@ -124,6 +124,14 @@ module thrymr_mxd_tb;
   int        forward_pairs;
   int        forward_max;
   int        forward_late;
+  int        forward_judged;
+  int        forward_worst;
+
+  // FORWARD_ENABLE known to be 1 in the engine
+  bit        forward_unsure;
+  realtime   forward_sure_from;
+  int        forward_off_cycle;
+  int        ctrl_writes_open;
 
   // operand stream measurement
   int        pair_total;
@@ -145,6 +153,9 @@ module thrymr_mxd_tb;
   int        acks_total;
 
   Instr      release_on_command;
+  Instr      release_on_offer;
+  int        release_offer_delay;
+  int        release_offer_cycle;
   realtime   engine_release_time;
 
   // expectations set by the tests
@@ -589,18 +600,20 @@ module thrymr_mxd_tb;
     // waiting pairs and their forward time
     beat = load_beat(instr.prod_a, row);
     if (load_beat(instr.prod_b, row) > beat) beat = load_beat(instr.prod_b, row);
-    if (beat >= 0 && (row == 0 ? beat > instr.cmd_cycle : beat >= instr.last_pair_cycle)) begin
+    if (beat >= 0 && (row == 0 ? beat >= instr.cmd_cycle : beat >= instr.last_pair_cycle)) begin
       forward_pairs++;
       instr.waiting_pairs++;
       if (cycle - beat > forward_max) forward_max = cycle - beat;
-      if (cycle - beat > 4) begin
-        forward_late++;
-        if (forward_late <= 5)
-          note($sformatf("%s pair %0d left %0d cycles after its beat at %0d (previous pair at %0d, command at %0d, result burst %0b)",
+      if (cycle - beat > 4) forward_late++;
+
+      // judge only pairs with FORWARD_ENABLE at 1 from the beat on
+      if (beat > forward_off_cycle) begin
+        forward_judged++;
+        if (cycle - beat > forward_worst) forward_worst = cycle - beat;
+        if (cycle - beat > 4)
+          fail($sformatf("forward bound: %s pair %0d left %0d cycles after its completing beat at %0d, at most 4 allowed (previous pair at %0d, command at %0d, result burst %0b)",
                          instr.name(), row, cycle - beat, beat, instr.last_pair_cycle, instr.cmd_cycle,
                          burst_active));
-        if (forward_check)
-          fail($sformatf("%s pair %0d left %0d cycles after its beat", instr.name(), row, cycle - beat));
       end
     end
 
@@ -743,6 +756,7 @@ module thrymr_mxd_tb;
     if (cycle > watchdog_cycles) fail($sformatf("watchdog: run exceeded %0d cycles", watchdog_cycles));
 
     check_quiet();
+    if (forward_unsure || $realtime < forward_sure_from) forward_off_cycle = cycle;
 
     // outputs of this cycle
     if (engine_out_of_reset()) begin
@@ -768,6 +782,16 @@ module thrymr_mxd_tb;
         else if (cycle >= free_expect_cycle)
           fail("snot_ready not high two cycles after a done notice freed a full window");
       end
+    end
+
+    // release the L2 a set number of cycles after the command is offered
+    if (release_on_offer != null && s_cmd_valid && engine_out_of_reset()) begin
+      release_offer_cycle = cycle + release_offer_delay;
+      release_on_offer = null;
+    end
+    if (release_offer_cycle >= 0 && cycle >= release_offer_cycle) begin
+      l2.hold = 0;
+      release_offer_cycle = -1;
     end
 
     // partners
@@ -859,10 +883,37 @@ module thrymr_mxd_tb;
     return x.sel && x.addr[11:2] == REG_CTRL[11:2];
   endfunction
 
+  // FORWARD_ENABLE tracking
+  // A CTRL write of FORWARD_ENABLE 0 makes the mode unsure from its address
+  // phase. The mode is sure again 4 clk after a later write of 1 ends with the
+  // engine steady, or once a CTRL read returns 1 with no write open, because
+  // a read waits until the slave's copy of the mode is current.
+  function automatic bit engine_steady_for_ctrl();
+    return engine_out_of_reset() && $realtime >= engine_release_time + 2.0 * period_ns + 4 * 4.0;
+  endfunction
+
+  function automatic void forward_ctrl_started(AhbXfer x);
+    ctrl_writes_open++;
+    if (!x.wdata[1]) forward_unsure = 1;
+  endfunction
+
+  function automatic void forward_ctrl_done(AhbXfer x);
+    if (x.write) begin
+      ctrl_writes_open--;
+      if (!x.wdata[1] || ctrl_writes_open > 0 || !forward_unsure || !engine_steady_for_ctrl()) return;
+      forward_unsure = 0;
+      forward_sure_from = x.end_time + 5 * period_ns;
+    end else if (x.rdata[1] && ctrl_writes_open == 0 && forward_unsure && engine_steady_for_ctrl()) begin
+      forward_unsure = 0;
+      forward_sure_from = x.end_time + period_ns;
+    end
+  endfunction
+
   function automatic void ahb_abort(AhbXfer x);
     if (x == null) return;
     if (x.done) return;
     x.aborted = 1;
+    if (x.write && is_ctrl(x) && x.started) ctrl_writes_open--;
     if (x.write && is_ctrl(x)) enable_off = 0;
   endfunction
 
@@ -873,6 +924,7 @@ module thrymr_mxd_tb;
     x.rdata = rdata;
     x.end_hcycle = hcycle;
     x.end_time = $realtime + 2.0;
+    if (is_ctrl(x)) forward_ctrl_done(x);
     if (!x.sel || x.write == 0 || !is_ctrl(x)) return;
     if (!engine_out_of_reset()) return;
 
@@ -1003,6 +1055,7 @@ module thrymr_mxd_tb;
       ahb_addr.started = 1;
       ahb_addr.start_hcycle = hcycle;
       ahb_addr.start_time = $realtime + 2.0;
+      if (ahb_addr.write && is_ctrl(ahb_addr)) forward_ctrl_started(ahb_addr);
       if (hreset_trigger == ahb_addr) hreset_trigger_at = hcycle + hreset_trigger_delay;
     end
 
@@ -1916,6 +1969,184 @@ module thrymr_mxd_tb;
       l2.latency_max = 14;
     endtask
 
+    // forward bound cases, judged by the pair checker
+    task automatic bound_burst_case(int left, int latency, inout int row0_waiting);
+      Instr first;
+      Instr second;
+      l2.in_order = 1;
+      l2.latency_min = 1;
+      l2.latency_max = 1;
+      array.ready_pct = 100;
+      array.latency_min = latency;
+      array.latency_max = latency;
+      first = push_compute(5, 0, 3);
+      while (first.n_pairs < 64 - left) @(posedge clk);
+      void'(push_load(2, fresh_region(), 1));
+      second = push_compute(3, 1, 2);
+      wait_for(second);
+      if (load_beat(second.prod_b, 0) >= second.cmd_cycle) row0_waiting++;
+      drain("result burst in the command cycle");
+    endtask
+
+    // Hold the L2 until the command is offered, so that row 0's beat is in
+    // the command cycle or a cycle or two later. The COMPUTE is dispatched
+    // only after row 0 was requested. With burst set, an older COMPUTE's
+    // result burst runs at the command.
+    task automatic bound_command_case(bit a_loading, int beat_delay, bit burst, inout int row0_waiting);
+      Instr load;
+      Instr compute;
+      l2.in_order = 1;
+      l2.latency_min = 1;
+      l2.latency_max = 1;
+      array.ready_pct = 100;
+      array.latency_min = 0;
+      array.latency_max = 0;
+      if (burst) void'(push_compute(4, 6, 7));
+      l2.hold = 1;
+      load = push_load(1, fresh_region(), 1);
+      while (load.n_requested < 2) @(posedge clk);
+      compute = a_loading ? push_compute(2, 1, 6) : push_compute(2, 6, 1);
+      release_on_offer = compute;
+      release_offer_delay = beat_delay;
+      wait_for(compute);
+      if (load.beat_cycle[0] == compute.cmd_cycle + beat_delay) row0_waiting++;
+      else note($sformatf("row 0 beat at %0d, command at %0d", load.beat_cycle[0], compute.cmd_cycle));
+      drain("row 0 beat in the command cycle");
+    endtask
+
+    // B row 8 answered some cycles ahead of B row 7, then A row 8 right after
+    // pair 7. With flood set, the other rows of both loads follow at once.
+    task automatic bound_ahead_case(int lead, bit flood);
+      Instr load_a;
+      Instr load_b;
+      Instr compute;
+      int   start;
+      int   pair_seven;
+      l2.in_order = 0;
+      l2.latency_min = 1;
+      l2.latency_max = 1;
+      l2.hold_from[0] = 9;
+      l2.hold_row[0] = 8;
+      l2.hold_from[7] = 8;
+      l2.hold_row[7] = 7;
+      array.ready_pct = 100;
+      load_a = push_load(0, fresh_region(), 1);
+      load_b = push_load(7, fresh_region(), 1);
+      compute = push_compute(3, 0, 7);
+      start = cycle;
+      while (compute.n_pairs < 7 || !load_a.have[7] || load_b.n_requested < 9) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("forward bound case: pairs 0 to 6 not sent");
+      end
+      tick(4);
+
+      // B row 8, then B row 7
+      l2.hold_from[7] = 9;
+      tick(lead);
+      l2.hold_row[7] = -1;
+      while (compute.n_pairs < 8) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("forward bound case: pair 7 not sent");
+      end
+
+      // A row 8 right after pair 7
+      l2.hold_row[0] = -1;
+      pair_seven = compute.last_pair_cycle;
+      @(posedge clk);
+      if (flood) begin
+        l2.hold_from[0] = 64;
+        l2.hold_from[7] = 64;
+      end
+      while (compute.n_pairs < 9) @(posedge clk);
+      note($sformatf("B row 8 beat at %0d, B row 7 at %0d, pair 7 at %0d, A row 8 at %0d, pair 8 at %0d",
+                     load_b.beat_cycle[8], load_b.beat_cycle[7], pair_seven, load_a.beat_cycle[8],
+                     compute.last_pair_cycle));
+      if (!(load_b.beat_cycle[8] < load_b.beat_cycle[7] && load_a.beat_cycle[8] == pair_seven + 1))
+        fail("forward bound case: beats not in the planned order");
+      l2.hold_from[0] = 64;
+      l2.hold_from[7] = 64;
+      wait_for(compute);
+      drain("row answered ahead of the next row");
+    endtask
+
+    // A held from row 5 while B streams, so that B rows 7 and 8 land in
+    // their banks ahead of the operand's next row. A rows 5 to 7 follow one
+    // at a time, then A row 8 right after pair 7.
+    task automatic bound_behind_case(int gap);
+      Instr load_a;
+      Instr load_b;
+      Instr compute;
+      int   start;
+      int   pair_seven;
+      l2.in_order = 0;
+      l2.latency_min = 1;
+      l2.latency_max = 1;
+      l2.hold_from[0] = 5;
+      l2.hold_row[0] = 8;
+      l2.hold_from[7] = 12;
+      array.ready_pct = 100;
+      load_a = push_load(0, fresh_region(), 1);
+      load_b = push_load(7, fresh_region(), 1);
+      compute = push_compute(3, 0, 7);
+      start = cycle;
+      while (compute.n_pairs < 5 || load_b.n_answered < 12 || load_a.n_requested < 9) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("forward bound case: pairs 0 to 4 or B rows not seen");
+      end
+      tick(4);
+
+      // A rows 5 to 7 one at a time
+      for (int row = 5; row < 8; row++) begin
+        if (row > 5) tick(gap);
+        l2.hold_from[0] = row + 1;
+      end
+      l2.hold_from[0] = 9;
+      while (compute.n_pairs < 8) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("forward bound case: pair 7 not sent");
+      end
+
+      // A row 8 right after pair 7
+      l2.hold_row[0] = -1;
+      pair_seven = compute.last_pair_cycle;
+      while (compute.n_pairs < 9) @(posedge clk);
+      note($sformatf("B row 8 beat at %0d, pair 7 at %0d, A row 8 at %0d, pair 8 at %0d", load_b.beat_cycle[8],
+                     pair_seven, load_a.beat_cycle[8], compute.last_pair_cycle));
+      if (load_a.beat_cycle[8] != pair_seven + 1) fail("forward bound case: A row 8 not right after pair 7");
+      l2.hold_from[0] = 64;
+      l2.hold_from[7] = 64;
+      wait_for(compute);
+      drain("rows in their banks ahead of the next row");
+    endtask
+
+    task automatic forward_bound_cases();
+      int row0_waiting = 0;
+      int ahead_leads [3] = '{1, 2, 6};
+      note("forward bound: result burst into bank 0 in the command cycle");
+      for (int left = 9; left <= 13; left++)
+        for (int latency = 0; latency <= 2; latency++) bound_burst_case(left, latency, row0_waiting);
+      note($sformatf("forward bound: %0d of 15 cases with a waiting row 0", row0_waiting));
+      if (row0_waiting == 0) fail("forward bound: no case made a waiting row 0 behind a result burst");
+
+      note("forward bound: row 0 beat in the command cycle, partner in its bank");
+      row0_waiting = 0;
+      for (int burst = 0; burst < 2; burst++)
+        for (int a_loading = 0; a_loading < 2; a_loading++)
+          for (int delay = 0; delay <= 2; delay++) bound_command_case(a_loading, delay, burst, row0_waiting);
+      if (row0_waiting != 12)
+        fail($sformatf("forward bound: row 0 beat at the planned cycle in %0d of 12 cases", row0_waiting));
+
+      note("forward bound: B row answered ahead of the operand's next row");
+      for (int flood = 0; flood < 2; flood++)
+        foreach (ahead_leads[k]) bound_ahead_case(ahead_leads[k], flood);
+      for (int gap = 1; gap <= 6; gap += 5) bound_behind_case(gap);
+      l2.in_order = 0;
+      l2.latency_min = 2;
+      l2.latency_max = 14;
+      array.latency_min = 0;
+      array.latency_max = 6;
+    endtask
+
     task automatic test_forward();
       bit [31:0] count_on;
       bit [31:0] count_off;
@@ -1926,6 +2157,7 @@ module thrymr_mxd_tb;
 
       forward_check = 1;
       forward_cases("forwarding on");
+      forward_bound_cases();
       forward_check = 0;
       if (forward_pairs == 0) fail("no waiting operand pair was seen");
       note($sformatf("forwarding on: %0d waiting pairs, worst %0d cycles", forward_pairs, forward_max));
@@ -3179,6 +3411,12 @@ module thrymr_mxd_tb;
     forward_pairs = 0;
     forward_max = 0;
     forward_late = 0;
+    forward_judged = 0;
+    forward_worst = 0;
+    forward_unsure = 0;
+    forward_sure_from = 0;
+    forward_off_cycle = -1;
+    ctrl_writes_open = 0;
     pair_total = 0;
     burst_active = 0;
     rst_request = 0;
@@ -3197,6 +3435,9 @@ module thrymr_mxd_tb;
     free_expect_cycle = -1;
     check_free_timing = 0;
     release_on_command = null;
+    release_on_offer = null;
+    release_offer_delay = 0;
+    release_offer_cycle = -1;
     engine_release_time = 0;
     enable_off = 0;
     enable_off_from = 0;
@@ -3265,6 +3506,8 @@ module thrymr_mxd_tb;
 
     tests.run(test_name);
 
+    $display("[%0d] %s: worst beat to pair %0d cycles over %0d waiting pairs with FORWARD_ENABLE at 1", cycle,
+             test_name, forward_worst, forward_judged);
     $display("FIGURE cycles %0d", cycle);
     if (errors != 0) begin
       keep_going = 0;

@@ -2684,6 +2684,140 @@ module thrymr_mxd_tb;
       set_ctrl(2'b11);
     endtask
 
+    // ------------------------------------------------------------------
+    // CTRL writes superseded during an engine reset
+    //
+    // Only the last CTRL write made while IN_RESET reads 1 takes effect
+    // after R. A write that met the reset and was replaced must never reach
+    // the engine, even for a few cycles.
+
+    // With nothing offered and neither the reset mode nor the last write at
+    // ENABLE 0, disp_ready must be high in every cycle from the second edge
+    // after R.
+    task automatic check_ready_held(string what);
+      int lows = 0;
+      int first_low = -1;
+      while (cycle < rst_rise_cycle + 4) @(posedge clk);
+      for (int k = 0; k < 150; k++) begin
+        if (!s_disp_ready) begin
+          if (first_low < 0) first_low = cycle - rst_rise_cycle - 2;
+          lows++;
+        end
+        @(posedge clk);
+      end
+      if (lows > 0)
+        fail($sformatf("%s: superseded CTRL write took effect after the engine reset, disp_ready low in %0d of 150 cycles from R+2 (first at R+%0d), but only the last CTRL write made while IN_RESET reads 1 may take effect (Engine reset alone)",
+                       what, lows, first_low));
+    endtask
+
+    // The last write has ENABLE 0 here and the reset mode has ENABLE 1, so
+    // disp_ready may be high until the pending mode lands but must not rise
+    // again once it has fallen.
+    task automatic check_ready_falls_once(string what);
+      int highs = 0;
+      int fell = -1;
+      while (cycle < rst_rise_cycle + 4) @(posedge clk);
+      for (int k = 0; k < 150; k++) begin
+        if (s_disp_ready) begin
+          if (fell >= 0) begin
+            fail($sformatf("%s: disp_ready rose at R+%0d after the last CTRL write's ENABLE 0 took effect at R+%0d (Engine reset alone, only the last CTRL write made while IN_RESET reads 1 takes effect)",
+                           what, cycle - rst_rise_cycle - 2, fell));
+            break;
+          end
+          highs++;
+        end else if (fell < 0) begin
+          fell = cycle - rst_rise_cycle - 2;
+        end
+        @(posedge clk);
+      end
+      note($sformatf("%s: disp_ready high for %0d cycles from R+2", what, highs));
+    endtask
+
+    // Variant 0: 0x2 over mode 0x3 ends `delay` ns before rst_n falls, and
+    // 0x3 is written in the reset. Variant 1 adds a write of 0x0 whose data
+    // phase is still waiting as rst_n falls. Variant 2 is the reverse order,
+    // 0x3 over mode 0x2, then 0x0 in the reset.
+    task automatic superseded_ctrl_write(int variant, real delay);
+      AhbXfer    first_x;
+      AhbXfer    waiting_x;
+      AhbXfer    last_x;
+      AhbXfer    read_x;
+      bit [1:0]  start_mode = variant == 2 ? 2'b10 : 2'b11;
+      bit [1:0]  cut_mode = variant == 2 ? 2'b11 : 2'b10;
+      bit [1:0]  last_mode = variant == 2 ? 2'b00 : 2'b11;
+      realtime   fall_time;
+      string     what;
+
+      set_ctrl(start_mode);
+      htick(4);
+      @(negedge hclk);
+      first_x = ahb_push(1, REG_CTRL, 32'(cut_mode));
+      if (variant == 1) waiting_x = ahb_push(1, REG_CTRL, 32'h0);
+      ahb_wait(first_x);
+      #(delay);
+      while (near_clk_edge()) #0.013;
+      engine_reset_assert_now(60);
+      fall_time = $realtime;
+      what = $sformatf("CTRL %0h over %0h ending %0.3f ns before rst_n fell", cut_mode, start_mode,
+                       fall_time - first_x.end_time);
+      if (variant == 1) what = {what, " with a write of 0 waiting"};
+      what = {what, $sformatf(", then %0h in the reset", last_mode)};
+      note(what);
+      if (first_x.aborted) fail({what, ": first write aborted without hresetn"});
+      if (variant == 1 && !xfer_open(waiting_x)) note({what, ": the second write ended before rst_n fell"});
+
+      // write the last mode about 8 hclk into the reset
+      poll_reg(REG_STATUS, 32'h2, 32'h2, 40, {what, ": IN_RESET"});
+      while ($realtime < fall_time + 8 * 4.0) @(posedge hclk);
+      last_x = ahb_push(1, REG_CTRL, 32'(last_mode));
+      read_x = ahb_push(0, REG_CTRL, 0);
+      ahb_wait(read_x);
+      if (rst_n !== 1'b0) fail({what, ": the engine left reset before the CTRL accesses in it ended"});
+      if (last_x.aborted || read_x.aborted) fail({what, ": transfer aborted without hresetn"});
+      if (last_x.waits != 0 || read_x.waits != 0 || read_x.rdata != 32'(last_mode))
+        fail($sformatf("%s: made while IN_RESET reads 1, write had %0d wait states, read %0d and returned %08h",
+                       what, last_x.waits, read_x.waits, read_x.rdata));
+
+      // judge disp_ready after R, and a CTRL read as soon as IN_RESET reads 0
+      while (rst_n !== 1'b1) @(posedge clk);
+      fork
+        if (last_mode[0]) check_ready_held(what);
+        else check_ready_falls_once(what);
+        begin
+          realtime r_time = engine_release_time + 2.0 * period_ns;
+          real     limit_ns = real'(ctrl_wait_limit() + 3) * 4.0;
+          poll_reg(REG_STATUS, 0, 32'h2, 60, {what, ": IN_RESET after the engine reset"});
+          read_x = ahb_push(0, REG_CTRL, 0);
+          ahb_wait(read_x, 1000);
+          if (read_x.aborted) fail({what, ": CTRL read after the reset aborted without hresetn"});
+          if (read_x.rdata != 32'(last_mode))
+            fail($sformatf("%s: CTRL reads %08h after the reset, expected %0h", what, read_x.rdata, last_mode));
+          note($sformatf("%s: CTRL read after the reset ended %0.3f ns after R with %0d wait states", what,
+                         read_x.end_time - r_time, read_x.waits));
+          if (read_x.end_time > r_time + limit_ns)
+            fail($sformatf("%s: CTRL read after the reset ended %0.3f ns after R, %0d wait states (CTRL, 20 hclk wait bound)", what,
+                           read_x.end_time - r_time, read_x.waits));
+        end
+      join
+      check_enable_matches(read_x.rdata, what);
+    endtask
+
+    task automatic superseded_ctrl_writes();
+      real shift = 0.13 * real'(seed % 5);
+      note("CTRL writes meeting an engine reset and superseded in it");
+      release_core_stores();
+      wait_core_stores();
+      drain("before superseded CTRL writes");
+      ahb_idle_pct = 0;
+      skip_ready_rise_check = 1;
+      for (int k = 0; k < 5; k++) superseded_ctrl_write(0, 0.2 + shift + 0.8 * real'(k));
+      for (int k = 0; k < 3; k++) superseded_ctrl_write(1, 0.2 + shift + 1.0 * real'(k));
+      for (int k = 0; k < 5; k++) superseded_ctrl_write(2, 0.2 + shift + 0.8 * real'(k));
+      ahb_idle_pct = 20;
+      skip_ready_rise_check = 0;
+      set_ctrl(2'b11);
+    endtask
+
     // engine reset alone in mid-traffic
     task automatic test_engine_reset();
       bit [37:0] base;
@@ -2909,6 +3043,7 @@ module thrymr_mxd_tb;
       skip_ready_rise_check = 0;
 
       ctrl_writes_near_reset_edges();
+      superseded_ctrl_writes();
 
       note("ENABLE at 0, then rst_n alone");
       set_ctrl(2'b10);
@@ -2920,6 +3055,140 @@ module thrymr_mxd_tb;
       load_all_tiles();
       random_traffic(500);
       finish_checks(2'b11);
+    endtask
+
+    // ------------------------------------------------------------------
+    // engine values right after a long hresetn
+    //
+    // Until the first snapshot arrives, STATUS (apart from IN_RESET) and the
+    // counters read 0. Any other value must show every engine event older
+    // than 16 hclk cycles. The bench logs the beat count and its own BUSY at
+    // every clk edge and judges each read against the log.
+
+    realtime log_time [$];
+    int      log_beats [$];
+    bit      log_busy [$];
+    bit      logging;
+
+    function automatic bit bench_busy();
+      foreach (inflight[i]) if (!inflight[i].finished) return 1;
+      return 0;
+    endfunction
+
+    task automatic log_engine();
+      log_time.delete();
+      log_beats.delete();
+      log_busy.delete();
+      while (logging) begin
+        @(posedge clk);
+        log_time.push_back($realtime);
+        log_beats.push_back(beats_since_reset);
+        log_busy.push_back(bench_busy());
+      end
+    endtask
+
+    // beat count logged at or before `t`
+    function automatic int beats_at(realtime t);
+      int value = log_beats.size() > 0 ? log_beats[0] : 0;
+      foreach (log_time[i]) begin
+        if (log_time[i] > t) break;
+        value = log_beats[i];
+      end
+      return value;
+    endfunction
+
+    function automatic bit busy_seen(realtime from, realtime to, bit value);
+      foreach (log_time[i])
+        if (log_time[i] >= from && log_time[i] <= to && log_busy[i] == value) return 1;
+      return 0;
+    endfunction
+
+    // Judge one read whose address phase ended at `sampled`. One hclk of
+    // margin is added to the 16-cycle bound, and one clk to the upper end.
+    function automatic void judge_snapshot_read(AhbXfer x, realtime release_time, inout bit snapshot_seen,
+                                                input string what);
+      realtime sampled = x.start_time;
+      realtime oldest = sampled - 17 * 4.0;
+      realtime newest = sampled + period_ns;
+      int      low = beats_at(oldest);
+      int      high = beats_at(newest);
+      bit      zero_ok = !snapshot_seen && low <= beats_at(release_time);
+      string   zero_note = "";
+      if (zero_ok) zero_note = "0 before the first snapshot or ";
+      if (x.aborted) fail({what, ": read aborted"});
+      if (x.waits != 0) fail($sformatf("%s: read of %03h had %0d wait states", what, x.addr, x.waits));
+      if (x.addr[11:2] == REG_BEAT_COUNT[11:2]) begin
+        if (x.rdata != 0) snapshot_seen = 1;
+        if (!(x.rdata == 0 && zero_ok) && (x.rdata < low || x.rdata > high))
+          fail($sformatf("%s: BEAT_COUNT reads %0d %0.1f ns after the release, expected %s%0d to %0d, the engine's count in the 16 hclk cycles before (AHB reset alone and Engine values, 16 hclk bound)",
+                         what, x.rdata, sampled - release_time, zero_note, low, high));
+      end else begin
+        bit busy = x.rdata[0];
+        if ((x.rdata & ~32'h2) != 0) snapshot_seen = 1;
+        if (!(busy == 0 && zero_ok) && !busy_seen(oldest, newest, busy))
+          fail($sformatf("%s: STATUS reads %08h %0.1f ns after the release, but the engine's BUSY was %0b throughout the 16 hclk cycles before (AHB reset alone and Engine values, 16 hclk bound)",
+                         what, x.rdata, sampled - release_time, !busy));
+      end
+    endfunction
+
+    // Hold hresetn low for `length` hclk cycles while LOADs run, then read
+    // BEAT_COUNT and STATUS in turn every few cycles, with no CTRL read.
+    // A single LOAD normally finishes inside the reset, so a BUSY of 1 read
+    // after the release is then stale.
+    task automatic snapshot_after_hresetn(int length, int loads);
+      AhbXfer  reads [$];
+      Instr    first;
+      Instr    last;
+      realtime release_time;
+      bit      snapshot_seen = 0;
+      string   what = $sformatf("hresetn for %0d hclk cycles with %0d LOADs", length, loads);
+
+      first = push_load(0, fresh_region(), 1);
+      last = first;
+      for (int k = 1; k < loads; k++) last = push_load(k % 8, fresh_region(), 1);
+      while (first.n_requested < 8) @(posedge clk);
+      hreset_request = length;
+      while (hresetn !== 1'b0) @(posedge hclk);
+      reads.push_back(ahb_push(0, REG_BEAT_COUNT, 0));
+      while (hresetn !== 1'b1) @(posedge hclk);
+      release_time = $realtime;
+      if (last.finished) note($sformatf("%s: %0d beats at the release, last LOAD finished", what, beats_since_reset));
+      else note($sformatf("%s: %0d beats at the release, last LOAD still running", what, beats_since_reset));
+      for (int k = 1; k < 16; k++) begin
+        htick(rand_range(0, 2));
+        reads.push_back(ahb_push(0, k % 2 ? REG_STATUS : REG_BEAT_COUNT, 0));
+        ahb_wait(reads[k - 1]);
+      end
+      ahb_wait(reads[reads.size() - 1]);
+      foreach (reads[i]) judge_snapshot_read(reads[i], release_time, snapshot_seen, what);
+      if (!snapshot_seen) note({what, ": every read returned 0"});
+      wait_for(last);
+    endtask
+
+    task automatic snapshots_after_hresetn();
+      int lengths [4] = '{30, 47, 63, 80};
+      int latency_min = l2.latency_min;
+      int latency_max = l2.latency_max;
+      note("BEAT_COUNT and STATUS.BUSY soon after a long hresetn");
+      drain("before reads after long hresetn");
+      ahb_idle_pct = 0;
+      l2.latency_min = 2;
+      l2.latency_max = 20;
+      logging = 1;
+      fork
+        log_engine();
+        begin
+          foreach (lengths[i]) begin
+            snapshot_after_hresetn(lengths[i], 10);
+            snapshot_after_hresetn(lengths[i], 1);
+          end
+          logging = 0;
+        end
+      join
+      ahb_idle_pct = 20;
+      l2.latency_min = latency_min;
+      l2.latency_max = latency_max;
+      drain("after reads after long hresetn");
     endtask
 
     // AHB reset alone
@@ -3015,6 +3284,8 @@ module thrymr_mxd_tb;
       expect_reg(REG_BEAT_COUNT, beats_since_reset, '1, "BEAT_COUNT once CTRL has been read");
       expect_reg(REG_INSTR_COUNT, retired_since_reset, '1, "INSTR_COUNT once CTRL has been read");
       ahb_idle_pct = 20;
+
+      snapshots_after_hresetn();
 
       note("hresetn during a CTRL write");
       for (int delay = 0; delay < 6; delay++) begin

@@ -197,8 +197,8 @@ module mxd_ahb_regs (
   // Send a CTRL write straight on, or hold it as the pending mode
   // A write made while IN_RESET reads 1 is held, so that only the last one
   // reaches the engine after the reset. A write still in the handshake when
-  // IN_RESET rises is sent again after the reset, because the reset may have
-  // cleared it in the engine after it was taken.
+  // IN_RESET rises is sent again after the reset, because the reset either
+  // cleared it in the engine after it was taken or answered it unread.
   logic       send_direct;
   logic       pending_launch;
   logic       pending_valid;

@@ -41,7 +41,10 @@ module mxd_handshake #(
     .q     (acknowledge_seen)
   );
 
-  assign send_ready = (state == IDLE);
+  // Hold off while the far acknowledge is high
+  // The receiver's reset raises it, and a request raised then would be taken
+  // as answered.
+  assign send_ready = (state == IDLE) && !acknowledge_seen;
 
   // Step the sender
   // After reset the sender waits SETTLE_CYCLES so that its acknowledge
@@ -61,7 +64,7 @@ module mxd_handshake #(
           end
         end
         IDLE: begin
-          if (send_valid) begin
+          if (send_ready && send_valid) begin
             request <= 1'b1;
             state   <= REQUEST;
           end
@@ -91,17 +94,22 @@ module mxd_handshake #(
   end
 
   // Synchronize the request into the receiver
+  // The receiver's reset leaves these flops alone, so the receiver knows in
+  // its first cycle after the reset whether a request is still high.
   mxd_sync u_request_sync (
     .clk   (receive_clk),
-    .reset (receive_reset),
+    .reset (1'b0),
     .d     (request),
     .q     (request_seen)
   );
 
   // Capture on a new request and answer it
+  // The receiver's reset holds the acknowledge high. A request raised before
+  // or during the reset is answered without a capture, so its word never
+  // reaches the receiver after the reset, and the sender returns to idle.
   always_ff @(posedge receive_clk) begin
     if (receive_reset) begin
-      acknowledge   <= 1'b0;
+      acknowledge   <= 1'b1;
       receive_valid <= 1'b0;
       receive_data  <= '0;
     end else begin

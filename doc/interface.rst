@@ -851,8 +851,10 @@ While IN_RESET reads 1, CTRL accesses never wait, so that an engine reset of
 any length cannot hold the bus. A CTRL write then completes at once and its
 value becomes the pending mode, a later write replacing an earlier one. The
 slave delivers the pending mode once the engine has left reset, where it takes
-effect whole. A CTRL read while IN_RESET reads 1 returns the pending mode if a
-write is pending or still being delivered, and 0x3 otherwise.
+effect whole. After R the engine runs with 0x3 until the pending mode takes
+effect, no later than 20 ``hclk`` cycles after R. A CTRL read while IN_RESET
+reads 1 returns the pending mode if a write is pending or still being
+delivered, and 0x3 otherwise.
 
 While the engine is out of reset, wait states on a CTRL access end no later
 than 20 ``hclk`` cycles after the latest of three events: the release of
@@ -892,9 +894,10 @@ second. An entry offered from R on is taken in the first cycle in which its
 ready is high.
 
 The AHB side keeps running. STATUS.IN_RESET reads 1, and CTRL reads return
-0x3, or the pending mode (see CTRL). A CTRL write that meets an engine reset
-takes effect whole after the reset or not at all, and the last CTRL write made
-while IN_RESET reads 1 is the one that takes effect.
+0x3, or the pending mode (see CTRL). A CTRL write meets the reset when its
+data phase ends less than 11 ``hclk`` cycles before ``rst_n`` falls, or during
+the reset. Such a write takes effect whole after the reset or not at all, and
+the last CTRL write made while IN_RESET reads 1 is the one that takes effect.
 
 AHB reset alone
 ~~~~~~~~~~~~~~~

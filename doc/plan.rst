@@ -342,6 +342,13 @@ refill (at least three cycles of its clock) and for the far acknowledge to be
 low before it raises its first request. Without that wait a short engine
 reset can lose the first handshake.
 
+A receiver's reset holds its acknowledge high and leaves its request
+synchronizer alone. A request raised before or during that reset is answered
+without a capture, and the sender returns to idle, so no word loaded before a
+receiver's reset reaches it afterwards. A sender raises a request only while
+the far acknowledge is low, so a request raised as the receiver leaves its
+reset is not taken as answered.
+
 One snapshot round trip takes about three ``hclk`` cycles to see the request,
 three ``clk`` cycles to see the acknowledge, and the same again to return to
 idle, about 6 x 4 ns + 6 x 1.07 ns = 30 ns or eight ``hclk`` cycles. An event

@@ -7,7 +7,8 @@
 # clknet_6_0_0_clk ran 160 um from a BUFx24 to clkbuf_macro_11, whose input
 # read 109.5 ps at SS on sign-off's parasitics. Here each such load gets a
 # repeater of its driver's size halfway along, on the extracted wires, and
-# only the touched nets are routed again.
+# only the touched nets are routed again. A load behind a clock gate gets the
+# tree's root buffer.
 
 set block [ord::get_db_block]
 set slow [lindex $CORNERS 0]
@@ -25,6 +26,7 @@ with_output_to_variable text {report_check_types -max_slew -violators -corner $s
 # Clock pins over the target, grouped by net; nets with many loads are left
 # to the checks, since a repeater for each load would only add skew
 set over {}
+set over_nets {}
 foreach line [split $text "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name slew]} { continue }
   set slash [string last / $name]
@@ -36,13 +38,15 @@ foreach line [split $text "\n"] {
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { continue }
   dict lappend over [$net getName] [list $iterm $slew]
+  dict set over_nets [$net getName] $net
 }
 
 set repeaters {}
 set touched {}
 global_route -start_incremental -allow_congestion
 foreach net_name [dict keys $over] {
-  set net [$block findNet $net_name]
+  # Take the net object itself, since findNet misses escaped bus names
+  set net [dict get $over_nets $net_name]
   set driver [net_driver $net]
   set loads 0
   foreach iterm [$net getITerms] {
@@ -53,12 +57,19 @@ foreach net_name [dict keys $over] {
     continue
   }
   lassign [iterm_center $driver] dx dy
+
+  # Repeat with the driver's own buffer, or with the tree's root buffer
+  # behind a clock gate
+  set master [[$driver getInst] getMaster]
+  if {[$master findMTerm A] eq "NULL" || [$master findMTerm Y] eq "NULL"} {
+    set master [[ord::get_db] findMaster $CTS_ROOT_BUFFER]
+  }
   set index 0
   foreach entry [dict get $over $net_name] {
     lassign $entry iterm slew
     lassign [iterm_center $iterm] lx ly
     set name [format "%s_rep%d" [[$driver getInst] getName] $index]
-    set repeater [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    set repeater [odb::dbInst_create $block $master $name]
     set repeater_net [odb::dbNet_create $block ${net_name}_rep$index]
     $repeater_net setSigType CLOCK
     [$repeater findITerm A] connect $net
@@ -68,8 +79,8 @@ foreach net_name [dict keys $over] {
     $repeater setLocation [expr {round(($dx + $lx) / 2)}] [expr {round(($dy + $ly) / 2)}]
     $repeater setPlacementStatus PLACED
     lappend repeaters $repeater
-    dict set touched $net_name 1
-    dict set touched [$repeater_net getName] 1
+    dict set touched $net_name $net
+    dict set touched [$repeater_net getName] $repeater_net
     puts [format "flow: clock repeater %s halfway from %s to %s (%.1f ps at SS)" \
       $name [iterm_name $driver] [iterm_name $iterm] $slew]
     incr index
@@ -91,8 +102,8 @@ if {[llength $repeaters]} {
   }
   global_connect
   check_placement
-  foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
 }

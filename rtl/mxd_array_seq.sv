@@ -101,6 +101,8 @@ module mxd_array_seq (
   logic        issuing;
   logic        running;
   logic        streaming;
+  logic        command_wait;
+  logic        command_clear;
   logic [15:0] op;
   logic [2:0]  dst;
   logic [2:0]  src_a;
@@ -214,22 +216,36 @@ module mxd_array_seq (
   logic [2:0]   last_tile;
 
   // Accept a compute and offer its command
+  // Hold the command back while row 0 of one source is still to come from
+  // the L2 and row 0 of the other waits in its bank for a read grant. The
+  // command is then offered two cycles after the grant, so a row-0 beat in
+  // or after the command cycle always finds its partner read granted at
+  // least one cycle earlier and pair 0 leaves within four cycles of the
+  // beat. Until the command is taken each ahead count equals its pointer, so
+  // a nonzero count means row 0 is held.
   assign cmp_issue_ready = ~active;
   assign issuing         = cmp_issue_valid & ~active;
   assign running         = fwd_active | cmp_issue_valid;
-  assign streaming       = active & ~arr_cmd_valid;
+  assign streaming       = active & ~command_wait;
+  assign command_clear   = (a_ahead != 2'd0) | (b_ahead != 2'd0) | (a_ready_hold == b_ready_hold) |
+                           cur_same_copy;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       active        <= 1'b0;
+      command_wait  <= 1'b0;
       arr_cmd_valid <= 1'b0;
     end else begin
       if (issuing) begin
         active        <= 1'b1;
-        arr_cmd_valid <= 1'b1;
+        command_wait  <= 1'b1;
+        arr_cmd_valid <= command_clear;
       end else begin
-        if (arr_cmd_ready) begin
+        if (arr_cmd_valid & arr_cmd_ready) begin
+          command_wait  <= 1'b0;
           arr_cmd_valid <= 1'b0;
+        end else if (command_wait & command_clear) begin
+          arr_cmd_valid <= 1'b1;
         end
         if (cmp_reads_done) begin
           active <= 1'b0;

@@ -70,18 +70,19 @@ module mxd_array_seq (
 );
 
   // Rows A and B may each run LEAD rows ahead of the next pair. Every row
-  // obtained for a pair that is not yet scheduled holds an entry, so at most
-  // 2 * LEAD entries are valid before the command is taken and 2 * LEAD - 1
-  // while pairs stream, because a complete head pair is scheduled at once.
-  // A released entry stays closed to captures while its slot may still read
-  // it, at most two entries released with a delay of 3 in the previous cycle.
-  // A compute is taken, and starts to capture, only in the cycle after the
-  // older one has scheduled its last pair, so the two never hold entries at
-  // the same time. Rows of the younger one that arrive before then are read
-  // from the banks. Eight entries therefore always leave one free for a
-  // capture, and no load row that a waiting pair needs is dropped. LEAD of 3
-  // also leaves time to read a row that arrived beyond the window from its
-  // bank.
+  // obtained or captured for a pair that is not yet scheduled holds the
+  // entry of its own offset, so at most 2 * LEAD entries are valid before
+  // the command is taken and 2 * LEAD - 1 while pairs stream, because a
+  // complete head pair is scheduled at once. A released entry stays closed
+  // to captures while its slot may still read it, at most two entries
+  // released with a delay of 3 in the previous cycle. A compute is taken,
+  // and starts to capture, only in the cycle after the older one has
+  // scheduled its last pair, so the two never hold entries at the same time.
+  // Rows of the younger one that arrive before then are read from the banks.
+  // Eight entries therefore always leave one free for a capture. Every load
+  // row within the lead is captured as it passes, whether or not it is its
+  // operand's next row. A row that arrives further ahead is read from its
+  // bank after its write.
   localparam int LEAD = 3;
   localparam int ROWS = 8;
   localparam int SRC  = ROWS + 2;
@@ -173,7 +174,23 @@ module mxd_array_seq (
   logic         b_beat;
   logic         fwd_a;
   logic         fwd_b;
-  logic         fwd_any;
+  logic [6:0]   fwd_back_one;
+  logic [6:0]   fwd_back_two;
+  logic         a_one_ahead;
+  logic         a_two_ahead;
+  logic         b_one_ahead;
+  logic         b_two_ahead;
+  logic         a_held_two;
+  logic         b_held_two;
+  logic         early_a;
+  logic         early_b;
+  logic         early_store;
+  logic         a_skip;
+  logic         b_skip;
+  logic         a_held_step;
+  logic         b_held_step;
+  logic         fwd_write;
+  logic         entry_fill;
   logic         cap_a;
   logic         cap_b;
   logic [1:0]   fwd_select;
@@ -369,9 +386,24 @@ module mxd_array_seq (
   assign b_beat  = running & ctrl_forward_enable & fwd_valid & tile_b_match;
   assign fwd_a   = a_beat & a_left & a_room & (fwd_row == next_a[5:0]);
   assign fwd_b   = b_beat & b_left & b_room & (fwd_row == next_b[5:0]);
-  assign fwd_any = fwd_a | fwd_b;
   assign cap_a   = fwd_a & a_at_pair;
   assign cap_b   = fwd_b & b_at_pair;
+
+  // Capture a load row one or two ahead of the next row as well
+  // Such a row would otherwise reach its operand only through a bank read
+  // after its write, which a result burst can hold back for several cycles,
+  // too late for a pair that the partner's beat completes. It takes the
+  // entry of its own offset within the lead, and the pointer steps over it
+  // without a read once it gets there.
+  assign fwd_back_one = {1'b0, fwd_row} - 7'd1;
+  assign fwd_back_two = {1'b0, fwd_row} - 7'd2;
+  assign a_one_ahead  = (fwd_back_one == next_a) & ~a_ahead[1];
+  assign a_two_ahead  = (fwd_back_two == next_a) & (a_ahead == 2'd0);
+  assign b_one_ahead  = (fwd_back_one == next_b) & ~b_ahead[1];
+  assign b_two_ahead  = (fwd_back_two == next_b) & (b_ahead == 2'd0);
+  assign early_a      = a_beat & (a_one_ahead | a_two_ahead);
+  assign early_b      = b_beat & (b_one_ahead | b_two_ahead);
+  assign early_store  = (early_a | early_b) & one_free;
 
   always_comb begin
     new_delay = min_delay;
@@ -428,6 +460,8 @@ module mxd_array_seq (
   assign fwd_store  = case_store[fwd_select];
   assign fwd_taken  = case_taken[fwd_select];
   assign pair_go    = case_pair[fwd_select];
+  assign fwd_write  = fwd_taken | early_store;
+  assign entry_fill = fwd_store | early_store;
 
   // Allocate partner store entries
   always_comb begin
@@ -436,8 +470,12 @@ module mxd_array_seq (
     end
   end
 
+  // Keep the lowest free entry for a capture whether or not one comes, so
+  // that the read entries do not wait for the capture compares. A read is
+  // requested only while two entries are free (three for B), so the read
+  // still finds its own.
   assign pick_fwd       = free_entry & (~free_entry + ROWS'(1));
-  assign free_after_fwd = free_entry & ~(fwd_any ? pick_fwd : '0);
+  assign free_after_fwd = free_entry & ~pick_fwd;
   assign pick_a         = free_after_fwd & (~free_after_fwd + ROWS'(1));
 
   always_comb begin
@@ -538,13 +576,14 @@ module mxd_array_seq (
       step_a   = (grant_a & ~match_a) | (match_a & taken);
       step_b   = cur_same_copy ? step_a : ((grant_b & ~match_b) | (match_b & taken));
       paired   = case_pair[{match_a, match_b}];
-      captured = match_a | match_b;
+      captured = match_a | match_b | a_beat | b_beat;
       ahead_a  = a_ahead + 2'(step_a) - 2'(paired);
       ahead_b  = b_ahead + 2'(step_b) - 2'(paired);
-      want_a   = active_next & (step_a ? (next_a < 7'd63) : ~next_a[6]) & (ahead_a != 2'(LEAD)) &
-                 (step_a ? a_ready_step : a_ready_hold) & two_free[captured];
-      want_b   = active_next & (step_b ? (next_b < 7'd63) : ~next_b[6]) & (ahead_b != 2'(LEAD)) &
-                 (step_b ? b_ready_step : b_ready_hold) & ~cur_same_copy & three_free[captured];
+      want_a   = active_next & ~a_skip & (step_a ? (next_a < 7'd63) : ~next_a[6]) & (ahead_a != 2'(LEAD)) &
+                 (step_a ? a_ready_step & ~a_held_step : a_ready_hold) & two_free[captured];
+      want_b   = active_next & ~b_skip & (step_b ? (next_b < 7'd63) : ~next_b[6]) & (ahead_b != 2'(LEAD)) &
+                 (step_b ? b_ready_step & ~b_held_step : b_ready_hold) & ~cur_same_copy &
+                 three_free[captured];
       one_bank = (3'(next_a[2:0] + 3'(step_a)) == 3'(next_b[2:0] + 3'(step_b)));
       favour_b = (ahead_b < ahead_a);
       request_a[c] = want_a & ~(want_b & one_bank & favour_b);
@@ -616,8 +655,8 @@ module mxd_array_seq (
   end
 
   // Advance the pointers
-  assign a_advance = a_granted | (fwd_a & fwd_taken);
-  assign b_advance = cur_same ? a_advance : (b_granted | (fwd_b & fwd_taken));
+  assign a_advance = a_granted | (fwd_a & fwd_taken) | a_skip;
+  assign b_advance = cur_same ? a_advance : (b_granted | (fwd_b & fwd_taken) | b_skip);
 
   // Form both pointer steps ahead, so that the late advance only selects
   always_ff @(posedge clk) begin
@@ -648,8 +687,35 @@ module mxd_array_seq (
     end
   end
 
+  // Follow rows captured ahead until the pointer has stepped over them
+  always_ff @(posedge clk) begin
+    logic a_one;
+    logic a_two;
+    logic b_one;
+    logic b_two;
+    a_one = a_held_step | (early_store & early_a & ~a_two_ahead);
+    a_two = a_held_two | (early_store & early_a & a_two_ahead);
+    b_one = b_held_step | (early_store & early_b & ~b_two_ahead);
+    b_two = b_held_two | (early_store & early_b & b_two_ahead);
+    if (~running | cmp_reads_done) begin
+      a_skip      <= 1'b0;
+      a_held_step <= 1'b0;
+      a_held_two  <= 1'b0;
+      b_skip      <= 1'b0;
+      b_held_step <= 1'b0;
+      b_held_two  <= 1'b0;
+    end else begin
+      a_skip      <= a_advance & a_one;
+      a_held_step <= a_advance ? a_two : a_one;
+      a_held_two  <= ~a_advance & a_two;
+      b_skip      <= b_advance & b_one;
+      b_held_step <= b_advance ? b_two : b_one;
+      b_held_two  <= ~b_advance & b_two;
+    end
+  end
+
   assign cmp_reads_done = schedule[0].valid & (pairs_sent == 7'd63);
-  assign forward_event  = fwd_taken;
+  assign forward_event  = fwd_write;
 
   // Track every entry: owner, row, arrival and last read
   always_ff @(posedge clk) begin
@@ -659,7 +725,7 @@ module mxd_array_seq (
       entry_wait    <= '0;
     end else begin
       for (int e = 0; e < ROWS; e++) begin
-        if ((fwd_store & pick_fwd[e] & ~(pair_go & (cap_a | cap_b))) |
+        if ((entry_fill & pick_fwd[e] & ~(pair_go & (cap_a | cap_b))) |
             (a_granted & pick_a[e]) | (b_granted & pick_b[e])) begin
           entry_valid[e] <= 1'b1;
         end else if (release_entries[e]) begin
@@ -670,7 +736,7 @@ module mxd_array_seq (
         end else if (entry_release[e] != '0) begin
           entry_release[e] <= entry_release[e] - 2'd1;
         end
-        if (fwd_store & pick_fwd[e]) begin
+        if (entry_fill & pick_fwd[e]) begin
           entry_wait[e] <= 3'd1;
         end else if ((a_granted & pick_a[e]) | (b_granted & pick_b[e])) begin
           entry_wait[e] <= 3'd4;
@@ -687,10 +753,11 @@ module mxd_array_seq (
     for (int e = 0; e < ROWS; e++) begin
       logic [1:0] offset;
       offset = entry_offset[e];
-      if (fwd_store & pick_fwd[e]) begin
-        entry_a[e] <= fwd_a | cur_same;
-        entry_b[e] <= fwd_b | cur_same;
-        offset     = fwd_a ? a_ahead : b_ahead;
+      if (entry_fill & pick_fwd[e]) begin
+        entry_a[e] <= fwd_a | early_a | cur_same;
+        entry_b[e] <= fwd_b | early_b | cur_same;
+        offset     = (fwd_a | early_a) ? a_ahead + {a_two_ahead, a_one_ahead}
+                                       : b_ahead + {b_two_ahead, b_one_ahead};
       end else if (a_granted & pick_a[e]) begin
         entry_a[e] <= 1'b1;
         entry_b[e] <= cur_same;
@@ -713,14 +780,14 @@ module mxd_array_seq (
     end else begin
       a_pipe    <= {a_pipe[2:0], (a_granted ? pick_a : ROWS'(0))};
       b_pipe    <= {b_pipe[2:0], (b_granted ? pick_b : ROWS'(0))};
-      fwd_entry <= fwd_store ? pick_fwd : '0;
+      fwd_entry <= entry_fill ? pick_fwd : '0;
     end
   end
 
   // Register the captured row
   mxd_clock_gate u_gate_fwd (
     .clk         (clk),
-    .enable      (fwd_taken),
+    .enable      (fwd_write),
     .test_enable (test_enable),
     .gated_clock (fwd_clock)
   );

@@ -177,11 +177,21 @@ forwarded and leaves with its partner in cycle 4, so a COMPUTE on a tile that
 is still loading runs at one pair a cycle. The plan sized the store at five
 rows, one for each stage of the operand path. It holds eight as built. Captures
 start in the COMPUTE's issue cycle, before the command handshake, and each
-operand may run at most three rows ahead of the next pair. Up to six entries
-then hold rows before the command is taken and two more can be briefly
-blocked, so a forwarded row always finds an entry and is never dropped to a
-later bank read. A single partner register forwarded only about one row in
-five.
+operand may run at most three rows ahead of the next pair. A load row is
+captured when it is its operand's next row or one or two rows beyond it, and
+the operand's pointer then steps over it without a bank read. Up to six
+entries hold rows before the command is taken and two more can be briefly
+blocked, so a forwarded row within the lead always finds an entry. The lowest
+free entry is kept for a capture in every cycle, which keeps the capture
+compares off the read request path. A row that arrives three or more rows
+ahead of its operand's next pair is read from its bank after its write. A
+single partner register forwarded only about one row in five.
+
+The command is held back while row 0 of one source is still to come from the
+L2 and row 0 of the other waits in its bank for a read grant. It is offered
+two cycles after that grant, so a row-0 beat in or after the command cycle
+finds its partner's read granted and pair 0 leaves within four cycles of the
+beat, also when the read first lost to a result write.
 
 Tile load
 ~~~~~~~~~

@@ -17,7 +17,7 @@ A case passes only when its run fails with the expected ``BENCH FAIL``
 message inside the expected section. Every run named must first pass on an
 unchanged copy. The target stops with exit 2 when a diff does not apply, the
 simulator cannot start or a run gives no verdict. The last run ended with
-``bench-bad: PASS 7 of 7 bad cases caught in 1 s``. The seven diffs were also
+``bench-bad: PASS 7 of 7 bad cases caught in 1 s`` on the RTL of release 1.0. The seven diffs were also
 run in Verilator, and each failed with the same message, apart from numbers
 that depend on the traffic.
 
@@ -41,16 +41,20 @@ reset) and reads that line again. This line check catches the input. A second
 input, which performs the cut writes 12 cycles after the L2 release, is caught
 by the original data check.
 
-The forward bound now fails every waiting pair that leaves more than 4
-cycles after its completing beat, in every run, while FORWARD_ENABLE is known
-to be 1 from the beat to the pair. Its bad input is a change of
-``rtl/thrymr_mxd.sv``, a file that the mend of the late pairs leaves alone,
-and it runs in the workload run, which passes on the present RTL. The forward
-run fails on the present RTL (``tb/pending.txt``), so ``make bench-bad`` stops
-at its reference run of ``+test=forward`` with exit 2 until that mend lands.
-The forward-bound case was run alone, and the six cases outside the forward
-run together, each with its reference run, and all were caught. The held-B-row
-case was run with ``--no-reference`` and was caught.
+The forward bound fails every waiting pair that leaves more than 4 cycles
+after its completing beat, in every run, while FORWARD_ENABLE is known to be
+1 from the beat to the pair. Its bad input is two registers on the forwarded
+row in ``rtl/thrymr_mxd.sv``, caught in the workload run.
+
+Four checks guard the port rules that the RTL broke before its mends: the
+full-window readies (rules 2 and 3, every run), a STORE behind unanswered
+reads (rule 6, own_order), superseded CTRL writes after an engine reset
+(engine_reset) and the snapshot age after an AHB reset (ahb_reset). Each
+failed on the RTL before its mend, and each has a bad input that puts the
+fault back into a copy of the mended RTL: a window room one cycle late, a
+7-bit count of unanswered reads, and the handshake as it was before its mend
+(for both reset checks). On the mended RTL ``make bench-bad`` ended
+``bench-bad: PASS 12 of 12 bad cases caught in 5 s``.
 
 Survivors of the last mutant run (``build/signoff/tb3_mut``)
 ------------------------------------------------------------
@@ -196,11 +200,35 @@ Cases
    * - Forward bound (workload)
      - ``bench_forward_late.patch``, two registers delay the forwarded row
        on its way from the load-store unit to the array sequencer
-     - ``scripts/bench_bad.py --only forward_late``
+     - ``make bench-bad``
      - Fails with ``forward bound: COMPUTE#16(seq 3b01) pair 0 left 5
        cycles after its completing beat at 871, at most 4 allowed``. The
        bench before the change passed the same input with ``125 waiting
        pairs, 125 later than 4 cycles``.
+   * - Full-window readies (window)
+     - ``bench_window_ready_late.patch``, the window's room reaches
+       ``disp_ready`` one cycle late
+     - ``make bench-bad``
+     - Fails with ``rule 2: disp_ready high with the ordering window full
+       (16 of 16 entries)``
+   * - STORE behind unanswered reads (own_order)
+     - ``bench_reads_pending_wrap.patch``, the count of unanswered reads is
+       7 bits wide
+     - ``make bench-bad``
+     - Fails with ``rule 6: STORE#58(seq d439) row 0 sent while LOAD#56(seq
+       d437) has 64 beats unanswered``
+   * - Superseded CTRL writes (engine_reset)
+     - ``bench_handshake_stale.patch``, the handshake before its mend, whose
+       receiver captures a request raised before its reset
+     - ``make bench-bad``
+     - Fails with ``superseded CTRL write took effect after the engine
+       reset, disp_ready low in 27 of 150 cycles from R+2``
+   * - Snapshot age after an AHB reset (ahb_reset)
+     - ``bench_handshake_stale.patch``
+     - ``make bench-bad``
+     - Fails with ``hresetn for 30 hclk cycles with 10 LOADs: BEAT_COUNT
+       reads 70 12.0 ns after the release, expected 0 before the first
+       snapshot or 130 to 192``
    * - Survivor 8 (engine_reset, new section)
      - ``bench_mutant8.patch``, ``l2_rsp_credit`` not gated by the engine
        reset

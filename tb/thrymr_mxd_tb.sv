@@ -133,6 +133,7 @@ module thrymr_mxd_tb;
   int        forward_pairs;
   int        forward_max;
   int        forward_late;
+  int        row0_waiting;
   int        forward_judged;
   int        forward_worst;
 
@@ -540,6 +541,23 @@ module thrymr_mxd_tb;
     if (writer == null) return;
     if (writer.kind == OP_COMPUTE && !results_before(writer))
       fail($sformatf("%s issued before %s finished", reader.name(), writer.name()));
+  endfunction
+
+  // Count the row-0 cases that met their plan
+  // The last case of each set checks the count. Verilator read a stale copy
+  // of it in the task whose loops call the cases.
+  function automatic void count_row0_waiting(bit hit);
+    if (hit) row0_waiting++;
+  endfunction
+
+  function automatic void check_row0_burst_cases(int cases);
+    note($sformatf("forward bound: %0d of %0d cases with a waiting row 0", row0_waiting, cases));
+    if (row0_waiting == 0) fail("forward bound: no case made a waiting row 0 behind a result burst");
+  endfunction
+
+  function automatic void check_row0_command_cases(int cases);
+    if (row0_waiting != cases)
+      fail($sformatf("forward bound: row 0 beat at the planned cycle in %0d of %0d cases", row0_waiting, cases));
   endfunction
 
   function automatic int load_beat(Instr producer, int row);
@@ -1994,12 +2012,13 @@ module thrymr_mxd_tb;
     endtask
 
     // forward bound cases, judged by the pair checker
-    task automatic bound_burst_case(int left, int latency, inout int row0_waiting);
+    task automatic bound_burst_case(int left, int latency, int l2_latency, bit last);
       Instr first;
       Instr second;
+      int   beat;
       l2.in_order = 1;
-      l2.latency_min = 1;
-      l2.latency_max = 1;
+      l2.latency_min = l2_latency;
+      l2.latency_max = l2_latency;
       array.ready_pct = 100;
       array.latency_min = latency;
       array.latency_max = latency;
@@ -2008,7 +2027,9 @@ module thrymr_mxd_tb;
       void'(push_load(2, fresh_region(), 1));
       second = push_compute(3, 1, 2);
       wait_for(second);
-      if (load_beat(second.prod_b, 0) >= second.cmd_cycle) row0_waiting++;
+      beat = load_beat(second.prod_b, 0);
+      count_row0_waiting(beat >= second.cmd_cycle);
+      if (last) check_row0_burst_cases(60);
       drain("result burst in the command cycle");
     endtask
 
@@ -2016,7 +2037,7 @@ module thrymr_mxd_tb;
     // the command cycle or a cycle or two later. The COMPUTE is dispatched
     // only after row 0 was requested. With burst set, an older COMPUTE's
     // result burst runs at the command.
-    task automatic bound_command_case(bit a_loading, int beat_delay, bit burst, inout int row0_waiting);
+    task automatic bound_command_case(bit a_loading, int beat_delay, bit burst, bit last);
       Instr load;
       Instr compute;
       l2.in_order = 1;
@@ -2033,8 +2054,9 @@ module thrymr_mxd_tb;
       release_on_offer = compute;
       release_offer_delay = beat_delay;
       wait_for(compute);
-      if (load.beat_cycle[0] == compute.cmd_cycle + beat_delay) row0_waiting++;
-      else note($sformatf("row 0 beat at %0d, command at %0d", load.beat_cycle[0], compute.cmd_cycle));
+      count_row0_waiting(load.beat_cycle[0] == compute.cmd_cycle + beat_delay);
+      if (last) check_row0_command_cases(12);
+      if (load.beat_cycle[0] != compute.cmd_cycle + beat_delay) note($sformatf("row 0 beat at %0d, command at %0d", load.beat_cycle[0], compute.cmd_cycle));
       drain("row 0 beat in the command cycle");
     endtask
 
@@ -2144,21 +2166,20 @@ module thrymr_mxd_tb;
     endtask
 
     task automatic forward_bound_cases();
-      int row0_waiting = 0;
       int ahead_leads [3] = '{1, 2, 6};
       note("forward bound: result burst into bank 0 in the command cycle");
+      row0_waiting = 0;
       for (int left = 9; left <= 13; left++)
-        for (int latency = 0; latency <= 2; latency++) bound_burst_case(left, latency, row0_waiting);
-      note($sformatf("forward bound: %0d of 15 cases with a waiting row 0", row0_waiting));
-      if (row0_waiting == 0) fail("forward bound: no case made a waiting row 0 behind a result burst");
+        for (int latency = 0; latency <= 2; latency++)
+          for (int l2_latency = 1; l2_latency <= 4; l2_latency++)
+            bound_burst_case(left, latency, l2_latency, left == 13 && latency == 2 && l2_latency == 4);
 
       note("forward bound: row 0 beat in the command cycle, partner in its bank");
       row0_waiting = 0;
       for (int burst = 0; burst < 2; burst++)
         for (int a_loading = 0; a_loading < 2; a_loading++)
-          for (int delay = 0; delay <= 2; delay++) bound_command_case(a_loading, delay, burst, row0_waiting);
-      if (row0_waiting != 12)
-        fail($sformatf("forward bound: row 0 beat at the planned cycle in %0d of 12 cases", row0_waiting));
+          for (int delay = 0; delay <= 2; delay++)
+            bound_command_case(a_loading, delay, burst, burst == 1 && a_loading == 1 && delay == 2);
 
       note("forward bound: B row answered ahead of the operand's next row");
       for (int flood = 0; flood < 2; flood++)

@@ -662,8 +662,9 @@ Ordering check against core stores
 Every request of an engine LOAD or STORE to line X is held while a core store
 to line X with a sequence number older than the instruction's is pending in
 the window (allocated, and its done notice not yet presented). A done notice
-presented in cycle t can release a held request from cycle t+1, and with a
-request credit free the held request is sent no later than cycle t+8.
+presented in cycle t can release a held request from cycle t+1. With a
+request credit free, and no bank conflict on a STORE's row, the held request
+is sent no later than cycle t+8.
 
 You can check this at every cycle with ``l2_req_valid``. For a request to line
 X from the instruction with sequence number s, every allocate notice with a

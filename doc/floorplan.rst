@@ -366,7 +366,8 @@ A net that this leaves over the target is repeated on the routed layout.
 The final stage extracts the routed wires, and each pin of a clock net of
 fewer than four loads that reads over 80 ps at SS (90 ps less the 8% that
 the B0 ECO keeps for the extractions' difference) gets a repeater of its
-driver's size halfway from the driver. Only the repeaters are legalized, and
+driver's size halfway from the driver, or the tree's root buffer where the
+driver is a clock gate. Only the repeaters are legalized, and
 only the touched nets are routed again (``flow/clock_repeaters.tcl``). On the
 release run of commit 68dd962 the early feed of the SRAM clock buffer
 ``clkbuf_macro_11`` ran 160 um from a BUFx24 and its input read 109.5 ps at

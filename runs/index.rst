@@ -246,3 +246,14 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 0 router violations
      - not run
      - 16,666 + 25,366
+   * - `Layout of the mended RTL <port_faults.rst>`_
+     - 5715997
+     - routed; sign-off's placement, parasitics, slack and electrical
+       checks alone pass, own target checks pass; goals miss placed cells
+       and cell area
+     - +22.3 (SS)
+     - 0
+     - +7.9 (FF)
+     - 0 router violations
+     - not run
+     - 16,994 + 25,366

@@ -97,6 +97,12 @@ out larger than the one before the mends:
    * - Setup and hold on the flow's extraction
      - +42.7 ps, +8.8 ps
      - +12.5 ps, +9.3 ps
+   * - Setup at SS and hold at FF, sign-off's slack check
+     - +60.2 ps, +9.4 ps
+     - +22.3 ps, +7.9 ps
+   * - Worst clock pin at SS, own check on sign-off's parasitics
+     - 109.5 ps (before the clock repeaters)
+     - 81.9 ps, no repeater needed
 
 The growth is in hold repair. The tree stage took 2,581 hold buffers. On the
 global routes, setup repair resized 5,829 cells to take the worst path from
@@ -105,6 +111,12 @@ follows, at its 5 ps margin, found five endpoints under zero but took 2,741
 hold buffers to bring every endpoint to the margin. The placed-cell and
 cell-area goals of release 1.1 are therefore missed, and both are listed in
 ``signoff/pending``. No change of the flow was tried against it.
+
+Sign-off's placement, parasitics, slack and electrical checks passed on the
+trial layout (``signoff run --only``, 1,956 s), and the own target checks
+passed on sign-off's parasitics. The B0 ECO on it added 140 cells and resized
+186 (0.306%), left no slew net over its target and ended at +12.5 ps setup
+and +4.3 ps hold with B0's 10 ps of uncertainty on its own extraction.
 
 What is open
 ------------

@@ -15,10 +15,10 @@ import cell_models  # noqa: E402
 
 # The planted fault leaves the array command valid without a reset value
 FAULT_FILE = "mxd_array_seq.sv"
-FAULT_FROM = ("      active        <= 1'b0;\n"
+FAULT_FROM = ("      command_wait  <= 1'b0;\n"
               "      arr_cmd_valid <= 1'b0;\n"
               "    end else begin\n")
-FAULT_TO = ("      active        <= 1'b0;\n"
+FAULT_TO = ("      command_wait  <= 1'b0;\n"
             "    end else begin\n")
 
 

@@ -65,14 +65,13 @@ to the chip, and the die-area goal of the limits holds it. The
 specification's 46% sized it, and was set low because the block is
 wire-bound: the rows and the bank channels need the tracks, and the spine
 overflowed when it was shorter. Area recovered in a later release therefore
-lowers the placed utilization under 46% and does not shrink the outline,
-and the floorplan check bounds utilization from above (``UTILIZATION_MAX``,
-47%, the target and the one point of tolerance that the check held before)
-rather than around the target. The 1.1 design places at 45.58% (16,318 um2
-of cells and taps and 25,366 um2 of macros in a 91,453 um2 core, check
-floorplan of the release run of commit 68dd962), against 45.83% in 1.0.
-At 46% that placed area would give a die of 216.27 x 432.54 um, which is
-the candidate outline of a later derivative, not of this block.
+lowers the placed utilization and does not shrink the outline, and the
+floorplan check bounds utilization from above (``UTILIZATION_MAX``, 47%,
+the target and the one point of tolerance that the check held before)
+rather than around the target. The 1.1 design places at 45.74% (16,464 um2
+of cells and taps and 25,366 um2 of macros in a 91,453 um2 core) and routes
+at 46.63% (check floorplan and sign-off of the release run of commit
+e446190), against 45.83% placed in 1.0.
 
 Macro field
 -----------
@@ -362,18 +361,18 @@ their groups' middles moved the long wire to their common input. A net with
 fewer than four loads is left alone for the same reason. An SRAM pin's own
 buffer at BUFx24 is moved halfway to its pin instead.
 
-A net that this leaves over the target is repeated on the routed layout.
-The final stage extracts the routed wires, and each pin of a clock net of
-fewer than four loads that reads over 80 ps at SS (90 ps less the 8% that
-the B0 ECO keeps for the extractions' difference) gets a repeater of its
-driver's size halfway from the driver, or the tree's root buffer where the
-driver is a clock gate. Only the repeaters are legalized, and
-only the touched nets are routed again (``flow/clock_repeaters.tcl``). On the
-release run of commit 68dd962 the early feed of the SRAM clock buffer
-``clkbuf_macro_11`` ran 160 um from a BUFx24 and its input read 109.5 ps at
-SS on sign-off's parasitics. With the repeater, on the same routed layout,
-the worst clock pin read 79.0 ps on the flow's extraction and 84.3 ps on
-sign-off's (``runs/area_recovery.rst``, section Clock repeater).
+A net that this leaves over the target is repeated on the routed layout. The
+final stage extracts the routed wires, and each pin of a clock net of fewer
+than four loads that reads over 80 ps at SS (90 ps less the 8% that the B0
+ECO keeps for the extractions' difference) gets a repeater of its driver's
+size halfway from the driver, or the tree's root buffer where the driver is
+a clock gate. Only the repeaters are legalized, and only the touched nets
+are routed again (``flow/clock_repeaters.tcl``). On the release run of
+commit e446190 no such pin read over 80 ps and the step added no repeater;
+the worst clock pin read 81.9 ps at SS and 75.7 ps at FF on sign-off's
+parasitics (own checks). The step was made for a feed of 160 um from a
+BUFx24 to an SRAM clock buffer, which read 109.5 ps at SS on an earlier
+layout (``runs/area_recovery.rst``, section Clock repeater).
 
 The flow's final extraction gives the cut layers the kit's via resistance,
 which the technology LEF leaves out. It then reads clock slew within 2 to 7%

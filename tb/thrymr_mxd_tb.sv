@@ -2165,6 +2165,69 @@ module thrymr_mxd_tb;
       drain("rows in their banks ahead of the next row");
     endtask
 
+    // Load tile 7 for B of a COMPUTE with A in its bank, every answer held.
+    // The COMPUTE is issued before any B row arrives, and B row 0 stays held,
+    // so B's next row is row 0 while later rows are answered one at a time.
+    task automatic start_b_ahead(output Instr load_b, output Instr compute);
+      l2.in_order = 0;
+      l2.latency_min = 1;
+      l2.latency_max = 1;
+      l2.hold_from[7] = 0;
+      array.ready_pct = 100;
+      load_b = push_load(7, fresh_region(), 1);
+      compute = push_compute(3, 6, 7);
+      wait_taken(compute);
+      while (load_b.n_requested < 4) @(posedge clk);
+      tick(20);
+      l2.hold_row[7] = 0;
+    endtask
+
+    task automatic answer_b_row(Instr load_b, int row);
+      int start = cycle;
+      l2.hold_from[7] = row + 1;
+      while (!load_b.have[row]) begin
+        @(posedge clk);
+        if (cycle - start > 200) fail($sformatf("B row %0d not answered", row));
+      end
+      tick(2);
+    endtask
+
+    function automatic void release_b_rows();
+      l2.hold_row[7] = -1;
+      l2.hold_from[7] = 64;
+    endfunction
+
+    // Rows one and two beyond B's next row are taken from the forward path,
+    // and a row three beyond it is read from its bank after its write
+    // (Thrymr-MXD design, Forwarding and the partner store).
+    task automatic forward_count_ahead_case();
+      int        taken [4] = '{0, 1, 1, 0};
+      bit [31:0] count_before;
+      bit [31:0] count_after;
+      Instr      load_b;
+      Instr      compute;
+      note("B rows answered one to three ahead of B's next row, FORWARD_COUNT");
+      start_b_ahead(load_b, compute);
+      expect_settled(REG_FORWARD_COUNT, 0, 0, "settle");
+      ahb_read(REG_FORWARD_COUNT, count_before);
+
+      // answer B rows 1 to 3 with row 0 held
+      for (int row = 1; row <= 3; row++) begin
+        answer_b_row(load_b, row);
+        expect_settled(REG_FORWARD_COUNT, 0, 0, "settle");
+        ahb_read(REG_FORWARD_COUNT, count_after);
+        note($sformatf("B row %0d answered at %0d, FORWARD_COUNT %0d", row, load_b.beat_cycle[row], count_after));
+        if (count_after - count_before != 32'(taken[row]))
+          fail($sformatf("FORWARD_COUNT rose by %0d for B row %0d answered %0d ahead of B's next row, expected %0d",
+                         count_after - count_before, row, row, taken[row]));
+        count_before = count_after;
+      end
+
+      release_b_rows();
+      wait_for(compute);
+      drain("B rows ahead of the next row");
+    endtask
+
     task automatic forward_bound_cases();
       int ahead_leads [3] = '{1, 2, 6};
       note("forward bound: result burst into bank 0 in the command cycle");
@@ -2233,6 +2296,8 @@ module thrymr_mxd_tb;
       expect_reg(REG_CTRL, 32'h3, '1, "CTRL after toggling");
       ahb_read(REG_FORWARD_COUNT, count_off);
       note($sformatf("FORWARD_COUNT %0d", count_off));
+
+      forward_count_ahead_case();
       finish_checks(2'b11);
     endtask
 

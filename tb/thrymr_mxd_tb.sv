@@ -3517,6 +3517,34 @@ module thrymr_mxd_tb;
       wait_for(load);
       load_all_tiles();
       random_traffic(500);
+      release_core_stores();
+      drain("random traffic");
+      wait_core_stores();
+
+      // Leave B row 1 captured ahead of B's next row, which stays held, so
+      // the reset meets the sequencer's skip of that row still pending.
+      note("engine reset while a B row captured ahead of its next row is held");
+      begin
+        Instr load_b;
+        Instr compute;
+        int   start;
+        start_b_ahead(load_b, compute);
+        answer_b_row(load_b, 1);
+        engine_reset(4);
+        release_b_rows();
+
+        // reload the tiles, undefined after the reset
+        load_all_tiles();
+        compute = push_compute(3, 6, 7);
+        start = cycle;
+        while (!compute.finished) begin
+          @(posedge clk);
+          if (cycle - start > 2000)
+            fail($sformatf("%s after the engine reset sent %0d of 64 operand pairs in 2000 cycles", compute.name(),
+                           compute.n_pairs));
+        end
+        drain("COMPUTE after the reset");
+      end
       finish_checks(2'b11);
     endtask
 

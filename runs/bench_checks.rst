@@ -149,6 +149,101 @@ the sign-off reads a file of that name as a second list of open items beside
 ``signoff/pending`` and stops with ``SIGNOFF ERROR: there are two lists of
 open items``.
 
+Survivors 19 and 90 in the array sequencer
+------------------------------------------
+
+The sign-off mutation check on the present RTL left two more survivors. Both
+are in the array sequencer's early capture of load rows that arrive one or two
+rows ahead of their operand's next row.
+
+::
+
+   survivor 19 (all): rtl/mxd_array_seq.sv:402: '~b_ahead[1]' stuck at 0 in '(fwd_back_one == next_b) & ~b_ahead[1]', in the logic of u_array_seq.b_one_ahead
+   survivor 90 (control): rtl/mxd_array_seq.sv:700: '~running | cmp_reads_done' stuck at 0 as the condition of 'if (~running | cmp_reads_done) begin', in the logic of u_array_seq.b_skip
+
+Survivor 19 never captures a B row that arrives one row ahead of B's next
+row. That row is read from its bank after its write instead, so FORWARD_COUNT
+does not count it. The design document (Thrymr-MXD design, Forwarding and the
+partner store) states that a load row one or two rows beyond its operand's next
+row is captured, and that a row three or more rows ahead is read from its bank.
+The forward run has a new section, "B rows answered one to three ahead of B's
+next row, FORWARD_COUNT". A COMPUTE reads A from its bank and B from a LOAD
+whose row 0 the L2 model holds back. B rows 1, 2 and 3 are then answered one at
+a time, and FORWARD_COUNT is read after each. It must rise by 1, 1 and 0. On
+the RTL it went from 4564 to 4565, 4566 and 4566. The mutant gives 0 for row 1.
+
+Survivor 90 never clears the skip and held flags, neither when the engine
+stops running (an engine reset, for example) nor when a COMPUTE's reads are
+done. A flag set at that moment is carried into the next COMPUTE, whose pointer
+then steps over a row that it never read. The engine_reset run has a new
+section, "engine reset while a B row captured ahead of its next row is held".
+It sets up the same COMPUTE, answers B row 1 with row 0 still held, so that
+row 1 waits in the partner store to be stepped over, and resets the engine.
+It then reloads every tile and runs a COMPUTE on tiles 6 and 7, which must send
+all 64 operand pairs within 2000 cycles. The pair checker compares every
+operand row as usual. Under the mutant the COMPUTE sends pair 0 and stops,
+because B row 1 is skipped and never obtained.
+
+The mutation check simulates in two states, where these flags start at 0. The
+simulator in ``tools/`` has four states. There the mutant's flags take X at the
+first clock edge, before the reset has settled the signals they follow, and
+nothing clears them again. The exact mutant therefore fails much earlier, and
+not in the new section. The engine_reset run stops at cycle 5777 with
+``arr_op_valid did not rise before the planned engine reset``, and the forward
+run stops with ``BARRIER#13(seq ffa8) not finished after 20000 cycles``. To run
+the new section on this mutant in the four-state simulator,
+``bench_mutant90_start.patch`` is applied on top of it. It clears a flag only
+while the flag is unknown, which is how a two-state start leaves it, and keeps
+the mutant otherwise. With it the mutant passes every earlier section of the
+engine_reset run and fails in the new one.
+
+The exact mutants were also run in Verilator, with the bench built by
+``verilator --binary --timing`` on a copy of ``rtl/`` and ``tb/`` (this is not
+the sign-off's own build). Survivor 19 failed the forward run with ``FORWARD_COUNT
+rose by 0 for B row 1 answered 1 ahead of B's next row, expected 1``. Survivor
+90 failed the engine_reset run in the new section with ``COMPUTE#509(seq 017c)
+after the engine reset sent 1 of 64 operand pairs in 2000 cycles``. Survivor 19
+passed the engine_reset run and survivor 90 passed the forward run there, as
+they did in the mutation check. The unchanged RTL passed both runs in
+Verilator.
+
+The new cases were run with ``scripts/bench_bad.py --only`` and then with the
+whole ``make bench-bad``, both with 4 simulator threads. The second ended:
+
+::
+
+   bench-bad: [13/15] mutant19: caught (0.4 s): BENCH FAIL forward: FORWARD_COUNT rose by 0 for B row 1 answered 1 ahead of B's next row, expected 1
+   bench-bad: [14/15] mutant90: caught (0.2 s): BENCH FAIL engine_reset: arr_op_valid did not rise before the planned engine reset
+   bench-bad: [15/15] mutant90_two_state: caught (0.3 s): BENCH FAIL engine_reset: COMPUTE#528(seq 019c) after the engine reset sent 1 of 64 operand pairs in 2000 cycles
+   bench-bad: PASS 15 of 15 bad cases caught in 5 s
+
+All 12 runs of the bench then passed on the RTL, one at a time with 4
+threads, and ``make bench-survivors`` ended ``PASS 4 of 4 survivors cases
+survived as expected in 17 s``. The two changed runs compare as follows in
+the four-state simulator (seed 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Run
+     - Cycles before
+     - Cycles after
+     - Waiting pairs before
+     - Waiting pairs after
+   * - forward
+     - 44,012
+     - 44,557
+     - 234
+     - 236
+   * - engine_reset
+     - 28,203
+     - 29,014
+     - 46
+     - 46
+
+The worst beat to pair stayed at 3 cycles in both runs.
+
 Cases
 -----
 
@@ -246,6 +341,25 @@ Cases
      - ``make bench-survivors``
      - Equivalent under legal stimulus (argued above). 12 of 12 runs pass,
        and the case was never reached (0 aged-load losses).
+   * - Survivor 19 (forward, new section)
+     - ``bench_mutant19.patch``, no capture of a B row one ahead of B's next
+       row
+     - ``make bench-bad``
+     - Fails in "B rows answered one to three ahead of B's next row,
+       FORWARD_COUNT" with ``FORWARD_COUNT rose by 0 for B row 1 answered 1
+       ahead of B's next row, expected 1`` and passes on the RTL
+   * - Survivor 90, four states (engine_reset)
+     - ``bench_mutant90.patch``, skip and held flags never cleared
+     - ``make bench-bad``
+     - Fails before the new section with ``arr_op_valid did not rise before
+       the planned engine reset``, because the flags stay X from the first
+       clock edge
+   * - Survivor 90, two-state start (engine_reset, new section)
+     - ``bench_mutant90.patch`` and ``bench_mutant90_start.patch``
+     - ``make bench-bad``
+     - Fails in "engine reset while a B row captured ahead of its next row
+       is held" with ``COMPUTE#528(seq 019c) after the engine reset sent 1
+       of 64 operand pairs in 2000 cycles`` and passes on the RTL
    * - CTRL writes near an engine reset (engine_reset)
      - None, 53 sweep points on the RTL
      - The simulator script in ``tools/`` and the sign-off bench check
@@ -292,3 +406,15 @@ Not run
 * The bad inputs run in the simulator script in ``tools/``. It gives the same
   seed different traffic from Verilator (other sequence numbers, for
   example), so a message can differ in its numbers between the two.
+* The sign-off mutation check was not run again, so it is not shown here
+  that it now kills survivors 19 and 90. The Verilator runs above used their
+  own build of the bench.
+* Survivor 19 meets the forward bound. Before the new section was added,
+  the forward run passed on it with a worst of 3 cycles over 247 waiting
+  pairs, and the engine_reset run still passes on it. The late pair
+  that the early capture exists to avoid, a bank read held back by a result
+  burst, has no case that fails on the mutant. The new check rests on
+  FORWARD_COUNT alone, and it covers B's side only.
+* The new engine_reset section reaches survivor 90 through an engine reset
+  only. No case sets a flag in the cycle in which a COMPUTE's
+  reads are done, and whether one can be set then was not checked.

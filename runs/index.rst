@@ -257,3 +257,14 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 0 router violations
      - not run
      - 16,994 + 25,366
+   * - `Release run of the mended RTL <port_faults.rst>`_
+     - e446190
+     - routed, GDS, A0 SIGNOFF FAIL on four goals alone (total and
+       standard-cell power, placed cells, cell area), own checks pass;
+       B0 SIGNOFF PASS (ECO 0.318%)
+     - +22.3 (SS)
+     - 0
+     - +7.9 (FF)
+     - 0 router violations
+     - 0 beyond stock classes
+     - 16,994 + 25,366

@@ -118,6 +118,127 @@ passed on sign-off's parasitics. The B0 ECO on it added 140 cells and resized
 186 (0.306%), left no slew net over its target and ended at +12.5 ps setup
 and +4.3 ps hold with B0's 10 ps of uncertainty on its own extraction.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+e446190 on the 15-core host. The layout came out as the trial's
+(``final.def`` sha256 70c369f8aab5...), in 603 s. Its summary:
+
+::
+
+   signoff: layout PASS in 603 s
+   signoff: sign-off FAIL in 8082 s
+   signoff: xcheck PASS in 1 s
+   signoff: scan-shift PASS in 4 s
+   signoff: check-floorplan PASS in 3 s
+   signoff: own-checks PASS in 65 s
+   signoff: b0-layout PASS in 190 s
+   signoff: b0-sign-off PASS in 7174 s
+   signoff: b0-equiv PASS in 14 s
+   signoff: b0-scan-shift PASS in 5 s
+   signoff: b0-own-checks PASS in 105 s
+
+A0's sign-off ended:
+
+::
+
+   FAIL  goals        4 of 8 items passed, 0 s
+           fail power_mw: 196.06 (at most 195.6)
+           fail std_cell_power_mw: 40.323 (at most 37.9) [open: ...]
+           fail placed_cells: 1.0638e+05 (at most 1.0435e+05) [open: ...]
+           fail cell_area_um2: 16994 (at most 16700) [open: ...]
+   SIGNOFF FAIL thrymr_mxd (not signed off): 26 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every other A0 check passed: DRC, LVS, the bench (16 of 16), gate-level
+simulation, equivalence, crossings, mutants, slack (42 of 42), electrical
+(13 of 13), clocks, IR drop, power, routing and the constraint checks.
+Sign-off read setup +22.3 ps at SS (``u_order_window.entry_older[5]``),
++699.2 ps in shift, hold +7.9 ps at FF (``scan_in[15]`` to
+``u_ahb_regs.u_snapshot_handshake.receive_data[37]``), port skew 24.6 ps,
+worst data pin ``rebuffer34224/A`` at 102.2 ps at SS (of 120), IR drop
+2.01%, 106,376 placed cells, 16,993.8 um2 of cells, 46.63% utilization and
+196.06 mW, 155.74 mW of it in the SRAMs (an estimate on their typical-only
+views). Every bench run's worst beat to pair was 3 cycles. The record check
+compared nothing, since ``--record`` wrote the figures to
+``runs/signoff.csv``. The longest tool runs were the constraint audits,
+1,783 s for func and 1,530 s for shift (from the times of their command
+files and logs).
+
+Of the goals of release 1.1, the placed-cell and cell-area goals were
+listed in ``signoff/pending``; the total-power goal, missed by 0.46 mW, was
+not, so the run ended SIGNOFF FAIL rather than OPEN. It is listed now with
+its cause. The own checks passed on sign-off's parasitics: clock pins at
+most 81.9 ps at SS and 75.7 ps at FF, SRAM clock pins within 22.9 ps of
+the register mean, clock skew 62.8 ps at SS with the registers within 34.2
+ps of the mean, hold buffers 2.11% of cell area, SLVT 4 cells.
+
+Standard-cell power by cause (``make power-by-cause`` on this run's
+sign-off, beside the release run of 68dd962 before the mends):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Before the mends (mW)
+     - Mended RTL (mW)
+   * - netlist cells (flops, logic, clock gates)
+     - 16.195
+     - 15.819
+   * - repair buffers on the 512-bit rows
+     - 13.444
+     - 14.721
+   * - clock tree buffers
+     - 6.853
+     - 6.958
+   * - repair buffers on the bank selects and row enables
+     - 1.206
+     - 1.382
+   * - port buffers
+     - 0.742
+     - 0.753
+   * - hold buffers
+     - 0.257
+     - 0.362
+   * - other repair buffers (scan included)
+     - 0.306
+     - 0.282
+   * - new cells of no other cause
+     - 0.025
+     - 0.045
+   * - standard cells
+     - 39.028
+     - 40.323
+
+The 1.295 mW of growth is almost all in the repair buffers on the 512-bit
+rows, whose count grew by 878 to 21,455 (``make cell-growth`` on this run's
+layout); the listed hold buffers grew by 1,348 but spend 0.105 mW more. Why
+the row repair grew with the mends was not traced.
+
+.. image:: layout_routed.png
+   :width: 240
+
+The picture shows this run's routed A0 layout (``flow/picture_routed.tcl``
+on its ``8_route.def``), with the signal wiring and without the supply
+grid.
+
+B0 on this A0 layout (``make b0``, 190 s) took three rounds and added 140
+cells and resized 186, with no hold cell, setup +12.5 ps and hold +4.3 ps
+on its own extraction. B0's sign-off ended ``SIGNOFF PASS thrymr_mxd_b0:
+28 passed``: setup +22.3 ps at SS, hold +2.9 ps at FF with 10 ps of
+uncertainty (inside the ECO's 2 ps guard of its own +4.3 ps), worst data
+pin 82.5 ps of 90 (``rebuffer50158/A``), 106,516 placed cells and 140
+added, 186 resized and 13 moved by legalization (0.318%, at most 3%).
+B0 was proved equivalent to the RTL, its chains shifted and its own checks
+passed. The whole run took 16,246 s.
+
+The mutant check passed at both levels (93.3% of all mutants, 90.0% of
+control mutants) with four survivors. Two are the bank arbiter's, argued
+equivalent in ``runs/bench_checks.rst``. Two (19 and 90) sit in the early
+capture of ``mxd_array_seq``; the bench sections that catch them were
+added after this run and are shown failing on each mutant there, but the
+sign-off's mutant check has not been run on them.
+
 What is open
 ------------
 

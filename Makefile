@@ -138,7 +138,7 @@ SCRIPT_7_cts   := flow/cts.tcl
 SCRIPT_8_route := flow/route.tcl
 SCRIPT_9_final := flow/finish.tcl
 
-.PHONY: cts route final gds views clock-report own-checks own-checks-bad signoff
+.PHONY: cts route final gds views clock-report clock-levels own-checks own-checks-bad signoff
 
 cts: $(FLOW_BUILD)/7_cts.odb
 route: $(FLOW_BUILD)/8_route.odb
@@ -146,6 +146,7 @@ final: $(FLOW_BUILD)/final.def
 gds: $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/views/$(DESIGN)_slow.lib $(FLOW_BUILD)/views/$(DESIGN)_fast.lib
 clock-report: $(FLOW_BUILD)/clock_report.txt
+clock-levels: $(FLOW_BUILD)/clock_levels.txt
 
 $(FLOW_BUILD)/7_cts.hash: $(FLOW_BUILD)/5_3_place.odb
 $(FLOW_BUILD)/8_route.hash: $(FLOW_BUILD)/7_cts.odb
@@ -204,6 +205,15 @@ $(FLOW_BUILD)/clock_report.txt: scripts/clock_report.tcl $(FINISH_COMMON) $(SDC_
 	  $(PNR) -exit -threads $(LAYOUT_THREADS) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/clock_report.log; rm -f $@; exit 1; }
 	@test -s $@
+
+# Buffers, clock gates and clock pins at each level of the clk tree, and
+# the mean clock arrival of the row registers at both corners
+$(FLOW_BUILD)/clock_levels.txt: scripts/clock_levels.tcl $(FINISH_COMMON) $(SDC_FILES) $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef
+	@rm -f $@
+	@$(PNR) -exit -threads $(LAYOUT_THREADS) scripts/clock_levels.tcl > $(FLOW_BUILD)/clock_levels.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/clock_levels.log; rm -f $@; exit 1; }
+	@test -s $@
+	@cat $@
 
 # Repeater cell and pitch of the planned row and select trees, from the
 # slow-corner Liberty and the platform's layer resistance and capacitance
@@ -352,11 +362,12 @@ power-by-cause:
 CELL_GROWTH_DIR ?= build/cell_growth
 
 cell-growth:
-	@for file in $(FLOW_BUILD)/final.def $(FLOW_BUILD)/8_route.hold_cells $(NETLIST); do \
+	@for file in $(FLOW_BUILD)/final.def $(FLOW_BUILD)/7_cts.hold_cells $(FLOW_BUILD)/8_route.hold_cells $(NETLIST); do \
 	  test -s $$file || { echo "cell-growth: $$file is missing; build the layout first"; exit 1; }; done
 	@mkdir -p $(CELL_GROWTH_DIR)
 	@python3 scripts/cell_growth.py --def $(FLOW_BUILD)/final.def --netlist $(NETLIST) \
-	  --hold-cells $(FLOW_BUILD)/8_route.hold_cells --repeater-pitch 50 --repeater-pitch 100 \
+	  --hold-cells $(FLOW_BUILD)/8_route.hold_cells --tree-hold-cells $(FLOW_BUILD)/7_cts.hold_cells \
+	  --hold-ends 8 --row-buses 12 --repeater-pitch 50 --repeater-pitch 100 \
 	  --csv $(CELL_GROWTH_DIR)/cell_growth.csv > $(CELL_GROWTH_DIR)/cell_growth.txt 2>&1; status=$$?; \
 	 cat $(CELL_GROWTH_DIR)/cell_growth.txt; exit $$status
 

@@ -29,10 +29,12 @@ ROW_REGISTERS = re.compile(r"(row_data|rsp_data|store_data|result_data|opa_data|
                            r"|ch[12]_[abs])\[\d+\]")
 SELECT_REGISTERS = re.compile(r"^u_bank_arbiter\.bank_|^u_crossbar\.ch[12]_[abs]_(read|valid)\$")
 ROW_PORTS = re.compile(r"^(l2_req_data|l2_rsp_data|arr_opa_data|arr_opb_data|arr_res_data)\[")
+ROW_OUTPUT_PORTS = re.compile(r"^(l2_req_data|arr_opa_data|arr_opb_data)\[")
 BANK_ROW_PINS = re.compile(r"^(wd_in|rd_out)\[")
 BANK_SELECT_PINS = re.compile(r"^(ce_in|we_in|addr_in)(\[|$)")
 SCAN_PORTS = re.compile(r"^(scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
 SCAN_PINS = {"SE", "SI"}
+BIT_INDEX = re.compile(r"\\?\[\d+\\?\]")
 
 BUFFER_LIKE = re.compile(r"^(BUF|INV|CKINV|HB)")
 REGISTER_LIKE = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
@@ -347,6 +349,12 @@ def main():
     parser.add_argument("--repeater-pitch", type=float, action="append", default=[],
                         help="estimate fixed repeaters at this pitch (um) on the row nets; may be repeated")
     parser.add_argument("--allow-other", action="store_true", help="print the table even with unclassified cells")
+    parser.add_argument("--tree-hold-cells", help="hold buffers listed by the clock-tree stage alone, to split the list by stage")
+    parser.add_argument("--hold-ends", type=int, default=0, metavar="N",
+                        help="print the N register buses, SRAM pins and ports that the most listed hold buffers end at")
+    parser.add_argument("--row-buses", type=int, default=0, metavar="N",
+                        help="print the N sets of buses at the ends of the row nets that carry the most repair buffers, "
+                             "and the drivers of the banks' write-data nets")
     args = parser.parse_args()
     start = time.time()
 
@@ -494,8 +502,10 @@ def main():
     # Follow each listed hold buffer to the pins it delays
     say("following the hold buffers to their loads")
     ends = Counter()
+    end_buses = {}
     for name in sorted(hold_listed - hold_missing):
         reached, queue, seen = set(), [name], {name}
+        buses = set()
         while queue:
             inst = queue.pop()
             for net in groups.nets_of[inst]:
@@ -507,18 +517,24 @@ def main():
                     master = masters.get(load)
                     if load == "PIN":
                         reached.add("output ports")
+                        buses.add("port " + BIT_INDEX.sub("", pin))
                     elif load in inserted:
                         seen.add(load)
                         queue.append(load)
                     elif master in macro_masters:
                         reached.add("SRAM inputs")
+                        buses.add("SRAM " + BIT_INDEX.sub("", pin))
                     elif pin in SCAN_PINS:
                         reached.add("scan inputs")
+                        buses.add("scan input of " + BIT_INDEX.sub("", load.split("$")[0]))
                     elif REGISTER_LIKE.match(master):
                         reached.add("register inputs")
+                        buses.add(BIT_INDEX.sub("", load.split("$")[0]))
                     else:
                         reached.add("logic")
+                        buses.add("logic")
         ends[" and ".join(sorted(reached)) or "nothing"] += 1
+        end_buses[name] = buses
 
     # Scan links: the hold buffers in front of each SI pin, by whether the
     # flop before it on the chain hangs on the same clock leaf net
@@ -629,6 +645,92 @@ def main():
                 repeaters += math.ceil(span / pitch) - 1
         say(f"row nets longer than {pitch:g} um: {nets_over}, carrying {repaired} repair buffers "
             f"({repaired_area:.1f} um2); fixed repeaters every {pitch:g} um would take {repeaters}")
+
+    # Listed hold buffers by the buses they end at, for each stage that listed them
+    if args.hold_ends:
+        stages = [("all stages", hold_listed)]
+        if args.tree_hold_cells:
+            tree = read_hold_cells(args.tree_hold_cells)
+            if not tree <= hold_listed:
+                fail(f"{len(tree - hold_listed)} hold buffers of {args.tree_hold_cells} are not in {args.hold_cells}")
+            stages = [("clock-tree stage", tree), ("routing stage", hold_listed - tree)]
+        for stage, listed in stages:
+            counts = Counter()
+            for name in listed - hold_missing:
+                for bus in end_buses[name]:
+                    counts[bus] += 1
+            print(f"{'listed hold buffers of the ' + stage + ' by the buses they end at':72s} "
+                  f"{len(listed - hold_missing):8d}")
+            for bus, count in counts.most_common(args.hold_ends):
+                print(f"{'  ' + bus:72s} {count:8d}")
+            print()
+
+    # Repair buffers on the row nets by the buses at their ends: each end that
+    # is a register is named by its register with the bit indices left out,
+    # a bank by its pin, a port by its name, and any other cell as logic
+    if args.row_buses:
+        def bus_of(inst, pin):
+            if inst == "PIN":
+                return "port " + BIT_INDEX.sub("", pin)
+            if inst in macros:
+                return "bank " + BIT_INDEX.sub("", pin)
+            if REGISTER_LIKE.match(masters[inst]) and inst in synthesized:
+                return BIT_INDEX.sub("", inst.split("$")[0])
+            return "logic"
+
+        bus_buffers, bus_nets, bus_area = Counter(), Counter(), Counter()
+        for group, count in buffers_on.items():
+            if groups.label.get(group) != ROWS:
+                continue
+            drivers, loads = set(), set()
+            for inst, pin in groups.ends[group]:
+                if pin in SCAN_PINS or pin == "CLK" or inst == "PIN" and SCAN_PORTS.match(pin):
+                    continue
+                driving = inst == "PIN" and not ROW_OUTPUT_PORTS.match(pin) or \
+                    inst != "PIN" and pin in outputs.get(masters[inst], ())
+                (drivers if driving else loads).add(bus_of(inst, pin))
+            bus = f"{' '.join(sorted(drivers)) or 'none'} -> {' '.join(sorted(loads)) or 'none'}"
+            bus_buffers[bus] += count
+            bus_nets[bus] += 1
+            bus_area[bus] += buffer_area_on[group]
+        top = bus_buffers.most_common(args.row_buses)
+        print(f"{'row repair buffers by the buses at their ends':100s} {'nets':>6s} {'buffers':>8s} {'area_um2':>9s}")
+        for bus, count in top:
+            print(f"{'  ' + bus:100s} {bus_nets[bus]:6d} {count:8d} {bus_area[bus]:9.1f}")
+        rest = set(bus_buffers) - {bus for bus, count in top}
+        print(f"{'  ' + str(len(rest)) + ' other end sets':100s} {sum(bus_nets[b] for b in rest):6d} "
+              f"{sum(bus_buffers[b] for b in rest):8d} {sum(bus_area[b] for b in rest):9.1f}")
+        print()
+
+        # The cells that drive the banks' write-data pins, as synthesized and
+        # as routed, with the repair buffers between them and the bank
+        drivers_synth, drivers_routed, buffers_by_driver = Counter(), Counter(), Counter()
+        spans = []
+        for group, ends in groups.ends.items():
+            if not any(inst in macros and BANK_ROW_PINS.match(pin) and pin.startswith("wd_in")
+                       for inst, pin in ends):
+                continue
+            points = [ports[pin] if inst == "PIN" else components[inst][1:] for inst, pin in ends]
+            xs, ys = [x for x, y in points], [y for x, y in points]
+            spans.append(((max(xs) - min(xs)) + (max(ys) - min(ys))) / units)
+            drivers = [inst for inst, pin in ends if inst != "PIN" and pin in outputs.get(masters[inst], ())]
+            if len(drivers) != 1:
+                fail(f"bank write-data net {group} has {len(drivers)} drivers")
+            family_name = VT_SUFFIX.sub("", synthesized.get(drivers[0], "not in the netlist"))
+            drivers_synth[family_name] += 1
+            drivers_routed[VT_SUFFIX.sub("", masters[drivers[0]])] += 1
+            buffers_by_driver[family_name] += buffers_on.get(group, 0)
+        print(f"{'bank write-data nets by synthesized driver':60s} {'nets':>6s} {'repair buffers':>15s}")
+        for master, count in drivers_synth.most_common():
+            print(f"{'  ' + master:60s} {count:6d} {buffers_by_driver[master]:15d}")
+        print(f"{'bank write-data nets by routed driver':60s} {'nets':>6s}")
+        for master, count in drivers_routed.most_common():
+            print(f"{'  ' + master:60s} {count:6d}")
+        if spans:
+            spans.sort()
+            print(f"{'bank write-data nets, half-perimeter of their cells (um)':60s} "
+                  f"median {spans[len(spans) // 2]:.0f}, longest {spans[-1]:.0f}")
+        print()
 
     if args.csv:
         with open(args.csv, "w", newline="") as out:

@@ -172,40 +172,46 @@ whose row 0 the L2 model holds back. B rows 1, 2 and 3 are then answered one at
 a time, and FORWARD_COUNT is read after each. It must rise by 1, 1 and 0. On
 the RTL it went from 4564 to 4565, 4566 and 4566. The mutant gives 0 for row 1.
 
-Survivor 90 never clears the skip and held flags, neither when the engine
-stops running (an engine reset, for example) nor when a COMPUTE's reads are
-done. A flag set at that moment is carried into the next COMPUTE, whose pointer
-then steps over a row that it never read. The engine_reset run has a new
-section, "engine reset while a B row captured ahead of its next row is held".
-It sets up the same COMPUTE, answers B row 1 with row 0 still held, so that
-row 1 waits in the partner store to be stepped over, and resets the engine.
-It then reloads every tile and runs a COMPUTE on tiles 6 and 7, which must send
-all 64 operand pairs within 2000 cycles. The pair checker compares every
-operand row as usual. Under the mutant the COMPUTE sends pair 0 and stops,
-because B row 1 is skipped and never obtained.
+Survivor 90 changes the condition of one flag alone, ``b_skip``, which steps
+B's pointer over a row captured ahead. The flag is no longer cleared while
+the sequencer is not running or in the cycle in which a COMPUTE's reads are
+done; the five other skip and held flags still are. The engine_reset run
+has a new section, "engine reset while a B row captured ahead of its next
+row is held". It sets up the same COMPUTE, answers B row 1 with row 0 still
+held, so that row 1 waits in the partner store to be stepped over, and
+resets the engine. It then reloads every tile and runs a COMPUTE on tiles 6
+and 7, which must send all 64 operand pairs within 2000 cycles. The pair
+checker compares every operand row as usual.
+
+The bad input for this section, ``bench_mutant90.patch``, is broader than
+the mutant: it removes the clear of all six flags, so that a held flag is
+carried into the next COMPUTE, whose pointer then steps over a row that it
+never read. The section catches that input; it does not catch survivor 90,
+which the sign-off's mutant check still lists (section Mutants on the
+extended bench). Survivor 90 is argued equivalent there.
 
 The mutation check simulates in two states, where these flags start at 0. The
-simulator in ``tools/`` has four states. There the mutant's flags take X at the
-first clock edge, before the reset has settled the signals they follow, and
-nothing clears them again. The exact mutant therefore fails much earlier, and
+simulator in ``tools/`` has four states. There the broader input's flags take
+X at the first clock edge, before the reset has settled the signals they
+follow, and nothing clears them again. It therefore fails much earlier, and
 not in the new section. The engine_reset run stops at cycle 5777 with
 ``arr_op_valid did not rise before the planned engine reset``, and the forward
 run stops with ``BARRIER#13(seq ffa8) not finished after 20000 cycles``. To run
-the new section on this mutant in the four-state simulator,
-``bench_mutant90_start.patch`` is applied on top of it. It clears a flag only
+the new section on it in the four-state simulator,
+``bench_mutant90_start.patch`` is applied on top. It clears a flag only
 while the flag is unknown, which is how a two-state start leaves it, and keeps
-the mutant otherwise. With it the mutant passes every earlier section of the
+the input otherwise. With it the input passes every earlier section of the
 engine_reset run and fails in the new one.
 
-The exact mutants were also run in Verilator, with the bench built by
-``verilator --binary --timing`` on a copy of ``rtl/`` and ``tb/`` (this is not
-the sign-off's own build). Survivor 19 failed the forward run with ``FORWARD_COUNT
-rose by 0 for B row 1 answered 1 ahead of B's next row, expected 1``. Survivor
-90 failed the engine_reset run in the new section with ``COMPUTE#509(seq 017c)
-after the engine reset sent 1 of 64 operand pairs in 2000 cycles``. Survivor 19
-passed the engine_reset run and survivor 90 passed the forward run there, as
-they did in the mutation check. The unchanged RTL passed both runs in
-Verilator.
+Survivor 19 and the broader input for 90 were also run in Verilator, with the
+bench built by ``verilator --binary --timing`` on a copy of ``rtl/`` and
+``tb/`` (this is not the sign-off's own build). Survivor 19 failed the
+forward run with ``FORWARD_COUNT rose by 0 for B row 1 answered 1 ahead of
+B's next row, expected 1``. The broader input failed the engine_reset run in
+the new section with ``COMPUTE#509(seq 017c) after the engine reset sent 1
+of 64 operand pairs in 2000 cycles``. Survivor 19 passed the engine_reset
+run and the broader input passed the forward run there. The unchanged RTL
+passed both runs in Verilator.
 
 The new cases were run with ``scripts/bench_bad.py --only`` and then with the
 whole ``make bench-bad``, both with 4 simulator threads. The second ended:
@@ -348,13 +354,15 @@ Cases
      - Fails in "B rows answered one to three ahead of B's next row,
        FORWARD_COUNT" with ``FORWARD_COUNT rose by 0 for B row 1 answered 1
        ahead of B's next row, expected 1`` and passes on the RTL
-   * - Survivor 90, four states (engine_reset)
-     - ``bench_mutant90.patch``, skip and held flags never cleared
+   * - Skip and held flags never cleared, broader than survivor 90, four
+       states (engine_reset)
+     - ``bench_mutant90.patch``, all six skip and held flags never cleared
      - ``make bench-bad``
      - Fails before the new section with ``arr_op_valid did not rise before
        the planned engine reset``, because the flags stay X from the first
        clock edge
-   * - Survivor 90, two-state start (engine_reset, new section)
+   * - Skip and held flags never cleared, two-state start (engine_reset,
+       new section)
      - ``bench_mutant90.patch`` and ``bench_mutant90_start.patch``
      - ``make bench-bad``
      - Fails in "engine reset while a B row captured ahead of its next row
@@ -406,15 +414,67 @@ Not run
 * The bad inputs run in the simulator script in ``tools/``. It gives the same
   seed different traffic from Verilator (other sequence numbers, for
   example), so a message can differ in its numbers between the two.
-* The sign-off mutation check was not run again, so it is not shown here
-  that it now kills survivors 19 and 90. The Verilator runs above used their
-  own build of the bench.
+* The Verilator runs above used their own build of the bench. The
+  sign-off's mutant check on the extended bench is in the next section.
 * Survivor 19 meets the forward bound. Before the new section was added,
   the forward run passed on it with a worst of 3 cycles over 247 waiting
   pairs, and the engine_reset run still passes on it. The late pair
   that the early capture exists to avoid, a bank read held back by a result
   burst, has no case that fails on the mutant. The new check rests on
   FORWARD_COUNT alone, and it covers B's side only.
-* The new engine_reset section reaches survivor 90 through an engine reset
-  only. No case sets a flag in the cycle in which a COMPUTE's
-  reads are done, and whether one can be set then was not checked.
+* The new engine_reset section reaches the skip and held flags through an
+  engine reset only. No case sets a flag in the cycle in which a COMPUTE's
+  reads are done; the argument for survivor 90 below shows that B's flags
+  cannot be set then.
+
+Mutants on the extended bench
+-----------------------------
+
+``signoff run signoff/thrymr_mxd.toml --only bench,mutants -j 4`` ran on a
+clean checkout of commit f48b1a1, which holds both new sections (bench 53
+s, mutants 261 s):
+
+::
+
+   PASS  bench        16 of 16 items passed, 53 s
+   PASS  mutants      2 of 2 items passed, 261 s
+           note: survivor 21 (all): rtl/mxd_bank_arbiter.sv:124: bit 0 of a constant inverted in 'st_lost <= '0;', ...
+           note: survivor 90 (control): rtl/mxd_array_seq.sv:700: '~running | cmp_reads_done' stuck at 0 as the condition of 'if (~running | cmp_reads_done) begin', in the logic of u_array_seq.b_skip
+           note: survivor 93 (control): rtl/mxd_bank_arbiter.sv:121: u_bank_arbiter.ld_aged stuck at 0 as the condition of 'ld_lost <= ld_lost + 3'd1;', ...
+   figures: bench_tile_load_cycles=67 bench_forward_cycles=3 bench_cycles=12934 bench_pairs_per_cycle_x1000=925
+
+The check passed at 96.7% of all mutants and 90.0% of the control mutants.
+The forward run caught survivor 19. Survivors 21 and 93 are survivors 20
+and 92 above, renumbered by the draw. The engine reset is held for at least
+two ``clk`` edges after ``rst_n`` rises (``mxd_reset_sync``); in test mode
+it follows ``rst_n`` directly, and the argument below is for the functional
+mode.
+
+Survivor 90 is equivalent in the block under the design's resets. This is
+argued from the RTL here, not proved. The mutant's ``b_skip`` differs from
+the RTL's only after a cycle in which the clear condition holds and
+``b_advance & b_one`` is 1, where ``b_one`` needs ``b_held_step`` (a row
+held ahead of B's pointer) or a capture that cycle.
+
+* In the cycle in which a COMPUTE's reads are done, pair 63 leaves. Its
+  B row was obtained, or stepped over, at least a cycle before, so B's
+  pointer stands at 64. No row lies beyond it, so no row is held or
+  captured ahead, no read is requested and the pointer does not step:
+  ``b_advance`` and ``b_one`` are 0, and the mutant clears ``b_skip`` as
+  the RTL does. When A and B name one tile, B's flags are never set.
+* Otherwise the condition holds only while the sequencer is not running.
+  A COMPUTE that ends has the cycle of its done reads first, whose clear has
+  reset ``b_held_step``. Without such an end the sequencer stops running
+  only through the engine reset, which clears ``active`` and its registered
+  copy together. In the first cycle not running the unchanged clear resets
+  ``b_held_step``, and no beat is taken, so ``b_one`` is 0 from the next
+  cycle: the mutant's ``b_skip`` can be 1 in the second cycle not running at
+  most, and is 0 from the third. In those cycles the pointers are held at 0
+  by the same condition, and no read is requested, since ``active`` is
+  reset. The sequencer runs again only when the scoreboard offers a
+  COMPUTE, which after the engine reset needs an instruction through
+  dispatch, the command queue and the scoreboard, far more than two cycles
+  after the reset.
+
+No bench section can therefore fail on survivor 90, and none was added for
+it. The broader bad input above stays as the check of the new section.

@@ -212,8 +212,8 @@ sign-off, beside the release run of 68dd962 before the mends):
 
 The 1.295 mW of growth is almost all in the repair buffers on the 512-bit
 rows, whose count grew by 878 to 21,455 (``make cell-growth`` on this run's
-layout); the listed hold buffers grew by 1,348 but spend 0.105 mW more. Why
-the row repair grew with the mends was not traced.
+layout); the listed hold buffers grew by 1,348 but spend 0.105 mW more. The
+section Causes of the growth below traces both.
 
 .. image:: layout_routed.png
    :width: 240
@@ -235,9 +235,95 @@ passed. The whole run took 16,246 s.
 The mutant check passed at both levels (93.3% of all mutants, 90.0% of
 control mutants) with four survivors. Two are the bank arbiter's, argued
 equivalent in ``runs/bench_checks.rst``. Two (19 and 90) sit in the early
-capture of ``mxd_array_seq``; the bench sections that catch them were
-added after this run and are shown failing on each mutant there, but the
-sign-off's mutant check has not been run on them.
+capture of ``mxd_array_seq``. Bench sections were added after this run; the
+sign-off's mutant check on the extended bench catches 19 and leaves 90,
+which is argued equivalent (``runs/bench_checks.rst``, section Mutants on
+the extended bench).
+
+Causes of the growth
+--------------------
+
+The layout of the mended RTL carries 2,040 more placed cells and 328.7 um2
+more cell area than the release run of 68dd962 before the mends. That
+layout was built again from a clean checkout of 68dd962 (``make final``)
+and came out at its recorded 104,336 cells and 16,665.1 um2. ``make
+cell-growth`` (with the bus and stage splits) and ``make clock-levels`` were
+run on both layouts. The mends leave the crossbar as it was and keep the 31
+clock gates (one of them, the forward row's, with a new enable); both causes
+below come from synthesis and from the tree builder answering a slightly
+different netlist.
+
+Bank write data. The crossbar's write multiplexer, unchanged in the RTL, is
+mapped differently. Before the mends 2,015 of the 2,048 nets into the banks'
+write-data pins were driven by an ``AO32x1``, which repair upsized to
+``AO32x2`` on 1,184 of them. After the mends 1,963 are driven by an
+``OAI22x1``, the largest ``OAI22`` in the kit, so repair can only buffer
+the 168 um (median half-perimeter, 167 um before) from the spine to the
+bank pair. The
+placement stage's design repair found 1,796 slew violations against 1,115
+(``5_3_place.log``),
+and the repair buffers on these nets grew from 8,650 to 9,528, of them the
+slew and load buffers from 760 to 1,482. That is the whole growth of the
+row repair (+878). The slowest of these nets, to
+``g_bank[7].u_tile_bank.u_high.u_ram/wd_in[246]``, was also the one
+endpoint that missed setup on the global routes (-11.2 ps).
+
+A trial from commit f48b1a1 with one line added to the synthesis script,
+not committed, loaded each bank write-data net with its wire (29 fF, the
+median half-perimeter at the kit's signal wire capacitance). It kept
+the ``OAI22x1`` drivers, in the SLVT flavour, gave half of them an
+``INVx3`` behind, and cost 2,180 more synthesized cells and 2,674 SLVT
+cells. It was stopped during global placement.
+
+Clock tree. The tree builder, with the same settings, built the clk tree
+two levels deeper:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``make clock-levels``, ``make clock-report``)
+     - Before the mends
+     - Mended RTL
+   * - Levels holding the register clock pins
+     - 9 and 10 (9,771 and 11,461 pins)
+     - 11 and 12 (17,960 and 3,280 pins)
+   * - Levels of the 31 clock gates
+     - 5 (29) and 6 (2)
+     - 6 (10), 7 (17) and 8 (4)
+   * - Mean clock latency at SS, at FF
+     - 390.8 ps, 236.9 ps
+     - 454.8 ps, 278.4 ps
+   * - FF early arrival at ``u_array_seq.res_data`` and at
+       ``u_crossbar.result_data``
+     - 217.2 ps, 210.9 ps
+     - 254.4 ps, 265.7 ps
+   * - FF early arrival at ``u_lsu.rsp_data``
+     - 221.9 ps
+     - 264.3 ps
+
+The clock gates stand within 28 um of their places before the mends, so
+the extra levels sit above them, in the tree builder's own choice of
+levels; why it chose them was not traced. The result row now reaches
+``u_crossbar.result_data`` 11.3 ps after it leaves ``u_array_seq.res_data``
+on the clock, where before it was captured 6.3 ps earlier, and the L2
+response registers are clocked later too. The routing stage's hold repair
+took 2,741 hold buffers against 1,566, and 1,216 more end at three
+register buses: ``u_crossbar.result_data`` (619 against 0),
+``u_lsu.rsp_data`` (578 against 92) and ``u_crossbar.opa_data`` (122
+against 11). The tree stage took 2,485 against 2,268.
+
+The setup repair on the global routes, which resized 5,829 cells for the
+one write-data endpoint, is not the cause of the hold growth. A trial
+reran the routing stage from this run's tree-stage database with that
+repair limited to the cells of failing paths (one option added to
+``flow/route.tcl`` at commit f48b1a1, not committed). It resized 2 cells
+and left setup at +18.9 ps, and the hold repair still took 2,752 hold
+buffers.
+
+No change of synthesis or of the tree was carried into the flow: each
+would need a new layout and both sign-offs, and the standard-cell power
+goal, missed by 1.1 mW before the mends too (39.028 mW), would stay
+missed.
 
 What is open
 ------------

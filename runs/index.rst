@@ -268,3 +268,14 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 0 router violations
      - 0 beyond stock classes
      - 16,994 + 25,366
+   * - `Causes of the growth <port_faults.rst>`_
+     - 68dd962 built again; trials on f48b1a1
+     - routed (68dd962, as its release run); routing stage alone from the
+       release run's tree (setup repair on failing paths only: 2,752 hold
+       buffers); synthesis alone (write-data nets loaded: OAI22 drivers kept)
+     - +18.9 (SS, flow, routing trial)
+     - 0
+     - not timed
+     - not recorded
+     - not run
+     - 16,665 + 25,366 (68dd962)

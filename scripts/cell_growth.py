@@ -486,6 +486,7 @@ def main():
     kinds = defaultdict(Counter)
     buffers_on = Counter()
     buffer_area_on = Counter()
+    kinds_on = defaultdict(Counter)
     for name, kind in repair.items():
         master, x, y = components[name]
         group = groups.group_of(name)
@@ -498,6 +499,7 @@ def main():
         kinds[label][kind] += 1
         buffers_on[group] += 1
         buffer_area_on[group] += area(master)
+        kinds_on[group][kind] += 1
 
     # Follow each listed hold buffer to the pins it delays
     say("following the hold buffers to their loads")
@@ -705,6 +707,7 @@ def main():
         # The cells that drive the banks' write-data pins, as synthesized and
         # as routed, with the repair buffers between them and the bank
         drivers_synth, drivers_routed, buffers_by_driver = Counter(), Counter(), Counter()
+        write_kinds = Counter()
         spans = []
         for group, ends in groups.ends.items():
             if not any(inst in macros and BANK_ROW_PINS.match(pin) and pin.startswith("wd_in")
@@ -720,12 +723,15 @@ def main():
             drivers_synth[family_name] += 1
             drivers_routed[VT_SUFFIX.sub("", masters[drivers[0]])] += 1
             buffers_by_driver[family_name] += buffers_on.get(group, 0)
+            write_kinds.update(kinds_on.get(group, Counter()))
         print(f"{'bank write-data nets by synthesized driver':60s} {'nets':>6s} {'repair buffers':>15s}")
         for master, count in drivers_synth.most_common():
             print(f"{'  ' + master:60s} {count:6d} {buffers_by_driver[master]:15d}")
         print(f"{'bank write-data nets by routed driver':60s} {'nets':>6s}")
         for master, count in drivers_routed.most_common():
             print(f"{'  ' + master:60s} {count:6d}")
+        print(f"{'bank write-data nets, repair buffers by kind':60s} "
+              + ", ".join(f"{kind} {write_kinds[kind]}" for kind in ("setup", "slew and load")))
         if spans:
             spans.sort()
             print(f"{'bank write-data nets, half-perimeter of their cells (um)':60s} "

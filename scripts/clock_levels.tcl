@@ -27,6 +27,7 @@ if {$root eq "NULL"} { error "clock_levels: no net clk" }
 set queue [list [list $root 0]]
 array set count {}
 set deepest 0
+set gates {}
 while {[llength $queue]} {
   lassign [lindex $queue 0] net level
   set queue [lrange $queue 1 end]
@@ -36,6 +37,10 @@ while {[llength $queue]} {
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master] || [string match ICG* $master]} {
       set kind [expr {[string match ICG* $master] ? "gates" : "buffers"}]
+      if {$kind eq "gates"} {
+        set box [$inst getBBox]
+        lappend gates [list [$inst getName] $level [format %.1f [um [$box xMin]]] [format %.1f [um [$box yMin]]]]
+      }
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend queue [list [$out getNet] [expr {$level + 1}]]
@@ -58,6 +63,13 @@ for {set level 0} {$level <= $deepest} {incr level} {
     lappend row [expr {[info exists count($level,$kind)] ? $count($level,$kind) : 0}]
   }
   puts $report [join $row " "]
+}
+
+# Each clock gate with its level and lower left corner in um
+puts $report ""
+puts $report "gate level x_um y_um"
+foreach gate [lsort -index 0 $gates] {
+  puts $report [join $gate " "]
 }
 
 # Mean clock arrival, rising edge, at the slow corner's late and the fast

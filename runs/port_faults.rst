@@ -302,9 +302,9 @@ two levels deeper:
      - 264.3 ps
 
 The clock gates stand within 28 um of their places before the mends (the
-gate list of ``make clock-levels`` on both layouts), so
-the extra levels sit above them, in the tree builder's own choice of
-levels; why it chose them was not traced. The result row now reaches
+gate list of ``make clock-levels`` on both layouts), so the extra levels
+sit above them, in the tree builder's own choice of levels; why it chose
+them was not traced. The result row now reaches
 ``u_crossbar.result_data`` 11.3 ps after it leaves ``u_array_seq.res_data``
 on the clock, where before it was captured 6.3 ps earlier, and the L2
 response registers are clocked later too. The routing stage's hold repair

@@ -56,4 +56,4 @@ BENCH_SIM         ?= $(SIM_RUN)
 BENCH_SIM_MODELS  ?= tests/models/icg_model.v $(sort $(wildcard macros/*.v))
 BENCH_SIM_THREADS ?= 4
 
-bench-bad bench-survivors: export SIM_THREADS = $(BENCH_SIM_THREADS)
+bench-bad bench-survivors bench-misses: export SIM_THREADS = $(BENCH_SIM_THREADS)

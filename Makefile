@@ -433,11 +433,16 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/$(DESIGN)_$(firstword $(subst :, ,$
 # Show that bench checks fail on bad inputs, and rerun the surviving mutants
 BENCH_BAD_DIR ?= build/bench_bad
 
-.PHONY: bench-bad bench-survivors
+.PHONY: bench-bad bench-survivors bench-misses
 bench-bad:
 	python3 scripts/bench_bad.py --simulator "$(BENCH_SIM)" $(addprefix --model ,$(BENCH_SIM_MODELS)) \
 	  --cases tests/cases/bench_bad.json --work $(BENCH_BAD_DIR)
 
 bench-survivors:
 	python3 scripts/bench_bad.py --survivors --simulator "$(BENCH_SIM)" $(addprefix --model ,$(BENCH_SIM_MODELS)) \
+	  --cases tests/cases/bench_bad.json --work $(BENCH_BAD_DIR)
+
+# Show that each listed miss, a bench section kept out of the bench, still fails
+bench-misses:
+	python3 scripts/bench_bad.py --misses --simulator "$(BENCH_SIM)" $(addprefix --model ,$(BENCH_SIM_MODELS)) \
 	  --cases tests/cases/bench_bad.json --work $(BENCH_BAD_DIR)

@@ -109,7 +109,7 @@ def reference_runs(args, design, root, runs, simulator, period_ns):
         say(f"reference {plusargs} passes ({seconds:.1f} s)")
 
 
-def bad_case(args, design, root, case, simulator, period_ns, index, total):
+def bad_case(args, design, root, case, simulator, period_ns, index, total, listed=False):
     name = case["name"]
     folder = os.path.join(args.work, name)
     say(f"[{index}/{total}] {name}: {case['check']}")
@@ -121,7 +121,11 @@ def bad_case(args, design, root, case, simulator, period_ns, index, total):
     verdict, lines, seconds = run_bench(simulator, filelist, design["bench"]["top"], case["run"], period_ns,
                                         log_path, args.timeout)
     if verdict == "BENCH PASS":
-        say(f"[{index}/{total}] {name}: NOT CAUGHT, {case['run']} passed ({seconds:.1f} s), log {log_path}")
+        if listed:
+            say(f"[{index}/{total}] {name}: NO LONGER FAILS, {case['run']} passed ({seconds:.1f} s), log {log_path}; "
+                "move the section into the bench and take the miss off the list")
+        else:
+            say(f"[{index}/{total}] {name}: NOT CAUGHT, {case['run']} passed ({seconds:.1f} s), log {log_path}")
         return False, verdict
     if not re.search(case["expect"], verdict):
         say(f"[{index}/{total}] {name}: WRONG FAILURE, expected /{case['expect']}/, got: {verdict}")
@@ -132,7 +136,7 @@ def bad_case(args, design, root, case, simulator, period_ns, index, total):
         if not any(section in line for line in lines[:stop]):
             say(f"[{index}/{total}] {name}: failed outside its section '{section}': {verdict}")
             return False, verdict
-    say(f"[{index}/{total}] {name}: caught ({seconds:.1f} s): {verdict}")
+    say(f"[{index}/{total}] {name}: {'still fails' if listed else 'caught'} ({seconds:.1f} s): {verdict}")
     return True, verdict
 
 
@@ -171,6 +175,8 @@ def main():
     parser.add_argument("--work", default="build/bench_bad")
     parser.add_argument("--only", action="append", default=[], help="run only the cases named")
     parser.add_argument("--survivors", action="store_true", help="run the survivor cases instead")
+    parser.add_argument("--misses", action="store_true",
+                        help="run the listed misses instead: bench sections that fail on the present RTL")
     parser.add_argument("--no-reference", action="store_true", help="skip the runs on the unchanged copy")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")
     args = parser.parse_args()
@@ -183,8 +189,8 @@ def main():
         manifest = json.load(handle)
     simulator = shlex.split(args.simulator)
     period_ns = design["clocks"][0]["period_ns"]
-    kind = "survivors" if args.survivors else "bad"
-    cases = [case for case in manifest[kind] if not args.only or case["name"] in args.only]
+    kind = "survivors" if args.survivors else "misses" if args.misses else "bad"
+    cases = [case for case in manifest.get(kind, []) if not args.only or case["name"] in args.only]
     if not cases:
         say(f"FAIL no {kind} case to run")
         return 1
@@ -197,14 +203,17 @@ def main():
         else:
             runs = []
             for case in cases:
-                for plusargs in ([case["run"]] if kind == "bad" else
+                for plusargs in ([case["run"]] if kind != "survivors" else
                                  design["bench"]["plusargs"] if case["runs"] == "all" else case["runs"]):
                     if plusargs not in runs:
                         runs.append(plusargs)
             reference_runs(args, design, root, runs, simulator, period_ns)
         for index, case in enumerate(cases, 1):
-            run_case = bad_case if kind == "bad" else survivor_case
-            good, verdict = run_case(args, design, root, case, simulator, period_ns, index, len(cases))
+            if kind == "survivors":
+                good, verdict = survivor_case(args, design, root, case, simulator, period_ns, index, len(cases))
+            else:
+                good, verdict = bad_case(args, design, root, case, simulator, period_ns, index, len(cases),
+                                         listed=kind == "misses")
             results.append((case["name"], good, verdict))
     except Trouble as trouble:
         say(f"FAIL {trouble}")
@@ -215,7 +224,7 @@ def main():
         for name, good, verdict in results:
             handle.write(f"{'PASS' if good else 'FAIL'} {name}: {verdict}\n")
     caught = sum(1 for _, good, _ in results if good)
-    word = "caught" if kind == "bad" else "survived as expected"
+    word = {"bad": "caught", "misses": "still failing as listed", "survivors": "survived as expected"}[kind]
     status = "PASS" if caught == len(results) else "FAIL"
     say(f"{status} {caught} of {len(results)} {kind} cases {word} in {time.time() - started:.0f} s, summary {summary}")
     return 0 if status == "PASS" else 1

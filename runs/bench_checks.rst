@@ -478,3 +478,62 @@ held ahead of B's pointer) or a capture that cycle.
 
 No bench section can therefore fail on survivor 90, and none was added for
 it. The broader bad input above stays as the check of the new section.
+
+Listed misses
+-------------
+
+A bench section that fails on the present RTL, for a fault that is not yet
+mended, is kept out of the bench as a diff against ``tb/`` and listed under
+``misses`` in ``tests/cases/bench_bad.json``. ``make bench-misses`` runs
+each one as ``make bench-bad`` runs a bad input, on a copy of ``rtl/`` and
+``tb/`` with the diff applied, and passes only while the run still fails
+with the expected message inside its section. Once the RTL is mended, the
+target fails, and the section belongs in the bench.
+
+The one listed miss is the forward bound for a row answered beyond the rows
+captured ahead (``tb/pending.txt``, ``forward_rows_beyond_lead``). Its
+section, "forward bound: B row answered three rows ahead of B's next row,
+with and without a result burst", runs a COMPUTE on tiles 0 and 7, both
+loading, beside an older COMPUTE whose result burst runs at the same time.
+The L2 model answers A rows 0 to 7 and B rows 0 to 4, 6 and 7, and holds B
+row 5, so pairs 0 to 4 leave, B's next row stays 5, and B rows 6 and 7 are
+captured ahead. B row 8 is answered next, three beyond B's next row, so it
+passes to bank 0. B row 5 follows four cycles later, pairs 5 to 7 leave one
+a cycle, and A row 8's beat arrives in the cycle of pair 7. B's pointer steps
+from row 5 to 8 one row a cycle, so the read of B row 8 is requested only in
+that cycle. It loses bank 0 once to result row 32, and pair 8 leaves 6
+cycles after A row 8's beat. The same case without the older COMPUTE gives
+5 cycles. The result rows that hold back B row 8's bank write by two cycles
+do not delay the pair, because the row is written six cycles before its read
+can be requested. Probes on copies of the bench that were not kept (row 8
+in 12 burst phases, rows 12 and 20, and no older COMPUTE) gave 5 cycles
+whenever A row 8 arrived with pair 7, and 6 where a result row took the
+bank in the read's cycle.
+
+``make bench-misses`` on commit c394f73 with 4 simulator threads ended:
+
+::
+
+   bench-bad: [1/1] forward_lead: still fails (0.3 s): BENCH FAIL forward: forward bound: COMPUTE#469(seq 0170) pair 8 left 6 cycles after its completing beat at 32217, at most 4 allowed (previous pair at 32217, command at 32186, result burst 1)
+   bench-bad: PASS 1 of 1 misses cases still failing as listed in 1 s
+
+The unchanged forward run passed first, with a worst beat to pair of 3
+cycles over 236 waiting pairs. With the simulator's option to run on after
+a failure, the patched run also failed in the case without the older
+COMPUTE (pair 8 left 5 cycles after its beat) and ended with a worst of 6
+cycles over 246 waiting pairs. In Verilator, on a build of its own (not the
+sign-off's), the patched run failed the same way with other numbers
+(``COMPUTE#462(seq 014d) pair 8 left 6 cycles``, 5 cycles without the
+burst), and the unchanged bench passed with a worst of 3 cycles.
+
+The target was seen to fail on a bad input, ``bench_miss_no_section.patch``
+in place of the section, which leaves the forward run passing:
+
+::
+
+   bench-bad: [1/1] forward_lead_without_section: NO LONGER FAILS, +test=forward passed (0.3 s), ...; move the section into the bench and take the miss off the list
+   bench-bad: FAIL 0 of 1 misses cases still failing as listed in 1 s
+
+That run used a cases file outside the repository that names the bad
+input in place of the section, with ``scripts/bench_bad.py --misses``.
+Seeds other than 1 and the other eleven runs were not run with the section.

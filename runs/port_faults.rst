@@ -329,11 +329,18 @@ missed.
 What is open
 ------------
 
-A load row that arrives three or more rows ahead of its operand's next pair
-is still read from its bank after its write. In a probe outside the bench,
-with result writes holding back that bank write, such a pair left 5 cycles
-after its completing beat. No bench run makes the case, and it is listed in
-``tb/pending.txt``. The bench's cases of a row answered ahead of the next
+A load row that arrives three or more rows beyond its operand's next row is
+still read from its bank after its write. Its read is requested only once the
+operand's pointer reaches it, and when the rows between were captured ahead
+the pointer steps over them one a cycle. A bench section kept out of the
+bench (``tests/cases/bench_miss_forward_lead.patch``, ``make bench-misses``)
+makes the case: B rows 6 and 7 captured ahead, B row 8 answered while B's
+next row is 5, and A row 8 in the cycle of pair 7. Pair 8 leaves 6 cycles
+after A row 8's beat when a result row takes bank 0 in the read's cycle, and
+5 cycles after it without a result burst. Result writes that hold back the
+bank write of B row 8 make no difference here, because the row is written
+several cycles before its read can be requested. The case is listed in
+``tb/pending.txt``; no run of the bench makes it. The bench's cases of a row answered ahead of the next
 row made no late pair on the RTL before the mends either, so they do not
 show that the capture is needed. Case A of the engine reset in reverse order
 (0x3 superseded by 0x0) cannot be told apart from the mode 0x3 that the

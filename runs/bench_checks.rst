@@ -537,3 +537,22 @@ in place of the section, which leaves the forward run passing:
 That run used a cases file outside the repository that names the bad
 input in place of the section, with ``scripts/bench_bad.py --misses``.
 Seeds other than 1 and the other eleven runs were not run with the section.
+
+A second miss was found with a trial mend of the first one, which lets the
+pointer step over every row captured ahead in one advance; that mend is not
+in this RTL. A row that lies in its bank right behind its operand's next row
+is read only once the pointer moves onto it, which, when the next row
+arrives on the forward path, is the cycle of its capture (``tb/pending.txt``,
+``forward_read_behind_next_row``). Its section, "forward bound: B row in its
+bank next to B's next row, result rows in eight phases", answers B row 6
+while B's next row is 3, lets B row 5 complete pair 5, puts A row 6's beat
+in the cycle of pair 5, and runs an older COMPUTE's result rows in eight
+phases against the read of B row 6. It needs the L2 model to answer one
+held row on request, which the same diff adds. ``make bench-misses`` with
+both sections ended:
+
+::
+
+   bench-bad: [1/2] forward_lead: still fails (0.3 s): BENCH FAIL forward: forward bound: COMPUTE#469(seq 0170) pair 8 left 6 cycles after its completing beat at 32217, at most 4 allowed (previous pair at 32217, command at 32186, result burst 1)
+   bench-bad: [2/2] forward_next_row: still fails (0.3 s): BENCH FAIL forward: forward bound: COMPUTE#508(seq 0197) pair 6 left 5 cycles after its completing beat at 34725, at most 4 allowed (previous pair at 34725, command at 34687, result burst 1)
+   bench-bad: PASS 2 of 2 misses cases still failing as listed in 1 s

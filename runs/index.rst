@@ -279,3 +279,13 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - not recorded
      - not run
      - 16,665 + 25,366 (68dd962)
+   * - `Second release run of the mended RTL <port_faults.rst>`_
+     - 3e2ef03
+     - routed, GDS, layout as e446190's; A0 SIGNOFF OPEN on the four goals
+       alone, all listed; B0 SIGNOFF PASS (ECO 0.318%); own checks pass
+     - +22.3 (SS)
+     - 0
+     - +7.9 (FF)
+     - 0 router violations
+     - 0 beyond stock classes
+     - 16,994 + 25,366

@@ -240,6 +240,47 @@ sign-off's mutant check on the extended bench catches 19 and leaves 90,
 which is argued equivalent (``runs/bench_checks.rst``, section Mutants on
 the extended bench).
 
+Second release run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran again from a clean checkout of
+commit 3e2ef03, which holds the RTL, constraints and flow of e446190 and the
+bench with the sections added for survivors 19 and 90. It took 16,403 s. The
+layout came out as before (``final.def`` sha256 70c369f8aab5...), and every
+figure of ``runs/signoff.csv`` came out the same.
+
+::
+
+   signoff: layout PASS in 522 s
+   signoff: sign-off PASS in 7494 s
+   signoff: xcheck PASS in 1 s
+   signoff: scan-shift PASS in 5 s
+   signoff: check-floorplan PASS in 4 s
+   signoff: own-checks PASS in 93 s
+   signoff: b0-layout PASS in 218 s
+   signoff: b0-sign-off PASS in 7928 s
+   signoff: b0-equiv PASS in 19 s
+   signoff: b0-scan-shift PASS in 5 s
+   signoff: b0-own-checks PASS in 113 s
+
+A make step passes when sign-off gives a verdict. A0's was:
+
+::
+
+   OPEN  goals        4 of 8 items passed, 0 s
+           fail std_cell_power_mw: 40.323 (at most 37.9) [open: ...]
+           fail power_mw: 196.06 (at most 195.6) [open: ...]
+           fail placed_cells: 1.0638e+05 (at most 1.0435e+05) [open: ...]
+           fail cell_area_um2: 16994 (at most 16700) [open: ...]
+   SIGNOFF OPEN thrymr_mxd (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+B0's was ``SIGNOFF PASS thrymr_mxd_b0: 28 passed``. The bench passed 16 of
+16 items at both levels and the gate-level simulation 24 of 24, both with
+the new sections. The mutant check passed at both levels at 96.7% of all
+mutants and 90.0% of the control mutants, with survivors 21, 90 and 93,
+all argued equivalent (``runs/bench_checks.rst``). The own checks gave the
+figures of the first run.
+
 Causes of the growth
 --------------------
 

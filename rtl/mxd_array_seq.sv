@@ -182,6 +182,8 @@ module mxd_array_seq (
   logic         b_two_ahead;
   logic         a_held_two;
   logic         b_held_two;
+  logic [1:0]   a_span;
+  logic [1:0]   b_span;
   logic         early_a;
   logic         early_b;
   logic         early_store;
@@ -211,6 +213,12 @@ module mxd_array_seq (
   logic         one_free;
   logic         a_granted;
   logic         b_granted;
+  logic         a_read;
+  logic         b_read;
+  logic         opa_ahead;
+  logic         opb_ahead;
+  logic [15:0]  ahead_a_case;
+  logic [15:0]  ahead_b_case;
   logic         a_advance;
   logic         b_advance;
   logic         active_next;
@@ -394,7 +402,7 @@ module mxd_array_seq (
   // after its write, which a result burst can hold back for several cycles,
   // too late for a pair that the partner's beat completes. It takes the
   // entry of its own offset within the lead, and the pointer steps over it
-  // without a read once it gets there.
+  // without a read, together with the row it leaves.
   assign fwd_back_one = {1'b0, fwd_row} - 7'd1;
   assign fwd_back_two = {1'b0, fwd_row} - 7'd2;
   assign a_one_ahead  = (fwd_back_one == next_a) & ~a_ahead[1];
@@ -526,9 +534,13 @@ module mxd_array_seq (
   // flops, and those late signals only select, so the arbiter sees flops
   // alone. A request for a row that is captured in the same cycle stays out,
   // and its grant is dropped below.
+  // A step leaves the pointer's row and every row captured ahead right
+  // behind it, so the row beyond them is looked up and requested at once.
   assign active_next  = issuing | (active & ~cmp_reads_done);
-  assign next_a_step  = next_a + 7'd1;
-  assign next_b_step  = next_b + 7'd1;
+  assign a_span       = a_held_step ? (a_held_two ? 2'd3 : 2'd2) : 2'd1;
+  assign b_span       = cur_same ? a_span : b_held_step ? (b_held_two ? 2'd3 : 2'd2) : 2'd1;
+  assign next_a_step  = next_a + 7'(a_span);
+  assign next_b_step  = next_b + 7'(b_span);
 
   // Look the rows up in the registered copies and compare the row written in
   // this cycle on its own, to keep the written mask off the row selects.
@@ -554,6 +566,12 @@ module mxd_array_seq (
 
   // Index the requests by the forward matches and the grants, the latest
   // inputs, and form the pointer steps of each case from them
+  // While the pointer's row is not yet in its bank, and so can only come
+  // from the forward path or a later write, the row right behind it is read
+  // ahead if it is in its bank and within the lead. It is held as a row
+  // captured ahead is, and the step that leaves the pointer's row spans it.
+  // An ahead grant moves no pointer, and the row it reads is requested by
+  // no other case of the same cycle.
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       logic       match_a;
@@ -563,28 +581,49 @@ module mxd_array_seq (
       logic       taken;
       logic       step_a;
       logic       step_b;
+      logic       got_a;
+      logic       got_b;
       logic       paired;
       logic       captured;
       logic [1:0] ahead_a;
       logic [1:0] ahead_b;
+      logic       read_on_a;
+      logic       read_on_b;
       logic       want_a;
       logic       want_b;
       logic       one_bank;
       logic       favour_b;
       {match_a, match_b, grant_a, grant_b} = 4'(c);
       taken    = case_taken[{match_a, match_b}];
-      step_a   = (grant_a & ~match_a) | (match_a & taken);
-      step_b   = cur_same_copy ? step_a : ((grant_b & ~match_b) | (match_b & taken));
+      got_a    = grant_a & opa_ahead;
+      got_b    = grant_b & opb_ahead;
+      step_a   = a_skip | (grant_a & ~opa_ahead & ~match_a) | (match_a & taken);
+      step_b   = cur_same_copy ? step_a : (b_skip | (grant_b & ~opb_ahead & ~match_b) | (match_b & taken));
       paired   = case_pair[{match_a, match_b}];
       captured = match_a | match_b | a_beat | b_beat;
-      ahead_a  = a_ahead + 2'(step_a) - 2'(paired);
-      ahead_b  = b_ahead + 2'(step_b) - 2'(paired);
-      want_a   = active_next & ~a_skip & (step_a ? (next_a < 7'd63) : ~next_a[6]) & (ahead_a != 2'(LEAD)) &
-                 (step_a ? a_ready_step & ~a_held_step : a_ready_hold) & two_free[captured];
-      want_b   = active_next & ~b_skip & (step_b ? (next_b < 7'd63) : ~next_b[6]) & (ahead_b != 2'(LEAD)) &
-                 (step_b ? b_ready_step & ~b_held_step : b_ready_hold) & ~cur_same_copy &
-                 three_free[captured];
-      one_bank = (3'(next_a[2:0] + 3'(step_a)) == 3'(next_b[2:0] + 3'(step_b)));
+      ahead_a  = a_ahead + (step_a ? a_span : 2'd0) - 2'(paired);
+      ahead_b  = b_ahead + (step_b ? b_span : 2'd0) - 2'(paired);
+      read_on_a = step_a | ~a_ready_hold;
+      read_on_b = step_b | ~b_ready_hold;
+      ahead_a_case[c] = ~step_a & ~a_ready_hold;
+      ahead_b_case[c] = ~step_b & ~b_ready_hold;
+      if (step_a) begin
+        want_a = ~got_a & ~next_a_step[6] & (ahead_a != 2'(LEAD)) & a_ready_step;
+      end else if (a_ready_hold) begin
+        want_a = ~next_a[6] & (ahead_a != 2'(LEAD));
+      end else begin
+        want_a = ~got_a & ~a_held_step & ~next_a_step[6] & ~ahead_a[1] & a_ready_step;
+      end
+      if (step_b) begin
+        want_b = ~got_b & ~next_b_step[6] & (ahead_b != 2'(LEAD)) & b_ready_step;
+      end else if (b_ready_hold) begin
+        want_b = ~next_b[6] & (ahead_b != 2'(LEAD));
+      end else begin
+        want_b = ~got_b & ~b_held_step & ~next_b_step[6] & ~ahead_b[1] & b_ready_step;
+      end
+      want_a   = active_next & want_a & two_free[captured];
+      want_b   = active_next & want_b & ~cur_same_copy & three_free[captured];
+      one_bank = ((read_on_a ? next_a_step[2:0] : next_a[2:0]) == (read_on_b ? next_b_step[2:0] : next_b[2:0]));
       favour_b = (ahead_b < ahead_a);
       request_a[c] = want_a & ~(want_b & one_bank & favour_b);
       request_b[c] = want_b & ~(want_a & one_bank & ~favour_b);
@@ -597,20 +636,28 @@ module mxd_array_seq (
     if (reset) begin
       opa_valid <= 1'b0;
       opb_valid <= 1'b0;
+      opa_ahead <= 1'b0;
+      opb_ahead <= 1'b0;
     end else begin
       opa_valid <= request_a[request_select];
       opb_valid <= request_b[request_select];
+      opa_ahead <= ahead_a_case[request_select];
+      opb_ahead <= ahead_b_case[request_select];
     end
   end
 
   assign opa_tile  = src_a;
-  assign opa_row   = next_a[5:0];
+  assign opa_row   = opa_ahead ? next_a_step[5:0] : next_a[5:0];
   assign opa_both  = same;
   assign opb_tile  = src_b;
-  assign opb_row   = next_b[5:0];
+  assign opb_row   = opb_ahead ? next_b_step[5:0] : next_b[5:0];
 
-  assign a_granted = opa_grant & ~fwd_a;
-  assign b_granted = opb_grant & ~fwd_b;
+  // A grant of the pointer's row steps the pointer unless the row is
+  // captured in the same cycle. A grant of the row behind it is kept.
+  assign a_granted = opa_grant & ~opa_ahead & ~fwd_a;
+  assign b_granted = opb_grant & ~opb_ahead & ~fwd_b;
+  assign a_read    = opa_grant & (opa_ahead | ~fwd_a);
+  assign b_read    = opb_grant & (opb_ahead | ~fwd_b);
 
   assign bank_stall_event = (opa_valid & ~opa_grant) | (opb_valid & ~opb_grant);
 
@@ -671,16 +718,8 @@ module mxd_array_seq (
       next_a    <= a_advance ? next_a_step : next_a;
       next_b    <= b_advance ? next_b_step : next_b;
       next_pair <= next_pair + 7'(pair_go);
-      if (a_advance & ~pair_go) begin
-        a_ahead <= a_ahead + 2'd1;
-      end else if (~a_advance & pair_go) begin
-        a_ahead <= a_ahead - 2'd1;
-      end
-      if (b_advance & ~pair_go) begin
-        b_ahead <= b_ahead + 2'd1;
-      end else if (~b_advance & pair_go) begin
-        b_ahead <= b_ahead - 2'd1;
-      end
+      a_ahead   <= a_ahead + (a_advance ? a_span : 2'd0) - 2'(pair_go);
+      b_ahead   <= b_ahead + (b_advance ? b_span : 2'd0) - 2'(pair_go);
       if (schedule[0].valid) begin
         pairs_sent <= pairs_sent + 7'd1;
       end
@@ -688,14 +727,17 @@ module mxd_array_seq (
   end
 
   // Follow rows captured ahead until the pointer has stepped over them
+  // A step spans the rows held at the start of the cycle. A row captured in
+  // the cycle of the step that lands the pointer on it is stepped over in
+  // the next cycle, as a skip, which requests the row beyond it at once.
   always_ff @(posedge clk) begin
     logic a_one;
     logic a_two;
     logic b_one;
     logic b_two;
-    a_one = a_held_step | (early_store & early_a & ~a_two_ahead);
+    a_one = a_held_step | (early_store & early_a & ~a_two_ahead) | (opa_grant & opa_ahead);
     a_two = a_held_two | (early_store & early_a & a_two_ahead);
-    b_one = b_held_step | (early_store & early_b & ~b_two_ahead);
+    b_one = b_held_step | (early_store & early_b & ~b_two_ahead) | (opb_grant & opb_ahead);
     b_two = b_held_two | (early_store & early_b & b_two_ahead);
     if (~running | cmp_reads_done) begin
       a_skip      <= 1'b0;
@@ -705,11 +747,11 @@ module mxd_array_seq (
       b_held_step <= 1'b0;
       b_held_two  <= 1'b0;
     end else begin
-      a_skip      <= a_advance & a_one;
-      a_held_step <= a_advance ? a_two : a_one;
+      a_skip      <= a_advance & (a_held_step ? ~a_held_two & a_two : a_one);
+      a_held_step <= a_advance ? ~a_held_step & a_two : a_one;
       a_held_two  <= ~a_advance & a_two;
-      b_skip      <= b_advance & b_one;
-      b_held_step <= b_advance ? b_two : b_one;
+      b_skip      <= b_advance & (b_held_step ? ~b_held_two & b_two : b_one);
+      b_held_step <= b_advance ? ~b_held_step & b_two : b_one;
       b_held_two  <= ~b_advance & b_two;
     end
   end
@@ -726,7 +768,7 @@ module mxd_array_seq (
     end else begin
       for (int e = 0; e < ROWS; e++) begin
         if ((entry_fill & pick_fwd[e] & ~(pair_go & (cap_a | cap_b))) |
-            (a_granted & pick_a[e]) | (b_granted & pick_b[e])) begin
+            (a_read & pick_a[e]) | (b_read & pick_b[e])) begin
           entry_valid[e] <= 1'b1;
         end else if (release_entries[e]) begin
           entry_valid[e] <= 1'b0;
@@ -738,7 +780,7 @@ module mxd_array_seq (
         end
         if (entry_fill & pick_fwd[e]) begin
           entry_wait[e] <= 3'd1;
-        end else if ((a_granted & pick_a[e]) | (b_granted & pick_b[e])) begin
+        end else if ((a_read & pick_a[e]) | (b_read & pick_b[e])) begin
           entry_wait[e] <= 3'd4;
         end else if (entry_wait[e] != '0) begin
           entry_wait[e] <= entry_wait[e] - 3'd1;
@@ -758,14 +800,14 @@ module mxd_array_seq (
         entry_b[e] <= fwd_b | early_b | cur_same;
         offset     = (fwd_a | early_a) ? a_ahead + {a_two_ahead, a_one_ahead}
                                        : b_ahead + {b_two_ahead, b_one_ahead};
-      end else if (a_granted & pick_a[e]) begin
+      end else if (a_read & pick_a[e]) begin
         entry_a[e] <= 1'b1;
         entry_b[e] <= cur_same;
-        offset     = a_ahead;
-      end else if (b_granted & pick_b[e]) begin
+        offset     = a_ahead + 2'(opa_ahead);
+      end else if (b_read & pick_b[e]) begin
         entry_a[e] <= 1'b0;
         entry_b[e] <= 1'b1;
-        offset     = b_ahead;
+        offset     = b_ahead + 2'(opb_ahead);
       end
       entry_offset[e] <= pair_go ? offset - 2'd1 : offset;
     end
@@ -778,8 +820,8 @@ module mxd_array_seq (
       b_pipe    <= '0;
       fwd_entry <= '0;
     end else begin
-      a_pipe    <= {a_pipe[2:0], (a_granted ? pick_a : ROWS'(0))};
-      b_pipe    <= {b_pipe[2:0], (b_granted ? pick_b : ROWS'(0))};
+      a_pipe    <= {a_pipe[2:0], (a_read ? pick_a : ROWS'(0))};
+      b_pipe    <= {b_pipe[2:0], (b_read ? pick_b : ROWS'(0))};
       fwd_entry <= entry_fill ? pick_fwd : '0;
     end
   end

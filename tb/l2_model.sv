@@ -32,6 +32,7 @@ package mxd_l2_pkg;
     bit hold;
     int hold_from [8];
     int hold_row [8];
+    int answer_row [8];
 
     // reset state
     bit in_reset;
@@ -60,14 +61,16 @@ package mxd_l2_pkg;
       hold = 0;
       foreach (hold_from[t]) hold_from[t] = 64;
       foreach (hold_row[t]) hold_row[t] = -1;
+      foreach (answer_row[t]) answer_row[t] = -1;
       reset_begin();
     endfunction
 
-    // hold back a tile's read answers from row hold_from[tile] on, and row hold_row[tile]
+    // hold back a tile's read answers from row hold_from[tile] on, and row
+    // hold_row[tile], but answer row answer_row[tile] in any case
     function bit held(L2Response rsp);
       int row = rsp.tag[5:0];
       int tile = rsp.tag[8:6];
-      return !rsp.write && (row >= hold_from[tile] || row == hold_row[tile]);
+      return !rsp.write && row != answer_row[tile] && (row >= hold_from[tile] || row == hold_row[tile]);
     endfunction
 
     function bit [511:0] read_line(bit [37:0] line);

@@ -2165,6 +2165,68 @@ module thrymr_mxd_tb;
       drain("rows in their banks ahead of the next row");
     endtask
 
+    // B row 8 answered while B's next row is 5, so that it goes to its bank
+    // and is read from there, then B row 5, and A row 8 in the cycle of pair
+    // 7. With burst set, an older COMPUTE's result rows 24 and 25 take banks
+    // 0 and 1 when B row 8's write is due, and row 32 takes bank 0 when B
+    // row 8 can first be read.
+    task automatic bound_beyond_lead_case(bit burst);
+      Instr first;
+      Instr load_a;
+      Instr load_b;
+      Instr compute;
+      int   start;
+      int   due;
+      int   pair_seven;
+      l2.in_order = 0;
+      l2.latency_min = 1;
+      l2.latency_max = 1;
+      l2.hold_from[0] = 8;
+      l2.hold_from[7] = 8;
+      l2.hold_row[7] = 5;
+      array.ready_pct = 100;
+      array.latency_min = 0;
+      array.latency_max = 0;
+      if (burst) first = push_compute(5, 6, 4);
+      load_a = push_load(0, fresh_region(), 1);
+      load_b = push_load(7, fresh_region(), 1);
+      compute = push_compute(3, 0, 7);
+      start = cycle;
+      while (compute.n_pairs < 5 || !load_a.have[7] || !load_b.have[6] || !load_b.have[7]) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("forward bound case: pairs 0 to 4 or B rows 6 and 7 not seen");
+      end
+
+      // B row 8 with result row 24, then B row 5
+      if (burst) begin
+        if (first.n_results >= 24) fail("forward bound case: result row 24 before pair 4");
+        while (first.n_results < 24) @(posedge clk);
+      end
+      l2.hold_from[7] = 9;
+      due = cycle + 1;
+      tick(4);
+      l2.hold_row[7] = -1;
+
+      // A row 8 in the cycle of pair 7
+      while (compute.n_pairs < 7) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("forward bound case: pair 6 not sent");
+      end
+      l2.hold_from[0] = 9;
+      while (compute.n_pairs < 8) @(posedge clk);
+      pair_seven = compute.last_pair_cycle;
+      while (compute.n_pairs < 9) @(posedge clk);
+      note($sformatf("B row 8 beat at %0d, B row 5 at %0d, pair 7 at %0d, A row 8 at %0d, pair 8 at %0d",
+                     load_b.beat_cycle[8], load_b.beat_cycle[5], pair_seven, load_a.beat_cycle[8],
+                     compute.last_pair_cycle));
+      if (!(load_b.beat_cycle[8] == due && load_b.beat_cycle[5] == due + 4 && load_a.beat_cycle[8] == pair_seven))
+        fail("forward bound case: beats not in the planned order");
+      l2.hold_from[0] = 64;
+      l2.hold_from[7] = 64;
+      wait_for(compute);
+      drain("row answered beyond the lead");
+    endtask
+
     // Load tile 7 for B of a COMPUTE with A in its bank, every answer held.
     // The COMPUTE is issued before any B row arrives, and B row 0 stays held,
     // so B's next row is row 0 while later rows are answered one at a time.
@@ -2228,6 +2290,70 @@ module thrymr_mxd_tb;
       drain("B rows ahead of the next row");
     endtask
 
+    // B row 6 answered while B's next row is 3, so that it goes to its bank,
+    // then B rows 3 and 4, then B row 5, which completes pair 5, and A row 6
+    // in the cycle of pair 5. A read of B row 6 requested only once B row 5
+    // is captured leaves pair 6 too late. With burst set, an older
+    // COMPUTE's result rows run, and phase sets the result count at which B
+    // row 5 is released. Result rows go to the banks in turn, so in one of
+    // eight phases in a row a result row takes bank 6 in the read's cycle.
+    task automatic bound_next_row_case(int phase, bit burst);
+      Instr first;
+      Instr load_a;
+      Instr load_b;
+      Instr compute;
+      int   start;
+      int   pair_five;
+      l2.in_order = 0;
+      l2.latency_min = 1;
+      l2.latency_max = 1;
+      l2.hold_from[0] = 64;
+      l2.hold_row[0] = 6;
+      l2.hold_from[7] = 3;
+      l2.answer_row[7] = 6;
+      array.ready_pct = 100;
+      array.latency_min = 0;
+      array.latency_max = 0;
+      if (burst) first = push_compute(5, 6, 4);
+      load_a = push_load(0, fresh_region(), 1);
+      load_b = push_load(7, fresh_region(), 1);
+      compute = push_compute(3, 0, 7);
+      start = cycle;
+      while (compute.n_pairs < 3 || !load_b.have[6] || !load_a.have[5]) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("forward bound case: pairs 0 to 2 or B row 6 not seen");
+      end
+
+      // B rows 3 and 4
+      l2.hold_from[7] = 5;
+      while (compute.n_pairs < 5) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("forward bound case: pairs 3 and 4 not sent");
+      end
+      tick(4);
+
+      // B row 5, then A row 6 in the cycle of pair 5
+      if (burst) begin
+        if (first.n_results >= phase) fail($sformatf("forward bound case: result row %0d before pair 4", phase));
+        while (first.n_results < phase) @(posedge clk);
+      end
+      l2.hold_from[7] = 7;
+      tick(3);
+      l2.hold_row[0] = -1;
+      while (compute.n_pairs < 6) @(posedge clk);
+      pair_five = compute.last_pair_cycle;
+      while (compute.n_pairs < 7) @(posedge clk);
+      note($sformatf("B row 6 beat at %0d, B row 5 at %0d, pair 5 at %0d, A row 6 at %0d, pair 6 at %0d",
+                     load_b.beat_cycle[6], load_b.beat_cycle[5], pair_five, load_a.beat_cycle[6],
+                     compute.last_pair_cycle));
+      if (load_a.beat_cycle[6] != pair_five) fail("forward bound case: A row 6 not in the cycle of pair 5");
+      l2.hold_from[0] = 64;
+      l2.hold_from[7] = 64;
+      l2.answer_row[7] = -1;
+      wait_for(compute);
+      drain("row in its bank next to the next row");
+    endtask
+
     task automatic forward_bound_cases();
       int ahead_leads [3] = '{1, 2, 6};
       note("forward bound: result burst into bank 0 in the command cycle");
@@ -2248,6 +2374,13 @@ module thrymr_mxd_tb;
       for (int flood = 0; flood < 2; flood++)
         foreach (ahead_leads[k]) bound_ahead_case(ahead_leads[k], flood);
       for (int gap = 1; gap <= 6; gap += 5) bound_behind_case(gap);
+
+      note("forward bound: B row answered three rows ahead of B's next row, with and without a result burst");
+      for (int burst = 1; burst >= 0; burst--) bound_beyond_lead_case(burst);
+
+      note("forward bound: B row in its bank next to B's next row, result rows in eight phases");
+      bound_next_row_case(0, 0);
+      for (int phase = 30; phase < 38; phase++) bound_next_row_case(phase, 1);
       l2.in_order = 0;
       l2.latency_min = 2;
       l2.latency_max = 14;

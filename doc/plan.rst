@@ -178,8 +178,13 @@ is still loading runs at one pair a cycle. The plan sized the store at five
 rows, one for each stage of the operand path. It holds eight as built. Captures
 start in the COMPUTE's issue cycle, before the command handshake, and each
 operand may run at most three rows ahead of the next pair. A load row is
-captured when it is its operand's next row or one or two rows beyond it, and
-the operand's pointer then steps over it without a bank read. Up to six
+captured when it is its operand's next row or one or two rows beyond it.
+The operand's pointer steps over such a row without a bank read, in the
+same step that leaves the row before it, so the read of the row beyond the
+captured ones is requested at once. While the pointer's own row is not yet
+in its bank, and so can only come from the forward path or a later write,
+the row right behind it is read from its bank ahead of it when it is there
+and within the lead, and is stepped over in the same way. Up to six
 entries hold rows before the command is taken and two more can be briefly
 blocked, so a forwarded row within the lead always finds an entry. The lowest
 free entry is kept for a capture in every cycle, which keeps the capture

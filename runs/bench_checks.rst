@@ -488,7 +488,12 @@ mended, is kept out of the bench as a diff against ``tb/`` and listed under
 each one as ``make bench-bad`` runs a bad input, on a copy of ``rtl/`` and
 ``tb/`` with the diff applied, and passes only while the run still fails
 with the expected message inside its section. Once the RTL is mended, the
-target fails, and the section belongs in the bench.
+target fails, and the section belongs in the bench. No miss is listed now:
+the two below were mended in commit 7f9658d and their sections run in the
+forward run since 18765a5 (next section). With the list empty, ``make
+bench-misses`` fails ("no misses case to run"), and CI does not run it.
+
+The record below is of the runs on the RTL before that mend.
 
 The one listed miss is the forward bound for a row answered beyond the rows
 captured ahead (``tb/pending.txt``, ``forward_rows_beyond_lead``). Its
@@ -556,3 +561,61 @@ both sections ended:
    bench-bad: [1/2] forward_lead: still fails (0.3 s): BENCH FAIL forward: forward bound: COMPUTE#469(seq 0170) pair 8 left 6 cycles after its completing beat at 32217, at most 4 allowed (previous pair at 32217, command at 32186, result burst 1)
    bench-bad: [2/2] forward_next_row: still fails (0.3 s): BENCH FAIL forward: forward bound: COMPUTE#508(seq 0197) pair 6 left 5 cycles after its completing beat at 34725, at most 4 allowed (previous pair at 34725, command at 34687, result burst 1)
    bench-bad: PASS 2 of 2 misses cases still failing as listed in 1 s
+
+Forward-bound sections in the bench
+-----------------------------------
+
+Commit 7f9658d mends both listed misses in the array sequencer (the
+pointer steps over every row captured right behind its own row in one step,
+and the row behind a pointer row that is not yet in its bank is read ahead),
+and 18765a5 moves both sections into the forward run as they were, with
+the L2 model's ``answer_row``. On that commit every run of ``design.json``
+with the simulator script, 4 threads, seed 1, passed with a worst beat to
+pair of 3 cycles (forward: 3 over 319 waiting pairs), and so did random and
+stress with seeds 1 to 32. The workload run gave a tile load of 67 cycles,
+as before. On a clean checkout of 18765a5 ``make bench-bad`` caught all 15
+bad inputs, with the two survivor-90 inputs regenerated against the changed
+lines.
+
+``signoff run signoff/thrymr_mxd.toml --only lock,design,bench,coverage,mutants
+-j 4`` on a clean checkout of 18765a5 (lock not applicable outside the
+project's tree):
+
+::
+
+   PASS  bench        16 of 16 items passed, 124 s
+   PASS  coverage     3 of 3 items passed, 124 s
+   PASS  mutants      2 of 2 items passed, 386 s
+           note: survivor 20 (all): rtl/mxd_bank_arbiter.sv:124: bit 0 of a constant inverted in 'st_lost <= '0;', ...
+           note: survivor 22 (all): rtl/mxd_array_seq.sv:609: 'cur_same_copy ? step_a : (b_skip | (grant_b & ~opb_ahead & ~match_b) | (match_b & taken))' stuck at 0 in '~step_b', in the logic of u_array_seq.ahead_b_case
+           note: survivor 90 (control): rtl/mxd_array_seq.sv:742: '~running | cmp_reads_done' stuck at 0 as the condition of 'if (~running | cmp_reads_done) begin', in the logic of u_array_seq.b_skip
+           note: survivor 93 (control): rtl/mxd_bank_arbiter.sv:121: u_bank_arbiter.ld_aged stuck at 0 as the condition of 'ld_lost <= ld_lost + 3'd1;', ...
+
+The check passed at 93.3% of all mutants (28 of 30 caught, 2 others proved
+equivalent) and 90% of the control mutants (18 of 20), against 96.7% and
+90.0% on 3e2ef03. Survivors 20 and 93 are the bank arbiter's survivors
+argued above, and 90 is the one argued above, on the same line now at 742.
+
+Survivor 22 is new and is not argued equivalent. It is in the read ahead:
+``ahead_b_case`` is formed in each of the 16 cases of the request table
+(``{match_a, match_b, grant_a, grant_b}``), and the mutant makes one case
+mark B's request as a read ahead whenever B's pointer row is not in its
+bank, also when B steps. The note does not say which case. Each single-case
+mutant was run by hand on a copy of the RTL (copies not kept): the mutant of
+case 4 (B's row captured, nothing else) fails the workload and forward runs
+(``COMPUTE#442(seq 0155) reads B row 19 of LOAD#441(seq 0154) before it was
+written``); the other 15 pass every run. Of those, the cases with a B grant
+and no B capture cannot differ, since a granted pointer row is in its bank;
+the cases with a B grant and a B capture request nothing for B, since the
+grant must then be a read ahead; cases 12 and 14 need A and B captured in
+one cycle, which needs one tile for both, where B requests nothing. Cases 0,
+2, 6, 8 and 10 can differ: a B step whose pointer row is not in its bank (a
+skip, or a capture beside an A grant) with a read of the row beyond, which
+the mutant sends for the row after that. Random and stress with seeds 1 to
+40 passed on each of them. Two trial sections (B rows answered in a
+scattered order, and a B row taken one ahead in the cycle of a bank grant)
+passed on each of them too; in the one traced, the misdirected read of B
+row 7 met A's read of row 7 in the same bank, lost to it, and the right row
+was read in the next cycle. Those sections caught no mutant and were not
+kept. Survivor 22 is open: no section of the bench fails on it.
+

@@ -38,7 +38,16 @@ hand-over, which was also the first cycle in which its command could be
 taken, so a row-0 beat in the command cycle met a partner still four cycles
 or more from the partner store. The command is now held until row 0's
 partner read is granted. A load row one or two rows ahead of its operand's
-next row is now captured from the forward path instead of passing by.
+next row is now captured from the forward path instead of passing by. Two
+later cases made at the ports left a pair 5 or 6 cycles after its beat. In
+the first, a row answered three rows beyond its operand's next row, past the
+rows captured ahead, was read back from its bank only after the operand's
+pointer had stepped over the captured rows one a cycle; the pointer now
+steps over its own row and every row captured right behind it in one step,
+and the row beyond is requested in that cycle. In the second, a row lying in
+its bank right behind its operand's next row was read only once that next
+row was captured; while the pointer's own row is not yet in its bank, the
+row behind it is now read ahead and stepped over with it (commit 7f9658d).
 
 Bench before and after
 ----------------------
@@ -67,6 +76,11 @@ Runs of the simulator script, seed as in ``design.json``.
      - fails in forward, worst 6 cycles
      - passes, worst 3 cycles in every run, and in random and stress with
        seeds 1 to 16
+   * - Forward bound, row answered three beyond the next row and row in its
+       bank behind the next row (forward, sections added with 18765a5)
+     - fails in forward on the RTL of 3e2ef03, 6 and 5 cycles
+     - passes on 7f9658d, worst 3 cycles in every run, and in random and
+       stress with seeds 1 to 32
 
 The sign-off command's function checks (lock, design, bench, coverage and
 mutants) passed on the mended RTL and bench.
@@ -370,19 +384,10 @@ missed.
 What is open
 ------------
 
-A load row that arrives three or more rows beyond its operand's next row is
-still read from its bank after its write. Its read is requested only once the
-operand's pointer reaches it, and when the rows between were captured ahead
-the pointer steps over them one a cycle. A bench section kept out of the
-bench (``tests/cases/bench_miss_forward_lead.patch``, ``make bench-misses``)
-makes the case: B rows 6 and 7 captured ahead, B row 8 answered while B's
-next row is 5, and A row 8 in the cycle of pair 7. Pair 8 leaves 6 cycles
-after A row 8's beat when a result row takes bank 0 in the read's cycle, and
-5 cycles after it without a result burst. Result writes that hold back the
-bank write of B row 8 make no difference here, because the row is written
-several cycles before its read can be requested. The case is listed in
-``tb/pending.txt``; no run of the bench makes it. The bench's cases of a row answered ahead of the next
-row made no late pair on the RTL before the mends either, so they do not
-show that the capture is needed. Case A of the engine reset in reverse order
-(0x3 superseded by 0x0) cannot be told apart from the mode 0x3 that the
-engine runs with after R, and is listed there too.
+No forward-bound case is open: the two cases that were listed in
+``tb/pending.txt`` as misses run in the forward run and pass. The bench's
+cases of a row answered ahead of the next row made no late pair on the RTL
+before the mends either, so they do not show that the capture is needed.
+Case A of the engine reset in reverse order (0x3 superseded by 0x0) cannot
+be told apart from the mode 0x3 that the engine runs with after R, and is
+listed there too.

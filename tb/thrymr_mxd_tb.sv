@@ -2354,6 +2354,83 @@ module thrymr_mxd_tb;
       drain("row in its bank next to the next row");
     endtask
 
+    // B rows 3, 4 and 6 answered before the COMPUTE is issued, so that they
+    // are in their banks, then B rows 0 to 2 eight cycles apart and, gap
+    // cycles after B row 2, B row 5, with B row 7 and later rows held. A is
+    // loaded at the same time with its rows from a_stop on held, so A reads
+    // no bank from row a_stop on; with a_rest set, A row a_stop alone is
+    // held, and A's later rows lie in their banks, where the row behind A's
+    // next row can be read ahead. With a_beat set, A row a_stop is answered
+    // a cycle after B row 5, so that its beat can come in the cycle after B
+    // row 5 is taken. B row 4 is read from its bank once B's pointer has
+    // stepped over rows 2 and 3, and for one gap B row 5's beat comes in the
+    // cycle of that read's grant and is taken one ahead. B row 6 is then
+    // read from its bank. A's held rows are answered before B's, so a
+    // read of B row 7 from its bank before B row 7 is answered shows as a
+    // row read before it was written.
+    task automatic grant_then_capture_case(int gap, int a_stop, bit a_beat, bit a_rest);
+      int   ahead_rows [3] = '{3, 4, 6};
+      Instr load_a;
+      Instr load_b;
+      Instr compute;
+      int   start;
+      l2.in_order = 0;
+      l2.latency_min = 1;
+      l2.latency_max = 1;
+      l2.hold_from[6] = a_rest ? 64 : a_stop;
+      l2.hold_row[6] = a_rest ? a_stop : -1;
+      l2.hold_from[7] = 0;
+      array.ready_pct = 100;
+      array.latency_min = 0;
+      array.latency_max = 0;
+      load_a = push_load(6, fresh_region(), 1);
+      load_b = push_load(7, fresh_region(), 1);
+      start = cycle;
+      foreach (ahead_rows[k]) begin
+        l2.answer_row[7] = ahead_rows[k];
+        while (!load_b.have[ahead_rows[k]]) begin
+          @(posedge clk);
+          if (cycle - start > 2000) fail($sformatf("B row %0d not answered", ahead_rows[k]));
+        end
+      end
+      l2.answer_row[7] = -1;
+      while (!load_a.have[a_stop - 1]) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail($sformatf("A rows 0 to %0d not answered", a_stop - 1));
+      end
+      tick(10);
+      compute = push_compute(3, 6, 7);
+      while (!compute.commanded) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("COMPUTE command not taken");
+      end
+      tick(4);
+      for (int row = 0; row < 3; row++) begin
+        l2.hold_from[7] = row + 1;
+        while (!load_b.have[row]) begin
+          @(posedge clk);
+          if (cycle - start > 2000) fail($sformatf("B row %0d not answered", row));
+        end
+        if (row < 2) tick(8);
+      end
+      tick(gap);
+      l2.hold_from[7] = 6;
+      if (a_beat) begin
+        @(posedge clk);
+        l2.hold_from[6] = a_rest ? 64 : a_stop + 1;
+        l2.hold_row[6] = -1;
+      end
+      while (!load_b.have[5]) @(posedge clk);
+      tick(12);
+      l2.hold_from[6] = 64;
+      l2.hold_row[6] = -1;
+      while (!load_a.have[a_stop]) @(posedge clk);
+      tick(12);
+      l2.hold_from[7] = 64;
+      wait_for(compute);
+      drain("B row taken one ahead in the cycle of a bank grant");
+    endtask
+
     task automatic forward_bound_cases();
       int ahead_leads [3] = '{1, 2, 6};
       note("forward bound: result burst into bank 0 in the command cycle");
@@ -2381,6 +2458,13 @@ module thrymr_mxd_tb;
       note("forward bound: B row in its bank next to B's next row, result rows in eight phases");
       bound_next_row_case(0, 0);
       for (int phase = 30; phase < 38; phase++) bound_next_row_case(phase, 1);
+
+      note("B row taken one ahead of B's next row in the cycle of a bank grant, A's later rows held");
+      for (int gap = 0; gap <= 1; gap++) begin
+        for (int a_beat = 0; a_beat < 2; a_beat++)
+          for (int a_stop = 6; a_stop <= 7; a_stop++) grant_then_capture_case(gap, a_stop, a_beat, 0);
+        for (int a_stop = 5; a_stop <= 7; a_stop++) grant_then_capture_case(gap, a_stop, 1, 1);
+      end
       l2.in_order = 0;
       l2.latency_min = 2;
       l2.latency_max = 14;

@@ -596,26 +596,54 @@ equivalent) and 90% of the control mutants (18 of 20), against 96.7% and
 90.0% on 3e2ef03. Survivors 20 and 93 are the bank arbiter's survivors
 argued above, and 90 is the one argued above, on the same line now at 742.
 
-Survivor 22 is new and is not argued equivalent. It is in the read ahead:
+Survivor 22 is new and is not equivalent. It is in the read ahead:
 ``ahead_b_case`` is formed in each of the 16 cases of the request table
 (``{match_a, match_b, grant_a, grant_b}``), and the mutant makes one case
 mark B's request as a read ahead whenever B's pointer row is not in its
-bank, also when B steps. The note does not say which case. Each single-case
-mutant was run by hand on a copy of the RTL (copies not kept): the mutant of
-case 4 (B's row captured, nothing else) fails the workload and forward runs
-(``COMPUTE#442(seq 0155) reads B row 19 of LOAD#441(seq 0154) before it was
-written``); the other 15 pass every run. Of those, the cases with a B grant
-and no B capture cannot differ, since a granted pointer row is in its bank;
-the cases with a B grant and a B capture request nothing for B, since the
-grant must then be a read ahead; cases 12 and 14 need A and B captured in
-one cycle, which needs one tile for both, where B requests nothing. Cases 0,
-2, 6, 8 and 10 can differ: a B step whose pointer row is not in its bank (a
-skip, or a capture beside an A grant) with a read of the row beyond, which
-the mutant sends for the row after that. Random and stress with seeds 1 to
-40 passed on each of them. Two trial sections (B rows answered in a
-scattered order, and a B row taken one ahead in the cycle of a bank grant)
-passed on each of them too; in the one traced, the misdirected read of B
-row 7 met A's read of row 7 in the same bank, lost to it, and the right row
-was read in the next cycle. Those sections caught no mutant and were not
-kept. Survivor 22 is open: no section of the bench fails on it.
+bank, also when B steps, so the row after the one due is read. The note does
+not say which case. Each single-case mutant was run by hand on a copy of the
+RTL (copies not kept). On the bench of 18765a5 the mutant of case 4 (B's row
+captured, nothing else) fails the workload and forward runs (``COMPUTE#442(seq
+0155) reads B row 19 of LOAD#441(seq 0154) before it was written``), and the
+other 15 pass every run; random and stress with seeds 1 to 40 passed on
+cases 0, 2, 6, 8 and 10. Of the 15, the cases with a B grant and no B
+capture cannot differ, since a granted pointer row is in its bank; the cases
+with a B grant and a B capture request nothing for B, since the grant must
+then be a read ahead; cases 12 and 14 need A and B captured in one cycle,
+which needs one tile for both, where B requests nothing. Cases 0, 2, 6, 8
+and 10 can differ: a B step whose pointer row is not in its bank (a skip,
+or a capture beside an A event) with a read of the row beyond. Traced on
+case 2, the misdirected read of B row 7 met A's read of row 7 in the same
+bank, lost to it, and the right row was read in the next cycle, so no check
+saw it. Two trial sections that left A reading (B rows answered in a
+scattered order, and the case below with A in its bank) passed on every
+case and were not kept.
 
+Commit e8e79bf adds the section "B row taken one ahead of B's next row in
+the cycle of a bank grant, A's later rows held" to the forward run: B rows
+3, 4 and 6 lie in their banks, B rows 0 to 2 arrive eight cycles apart, B
+row 5 arrives as B row 4 is granted, so B steps over it in the next cycle
+and reads B row 6, and A is loaded with its rows from 5, 6 or 7 held, or
+that row alone, so that A's read does not take B's bank. On copies with the
+mutant in one case, the forward run then fails for cases 0, 2, 4, 6 and 8
+(``reads B row 7 ... before it was written``); case 10 (an A capture beside
+an A read ahead, in B's skip cycle) still passes, and no section makes that
+case. ``tests/cases/bench_mutant22.patch`` puts the mutant in case 0, and
+``make bench-bad`` catches it (16 of 16). Every run and random and stress
+with seeds 1 to 32 pass on the RTL, worst beat to pair 3 cycles (forward: 3
+over 397 waiting pairs, 52,946 cycles).
+
+The same sign-off command on a clean checkout of e8e79bf:
+
+::
+
+   PASS  bench        16 of 16 items passed, 122 s
+   PASS  coverage     3 of 3 items passed, 124 s
+   PASS  mutants      2 of 2 items passed, 367 s
+           note: survivor 20 (all): rtl/mxd_bank_arbiter.sv:124: bit 0 of a constant inverted in 'st_lost <= '0;', ...
+           note: survivor 90 (control): rtl/mxd_array_seq.sv:742: '~running | cmp_reads_done' stuck at 0 as the condition of 'if (~running | cmp_reads_done) begin', in the logic of u_array_seq.b_skip
+           note: survivor 93 (control): rtl/mxd_bank_arbiter.sv:121: u_bank_arbiter.ld_aged stuck at 0 as the condition of 'ld_lost <= ld_lost + 3'd1;', ...
+
+The forward run caught survivor 22 (96.7% of all mutants, 29 of 30 caught,
+2 others proved equivalent; 90% of the control mutants). Three survivors
+remain, all argued above.

@@ -289,3 +289,14 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 0 router violations
      - 0 beyond stock classes
      - 16,994 + 25,366
+   * - `Third release run, forward-bound mend <port_faults.rst>`_
+     - 18765a5
+     - routed, GDS; A0 SIGNOFF FAIL on its goals alone (three missed and
+       listed, and a pending row for the total-power goal, which this
+       layout meets); own checks pass; B0 built, its sign-off not recorded
+     - +35.3 (SS)
+     - 0
+     - +9.0 (FF)
+     - 0 router violations
+     - 0 beyond stock classes
+     - 17,001 + 25,366

@@ -381,6 +381,92 @@ would need a new layout and both sign-offs, and the standard-cell power
 goal, missed by 1.1 mW before the mends too (39.028 mW), would stay
 missed.
 
+Third release run
+-----------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+18765a5, which holds the forward-bound mend of 7f9658d and the bench with
+both forward-bound sections, but not the section for survivor 22 (e8e79bf).
+Layout stages at eight threads, sign-off at ``-j 4``:
+
+::
+
+   signoff: layout PASS in 699 s
+   signoff: sign-off FAIL in 8627 s
+   signoff: xcheck PASS in 1 s
+   signoff: scan-shift PASS in 4 s
+   signoff: check-floorplan PASS in 5 s
+   signoff: own-checks PASS in 86 s
+   signoff: b0-layout PASS in 205 s
+
+A0's verdict was SIGNOFF FAIL, on its goals alone:
+
+::
+
+   FAIL  goals        5 of 9 items passed, 0 s
+           fail pending/power_mw: nothing fails under the pending row thrymr_mxd:goals:power_mw: remove the row
+           fail std_cell_power_mw: 39.353 (at most 37.9) [open: ...]
+           fail placed_cells: 1.0643e+05 (at most 1.0435e+05) [open: ...]
+           fail cell_area_um2: 17001 (at most 16700) [open: ...]
+   SIGNOFF FAIL thrymr_mxd (not signed off): 26 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The total-power goal is met on this layout (195.03 mW against at most
+195.6), so its pending row had to go; ``signoff/pending`` no longer holds
+it, and the other three rows give this run's figures. No whole A0 sign-off
+has run with the corrected list. Every other check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (A0)
+     - 3e2ef03 (before the mend)
+     - 18765a5
+   * - Setup at SS, func
+     - +22.3 ps
+     - +35.3 ps (``u_lsu.op_seq[1]`` to ``u_order_window.entry_older[14]``)
+   * - Hold at FF
+     - +7.9 ps
+     - +9.0 ps
+   * - Worst data slew at SS
+     - 102.2 ps
+     - 107.3 ps (at most 120)
+   * - Port skew
+     - 24.6 ps
+     - 26.3 ps
+   * - IR drop, VDD and VSS
+     - 1.80%, 2.01%
+     - 1.80%, 2.01%
+   * - Total power (SRAMs' share an estimate)
+     - 196.06 mW
+     - 195.03 mW, 155.68 mW of it in the macros
+   * - Standard-cell power
+     - 40.323 mW
+     - 39.353 mW
+   * - Cells after synthesis, placed cells
+     - 65,349, 106,376
+     - 65,915, 106,432
+   * - Standard-cell area
+     - 16,993.8 um2
+     - 17,000.8 um2
+   * - DRC, LVS, router
+     - clean, clean, 0 violations
+     - clean, clean, 0 violations
+   * - Bench, gate-level simulation
+     - 16 of 16, 24 of 24
+     - 16 of 16, 24 of 24
+   * - Mutants, all and control
+     - 96.7%, 90.0%
+     - 93.3%, 90.0% (survivors 20, 22, 90 and 93)
+
+The own checks passed: 10 SLVT cells (0.01%), hold buffers 2.04% of cell
+area (5,117 listed and 70 unlisted), clock nets' worst slew 76.2 ps at SS
+and 66.2 ps at FF, SRAM clock pins within 20.9 ps (SS) and 14.5 ps (FF) of
+the register mean. The flow's own figures for the same layout were setup
++26.5 ps at SS and hold +9.5 ps at FF. Standard-cell power fell by 0.97 mW
+with 56 more placed cells; where it fell was not traced. Survivor 22 in this
+run is the one that the section of e8e79bf catches (``runs/bench_checks.rst``).
+The routed layout picture of this run is ``runs/layout_routed.png``.
+
 What is open
 ------------
 

@@ -412,8 +412,21 @@ A0's verdict was SIGNOFF FAIL, on its goals alone:
 
 The total-power goal is met on this layout (195.03 mW against at most
 195.6), so its pending row had to go; ``signoff/pending`` no longer holds
-it, and the other three rows give this run's figures. No whole A0 sign-off
-has run with the corrected list. Every other check passed:
+it, and the other three rows give this run's figures. ``signoff run
+signoff/thrymr_mxd.toml --only size,placement,power,bench,goals -j 4`` with
+its own ``--out``, on the same build with the corrected list (commit
+e9efd10), measured the same figures (total power 195.03 mW) and gave:
+
+::
+
+   OPEN  goals        5 of 8 items passed, 0 s
+           fail std_cell_power_mw: 39.353 (at most 37.9) [open: ...]
+           fail placed_cells: 1.0643e+05 (at most 1.0435e+05) [open: ...]
+           fail cell_area_um2: 17001 (at most 16700) [open: ...]
+   SIGNOFF PARTIAL thrymr_mxd (not signed off): 4 passed; open: goals; not run: ...
+
+No whole A0 sign-off has run with the corrected list. Every other check of
+the release run passed:
 
 .. list-table::
    :header-rows: 1

@@ -495,8 +495,8 @@ bench-misses`` fails ("no misses case to run"), and CI does not run it.
 
 The record below is of the runs on the RTL before that mend.
 
-The one listed miss is the forward bound for a row answered beyond the rows
-captured ahead (``tb/pending.txt``, ``forward_rows_beyond_lead``). Its
+The first listed miss was the forward bound for a row answered beyond the
+rows captured ahead (``tb/pending.txt``, ``forward_rows_beyond_lead``). Its
 section, "forward bound: B row answered three rows ahead of B's next row,
 with and without a result burst", runs a COMPUTE on tiles 0 and 7, both
 loading, beside an older COMPUTE whose result burst runs at the same time.
@@ -543,11 +543,11 @@ That run used a cases file outside the repository that names the bad
 input in place of the section, with ``scripts/bench_bad.py --misses``.
 Seeds other than 1 and the other eleven runs were not run with the section.
 
-A second miss was found with a trial mend of the first one, which lets the
-pointer step over every row captured ahead in one advance; that mend is not
-in this RTL. A row that lies in its bank right behind its operand's next row
-is read only once the pointer moves onto it, which, when the next row
-arrives on the forward path, is the cycle of its capture (``tb/pending.txt``,
+A second miss was found with a trial mend of the first one, which let the
+pointer step over every row captured ahead in one advance; that trial was
+not kept. A row that lay in its bank right behind its operand's next row
+was read only once the pointer moved onto it, which, when the next row
+arrived on the forward path, was the cycle of its capture (``tb/pending.txt``,
 ``forward_read_behind_next_row``). Its section, "forward bound: B row in its
 bank next to B's next row, result rows in eight phases", answers B row 6
 while B's next row is 3, lets B row 5 complete pair 5, puts A row 6's beat

@@ -293,7 +293,8 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 18765a5
      - routed, GDS; A0 SIGNOFF FAIL on its goals alone (three missed and
        listed, and a pending row for the total-power goal, which this
-       layout meets); own checks pass; B0 built, its sign-off not recorded
+       layout meets); own checks pass; B0 built (0.341%), its sign-off's
+       electrical check failed on the test_mode net's slew, run not ended
      - +35.3 (SS)
      - 0
      - +9.0 (FF)

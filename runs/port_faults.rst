@@ -480,6 +480,29 @@ with 56 more placed cells; where it fell was not traced. Survivor 22 in this
 run is the one that the section of e8e79bf catches (``runs/bench_checks.rst``).
 The routed layout picture of this run is ``runs/layout_routed.png``.
 
+B0, the ECO on this A0 layout, was built in 205 s: 167 cells added, 196
+resized, 0 moved (0.341%), and on sign-off's parasitics the ECO's last round
+read setup +26.5 ps at SS, hold +4.5 ps at FF with 10 ps of uncertainty and
+no net over its slew target. B0's sign-off had not ended when this record
+was written; of the checks it had finished, one failed:
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 3770 s
+           fail slew/func/SS: 3 pins over; worst _068637_/B1 0.1083 ns (at most 0.09), _068538_/A 0.1082 ns (at most 0.09)
+           fail slew/shift/SS: 3 pins over; worst _068637_/B1 0.1083 ns (at most 0.09), _068538_/A 0.1082 ns (at most 0.09)
+
+Both pins hang on ``test_mode_buffered45609``, which the port buffer
+``test_mode_port45609`` (BUFx2) at (26.3, 431.7) um drives to loads near
+(62.5, 355.9) um. On A0 the same pin read 107.3 ps against A0's 120 ps. The
+constraints hold ``test_mode`` constant in both modes (case analysis), and
+the likely cause, not yet checked in the ECO's timer, is that neither the
+flow's repair nor the ECO's slew report times a net held constant, while
+sign-off's electrical check judges it. On the A0 layout of 3e2ef03 the
+same net stayed under 90 ps (B0 worst 82.5 ps). The other checks that had
+ended passed, among them equivalence to the RTL, bench 16 of 16, gate-level
+simulation 24 of 24, DRC, LVS and slack (42 of 42).
+
 What is open
 ------------
 

@@ -6,10 +6,26 @@ set a0 $::env(ECO_FROM)
 set parasitics $::env(ECO_PARASITICS)
 set block ""
 
+# Run a script with the constant ports' case analysis lifted, so that the
+# timer checks slew on their nets too
+proc with_case_lifted {script} {
+  foreach {port value} $::ECO_CASE_PORTS {
+    unset_case_analysis [get_ports $port]
+  }
+  set status [catch {uplevel 1 $script} result]
+  foreach {port value} $::ECO_CASE_PORTS {
+    set_case_analysis $value [get_ports $port]
+  }
+  if {$status} { error $result }
+  return $result
+}
+
 # Report B0's misses at both corners into the stage summary
 proc eco_figures {step} {
   set summary [open [stage_path eco.summary] a]
-  with_output_to_variable text {report_check_types -max_slew -violators -corner slow}
+  with_case_lifted {
+    with_output_to_variable text {report_check_types -max_slew -violators -corner slow}
+  }
   set nets {}
   foreach line [split $text "\n"] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
@@ -102,7 +118,9 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
   # Repair slew, then hold, on the global routes
   remove_fillers
   global_route -start_incremental -allow_congestion
-  repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin 0
+  with_case_lifted {
+    repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin 0
+  }
   set before_hold {}
   foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
   repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT

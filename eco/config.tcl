@@ -21,4 +21,10 @@ set ECO_HOLD_GUARD 2
 # rounds time on, reads slew about 5% under sign-off's, and routing the new
 # buffers' wires can put a net back over.
 set ECO_SLEW_MARGIN 8
+
+# Ports that the layout constraints hold constant by case analysis, with
+# their values. The timer checks no slew on a constant net, while sign-off's
+# electrical check does, so the ECO lifts these while it repairs and counts
+# slew (runs/port_faults.rst, section B0 slew on the test_mode net).
+set ECO_CASE_PORTS {test_mode 0}
 set ECO_ROUNDS 3

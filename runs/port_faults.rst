@@ -483,8 +483,8 @@ The routed layout picture of this run is ``runs/layout_routed.png``.
 B0, the ECO on this A0 layout, was built in 205 s: 167 cells added, 196
 resized, 0 moved (0.341%), and on sign-off's parasitics the ECO's last round
 read setup +26.5 ps at SS, hold +4.5 ps at FF with 10 ps of uncertainty and
-no net over its slew target. B0's sign-off had not ended when this record
-was written; of the checks it had finished, one failed:
+no net over its slew target. Of the checks that B0's sign-off finished,
+one failed:
 
 ::
 
@@ -496,12 +496,40 @@ Both pins hang on ``test_mode_buffered45609``, which the port buffer
 ``test_mode_port45609`` (BUFx2) at (26.3, 431.7) um drives to loads near
 (62.5, 355.9) um. On A0 the same pin read 107.3 ps against A0's 120 ps. The
 constraints hold ``test_mode`` constant in both modes (case analysis), and
-the likely cause, not yet checked in the ECO's timer, is that neither the
-flow's repair nor the ECO's slew report times a net held constant, while
-sign-off's electrical check judges it. On the A0 layout of 3e2ef03 the
-same net stayed under 90 ps (B0 worst 82.5 ps). The other checks that had
-ended passed, among them equivalence to the RTL, bench 16 of 16, gate-level
-simulation 24 of 24, DRC, LVS and slack (42 of 42).
+neither the flow's repair nor the ECO's slew report checked slew on the
+net, while sign-off's electrical check judges it (next section). This B0
+sign-off was stopped before it ended, and gave no verdict. On the A0 layout
+of 3e2ef03 the same net stayed under 90 ps (B0 worst 82.5 ps). The other
+checks that had ended passed, among them equivalence to the RTL, bench 16
+of 16, gate-level simulation 24 of 24, DRC, LVS and slack (42 of 42).
+
+B0 slew on the test_mode net
+----------------------------
+
+The B0 layout of the third release run, loaded in the layout tool's timer
+with the B0 layout constraints and the ECO's own extraction
+(``final.spef``), gave no slew violator at SS. With the case analysis on
+``test_mode`` lifted (``unset_case_analysis``), the same session gave three,
+the pins that sign-off's electrical check named:
+
+::
+
+   Pin                                    Limit    Slew   Slack
+   _068637_/B1                            90.00  104.24  -14.24 (VIOLATED)
+   _068538_/A                             90.00  104.22  -14.22 (VIOLATED)
+   test_mode_port45609/Y                  90.00   98.11   -8.11 (VIOLATED)
+
+The timer checks no slew on a net held constant, so neither
+``repair_design`` nor the ECO's slew count saw the net. The ECO now lifts
+the case analysis of the ports listed in ``ECO_CASE_PORTS``
+(``eco/config.tcl``) around both, and sets it again after them. Run alone
+(``eco/b0_eco.tcl`` at eight threads, outside make) on the same A0 layout
+and sign-off's parasitics, it counted 21 slew nets before repair (20
+before the change), and ``load_slew62970`` (BUFx2) now drives the two
+loads, at 56.9 ps with the case lifted. It added 168 cells, resized 196
+and moved none (0.34%), and its last round read setup +26.5 ps at SS, hold
++4.5 ps at FF and no slew net. The A0 flow's repair is unchanged, so on A0
+the net stays at about 107 ps, within A0's 120 ps.
 
 What is open
 ------------

@@ -2367,9 +2367,15 @@ module thrymr_mxd_tb;
     // cycle of that read's grant and is taken one ahead. B row 6 is then
     // read from its bank. A's held rows are answered before B's, so a
     // read of B row 7 from its bank before B row 7 is answered shows as a
-    // row read before it was written.
-    task automatic grant_then_capture_case(int gap, int a_stop, bit a_beat, bit a_rest);
+    // row read before it was written. With phase at 0 or more, a COMPUTE of
+    // tile 5 from tiles 0 and 1 is issued right before this one, and B row 2
+    // is let go once phase of its result rows have come, so that the result
+    // burst holds back the bank writes of B rows 2 and 5. For some phases B
+    // row 5 is then not yet in its bank in B's skip cycle, while A row
+    // a_stop's beat and the grant of A's read ahead come in that cycle.
+    task automatic grant_then_capture_case(int gap, int a_stop, bit a_beat, bit a_rest, int phase = -1);
       int   ahead_rows [3] = '{3, 4, 6};
+      Instr first;
       Instr load_a;
       Instr load_b;
       Instr compute;
@@ -2399,6 +2405,7 @@ module thrymr_mxd_tb;
         if (cycle - start > 2000) fail($sformatf("A rows 0 to %0d not answered", a_stop - 1));
       end
       tick(10);
+      if (phase >= 0) first = push_compute(5, 0, 1);
       compute = push_compute(3, 6, 7);
       while (!compute.commanded) begin
         @(posedge clk);
@@ -2412,6 +2419,11 @@ module thrymr_mxd_tb;
           if (cycle - start > 2000) fail($sformatf("B row %0d not answered", row));
         end
         if (row < 2) tick(8);
+        if (row == 1 && phase >= 0) begin
+          if (first.n_results > phase)
+            fail($sformatf("result row %0d before B row 2 was let go", phase));
+          while (first.n_results < phase) @(posedge clk);
+        end
       end
       tick(gap);
       l2.hold_from[7] = 6;
@@ -2428,6 +2440,7 @@ module thrymr_mxd_tb;
       tick(12);
       l2.hold_from[7] = 64;
       wait_for(compute);
+      if (phase >= 0) wait_for(first);
       drain("B row taken one ahead in the cycle of a bank grant");
     endtask
 
@@ -2465,6 +2478,10 @@ module thrymr_mxd_tb;
           for (int a_stop = 6; a_stop <= 7; a_stop++) grant_then_capture_case(gap, a_stop, a_beat, 0);
         for (int a_stop = 5; a_stop <= 7; a_stop++) grant_then_capture_case(gap, a_stop, 1, 1);
       end
+
+      note("B row taken one ahead beside A's capture and A's read ahead, B's bank writes held back by a result burst");
+      for (int a_stop = 4; a_stop <= 5; a_stop++)
+        for (int phase = 25; phase < 33; phase++) grant_then_capture_case(0, a_stop, 1, 1, phase);
       l2.in_order = 0;
       l2.latency_min = 2;
       l2.latency_max = 14;
@@ -4144,7 +4161,7 @@ module thrymr_mxd_tb;
     cycle = 0;
     hcycle = 0;
     errors = 0;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 80000;
 
     l2 = new;
     array = new;

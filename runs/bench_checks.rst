@@ -647,3 +647,44 @@ The same sign-off command on a clean checkout of e8e79bf:
 The forward run caught survivor 22 (96.7% of all mutants, 29 of 30 caught,
 2 others proved equivalent; 90% of the control mutants). Three survivors
 remain, all argued above.
+
+Case 10 needs B's pointer row out of its bank in B's skip cycle, beside A's
+capture and the grant of A's read ahead. In the section of e8e79bf with A
+row 5 alone held, that cycle came, but B row 5's bank write fell in the
+skip cycle itself, and the row written in a cycle is looked up on its own,
+so B's pointer row read as in its bank and the mutant changed nothing. A
+copy of the RTL with a display of the request case and of B's pointer row
+(probe only, not kept) ran the forward run with that section swept over a
+COMPUTE of tile 5 from tiles 0 and 1 issued right before, and B row 2 let
+go once 24 to 43 of its result rows had come (gaps 0 and 1, A from row 4
+to 7 held, alone or with later rows). Case 10 with B's pointer row out of
+its bank came with A row 5 alone held at 26, 34 and 42 result rows and
+with A row 4 alone held at 28 and 36, gap 0: the result writes held back
+B's bank writes. Commit 6c49a8e adds the section "B row taken one ahead
+beside A's capture and A's read ahead, B's bank writes held back by a
+result burst" to the forward run: A row 4 or 5 alone held, and 25 to 32
+result rows, one turn of the eight banks. On copies with the mutant in one
+case, the forward run now fails for cases 0, 2, 4, 6, 8 and 10 (``reads B
+row 7 ... before it was written``) and passes for the other ten, which are
+argued above not to differ. ``tests/cases/bench_mutant22_case10.patch``
+puts the mutant in case 10, and ``make bench-bad`` catches it (17 of 17).
+Every run and random and stress with seeds 1 to 32 pass on the RTL, worst
+beat to pair 3 cycles (forward: 3 over 481 waiting pairs, 59,471 cycles).
+The bench's watchdog rose from 60,000 to 80,000 cycles to leave the
+forward run room.
+
+``signoff run signoff/thrymr_mxd.toml --only lock,design,bench,coverage,mutants -j 4``
+with its own ``--out``, on a clean checkout of 6c49a8e (354 s):
+
+::
+
+   PASS  bench        16 of 16 items passed, 114 s
+   PASS  coverage     3 of 3 items passed, 114 s
+   PASS  mutants      2 of 2 items passed, 352 s
+           note: survivor 20 (all): rtl/mxd_bank_arbiter.sv:124: bit 0 of a constant inverted in 'st_lost <= '0;', ...
+           note: survivor 90 (control): rtl/mxd_array_seq.sv:742: '~running | cmp_reads_done' stuck at 0 as the condition of 'if (~running | cmp_reads_done) begin', in the logic of u_array_seq.b_skip
+           note: survivor 93 (control): rtl/mxd_bank_arbiter.sv:121: u_bank_arbiter.ld_aged stuck at 0 as the condition of 'ld_lost <= ld_lost + 3'd1;', ...
+
+Its draw is the same as that of e8e79bf: 29 of 30 caught (96.7%), 2 proved
+equivalent, and 18 of 20 control mutants (90%); mutant 22 is caught by the
+forward run. The three survivors are those argued above.

@@ -328,7 +328,14 @@ not committed, loaded each bank write-data net with its wire (29 fF, the
 median half-perimeter at the kit's signal wire capacitance). It kept
 the ``OAI22x1`` drivers, in the SLVT flavour, gave half of them an
 ``INVx3`` behind, and cost 2,180 more synthesized cells and 2,674 SLVT
-cells. It was stopped during global placement.
+cells. It was stopped during global placement. A second trial, from commit
+47f607e with ``OAI22x1`` added to the synthesis script's list of barred
+cells (not committed), gave 69,881 synthesized cells against 65,933
+(14,410 inverters against 10,293) and 111,226 cells at the placement stage
+against 109,149 on the release run of 895f4c6, with 1,200 slew violations
+found by the placement stage's design repair against 1,765. It was stopped
+at the tree stage: the cells it adds in synthesis outweigh the repair
+buffers it could save.
 
 Clock tree. The tree builder, with the same settings, built the clk tree
 two levels deeper:

@@ -19,10 +19,14 @@ Repair
 
 Slew is repaired to 8% under 90 ps, because the flow's extraction can read
 slew a few percent under sign-off's and routing the new wires can add a
-little. Hold is repaired against 16 ps of uncertainty, 6 ps above B0's,
-because sign-off timed the worst input-port hold path of the routed A0 layout
-(``l2_rsp_data[511]``) about 4 ps worse than the flow's timer with the same
-parasitics (+0.6 ps at 5 ps against +4.7 ps). Hold is repaired only where it
+little. The constraints hold ``test_mode`` constant by case analysis, and
+the timer checks no slew on a constant net while sign-off's electrical
+check does, so the ECO lifts the case analysis of the ports in
+``ECO_CASE_PORTS`` around its slew repair and its slew count
+(``runs/port_faults.rst``, section B0 slew on the test_mode net). Hold is
+repaired against B0's 10 ps of uncertainty plus a guard of 2 ps for what the
+ECO's timer reads better than sign-off (section Guard of release 1.1).
+Hold is repaired only where it
 fails at that uncertainty. With a margin of zero or more, the repair
 also pads every endpoint that meets hold narrowly, for coupling and
 variation: on the routed 7942858 layout that took 3,197 hold buffers and

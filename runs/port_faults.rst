@@ -337,6 +337,16 @@ found by the placement stage's design repair against 1,765. It was stopped
 at the tree stage: the cells it adds in synthesis outweigh the repair
 buffers it could save.
 
+A trial of the tree, not committed, ran the tree and routing stages from
+the placement database of the release run of 895f4c6 with the sinks
+clustered 32 to a buffer in place of 24 (``CTS_CLUSTER_SIZE``). The tree
+builder then built the clk tree to 9 levels in place of 11, with 1,518
+clock buffers against 1,615, but the setup repair after the tree removed
+1,927 buffers, inserted 4,926 and resized 33,216 cells (2 and 15,995 on
+the release run), the hold buffers rose from 5,117 to 5,244, and the routed
+database held 109,309 cells against 106,450. A shallower tree alone does
+not bring the cell count down.
+
 Clock tree. The tree builder, with the same settings, built the clk tree
 two levels deeper:
 

@@ -301,3 +301,14 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 0 router violations
      - 0 beyond stock classes
      - 17,001 + 25,366
+   * - `Fourth release run, B0 slew on the test_mode net <port_faults.rst>`_
+     - 895f4c6
+     - routed, GDS; A0 SIGNOFF OPEN (three goals missed, all listed), the
+       same layout as the third release run; own checks pass; B0 SIGNOFF
+       PASS (ECO 0.349% by sign-off), equivalent, own checks pass
+     - +35.3 (SS)
+     - 0
+     - +9.0 (FF); B0 +4.0 (FF)
+     - 0 router violations
+     - 0 beyond stock classes
+     - 17,001 + 25,366

@@ -548,6 +548,70 @@ and moved none (0.34%), and its last round read setup +26.5 ps at SS, hold
 +4.5 ps at FF and no slew net. The A0 flow's repair is unchanged, so on A0
 the net stays at about 107 ps, within A0's 120 ps.
 
+Fourth release run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` ran from a clean
+checkout of commit 895f4c6, which holds the B0 ECO's lifted case analysis
+(previous section) and the bench of e8e79bf, but not the section of
+6c49a8e for request case 10 of survivor 22. Layout stages at eight threads,
+sign-off at ``-j 6``:
+
+::
+
+   signoff: layout PASS in 666 s
+   signoff: sign-off PASS in 7645 s
+   signoff: xcheck PASS in 1 s
+   signoff: scan-shift PASS in 5 s
+   signoff: check-floorplan PASS in 3 s
+   signoff: own-checks PASS in 80 s
+   signoff: b0-layout PASS in 211 s
+   signoff: b0-sign-off PASS in 8799 s
+   signoff: b0-equiv PASS in 21 s
+   signoff: b0-scan-shift PASS in 7 s
+   signoff: b0-own-checks PASS in 109 s
+   make exit 0 after 17547 s
+
+The make step prints PASS for any verdict but FAIL; sign-off's own verdicts
+were:
+
+::
+
+   OPEN  goals        5 of 8 items passed, 0 s
+           fail std_cell_power_mw: 39.353 (at most 37.9) [open: ...]
+           fail placed_cells: 1.0643e+05 (at most 1.0435e+05) [open: ...]
+           fail cell_area_um2: 17001 (at most 16700) [open: ...]
+   SIGNOFF OPEN thrymr_mxd (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  electrical   13 of 13 items passed, 2430 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS thrymr_mxd_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The A0 layout is the one of the third release run: its ``final.def`` has
+the same sha256 (cc27c7d39380...), and every A0 figure of that run came
+out again (setup +35.3 ps at SS, hold +9.0 ps at FF, 106,432 placed cells,
+17,000.8 um2, total power 195.03 mW, standard cells 39.353 mW, the same own
+checks). With the corrected pending list A0 is OPEN: the three missed goals
+are listed in ``signoff/pending``, and every other check passed. The
+mutant check caught survivor 22 through the section of e8e79bf (survivors
+20, 90 and 93 remain, 96.7% and 90%).
+
+B0 was built in 211 s: 168 cells added, 196 resized, 0 moved (0.341%), the
+ECO's ``final.def`` the same (sha256 29a757e9e614...) as that of the ECO
+run alone in the previous section. On sign-off's parasitics the ECO read
+21 slew nets before repair and none after two rounds, setup +26.5 ps at SS
+and hold +4.5 ps at FF with 10 ps of uncertainty.
+
+B0 is SIGNOFF PASS, every check passing: setup +35.3 ps at SS, hold +4.0
+ps at FF with 10 ps of uncertainty, worst data slew 82.6 ps at SS
+(``rebuffer41111/A``, limit 90 ps), port skew 26.5 ps, IR drop 2.01%, DRC
+and LVS clean, total power 195.04 mW (estimate), 106,600 placed cells and
+17,009.1 um2, and 0.349% of cells changed by sign-off's count (0.341% by
+the ECO's). ``make equiv-b0`` proved the B0 netlist equal to the RTL, its
+chains shifted, and its own checks passed: 10 SLVT cells, hold buffers
+2.04% of cell area, clock nets' worst slew 76.1 ps at SS and 66.2 ps at
+FF, SRAM clock pins within 21.0 ps (SS) and 15.0 ps (FF) of the register
+mean, every macro in A0's place.
+
 What is open
 ------------
 

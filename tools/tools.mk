@@ -15,6 +15,9 @@ SDC_FILES   := $(wildcard constraints/*.sdc)
 # Layout estimate hook, read by the stages on global routes
 export FLOW_ESTIMATE_HOOK := tools/pnr_estimates.tcl
 
+# Layout tool options, read by every layout stage
+export FLOW_OPTIONS_HOOK := tools/pnr_options.tcl
+
 # Slow-corner Liberty, as synthesis reads it
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA,\

@@ -11,7 +11,7 @@ PICTURE_DIR    ?= runs
 
 export FLOW_BUILD NETLIST FLOW_SDC
 
-FLOW_COMMON := flow/config.tcl flow/setup.tcl
+FLOW_COMMON := flow/config.tcl flow/setup.tcl $(FLOW_OPTIONS_HOOK)
 
 # Stage inputs; a stage reruns when the content of one of them changes
 INPUTS_1_floorplan       := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(NETLIST)

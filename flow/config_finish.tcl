@@ -63,10 +63,10 @@ set CLOCK_REPEATER_SLEW 80
 
 # Repair after the tree
 set CTS_SETUP_MARGIN 0
-# Hold is repaired at both corners with a few ps in hand for routing. The
-# routing stage repairs hold again at ROUTE_HOLD_MARGIN, so the tree's
-# margin keeps 2 ps over that one; at 10 ps it bought buffers that the
-# routed layout did not need (runs/area_recovery.rst, trial HM).
+# Hold is repaired at both corners after the tree, and again on the global
+# routes at ROUTE_HOLD_MARGIN. Each repair pads only the endpoints under its
+# margin, so the tree's margin is the lower one: at 15 ps it took 586 more
+# hold buffers for 0.7 ps at the end (runs/cell_goals.rst).
 set HOLD_MARGIN 7
 set HOLD_BUFFER_PERCENT 10
 # Hold repair alone may also take the kit's delay cells, which DONT_USE bars
@@ -81,7 +81,10 @@ set ANTENNA_MARGIN 10
 # Stop detailed routing after 25 minutes and keep what it has, so that a
 # congested database still reaches the final stage.
 set ROUTE_TIME_LIMIT 1500
-set ROUTE_HOLD_MARGIN 5
+# The L2 response inputs lost 8 to 13 ps of hold between the global routes
+# and the extracted layout, where the port budgets' reference register is
+# chosen again (runs/cell_goals.rst), so the routing stage keeps 15 ps.
+set ROUTE_HOLD_MARGIN 15
 
 # Fill
 # Fill after routing uses empty fillers only, because decap cells carry M1

@@ -5,6 +5,9 @@ load_stage 5_3_place
 load_timing
 
 set_dont_use $DONT_USE
+if {[llength $OPT_CONFIG]} {
+  set_opt_config {*}$OPT_CONFIG
+}
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 set block [ord::get_db_block]
 
@@ -542,7 +545,7 @@ repair_timing -setup -setup_margin $CTS_SETUP_MARGIN
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 unset_dont_use $HOLD_DELAY_CELLS
-repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
+repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT {*}$HOLD_REPAIR_OPTIONS
 set_dont_use $HOLD_DELAY_CELLS
 set hold_cells [open [stage_path 7_cts.hold_cells] w]
 foreach inst [$block getInsts] {

@@ -8,6 +8,9 @@ load_stage 7_cts
 load_timing
 
 set_dont_use $DONT_USE
+if {[llength $OPT_CONFIG]} {
+  set_opt_config {*}$OPT_CONFIG
+}
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 set_global_routing_layer_adjustment $SIGNAL_LAYERS $LAYER_ADJUSTMENT
 set block [ord::get_db_block]
@@ -27,11 +30,11 @@ timing_summary 8_route groute_
 # Repair timing on the global routes, listing the new hold cells
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $CTS_SETUP_MARGIN
+repair_timing -setup -setup_margin $CTS_SETUP_MARGIN {*}$ROUTE_SETUP_REPAIR_OPTIONS
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 unset_dont_use $HOLD_DELAY_CELLS
-repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
+repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT {*}$HOLD_REPAIR_OPTIONS
 set_dont_use $HOLD_DELAY_CELLS
 file copy -force [stage_path 7_cts.hold_cells] [stage_path 8_route.hold_cells]
 set hold_cells [open [stage_path 8_route.hold_cells] a]

@@ -22,7 +22,7 @@ estimate_parasitics -placement
 
 # The ports are buffered first, so that the trees start and end at the port
 # buffers, which sign-off asks for on each port that switches
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
 
 # Buffer the inputs that port buffering left out
 # It skips inputs that the constraints hold constant (test_mode), and it

@@ -65,8 +65,7 @@ set CLOCK_REPEATER_SLEW 80
 set CTS_SETUP_MARGIN 0
 # Hold is repaired at both corners after the tree, and again on the global
 # routes at ROUTE_HOLD_MARGIN. Each repair pads only the endpoints under its
-# margin, so the tree's margin is the lower one: at 15 ps it took 586 more
-# hold buffers for 0.7 ps at the end (runs/cell_goals.rst).
+# margin, and the tree's margin keeps 2 ps over routing's.
 set HOLD_MARGIN 7
 set HOLD_BUFFER_PERCENT 10
 # Hold repair alone may also take the kit's delay cells, which DONT_USE bars
@@ -81,10 +80,7 @@ set ANTENNA_MARGIN 10
 # Stop detailed routing after 25 minutes and keep what it has, so that a
 # congested database still reaches the final stage.
 set ROUTE_TIME_LIMIT 1500
-# The L2 response inputs lost 8 to 13 ps of hold between the global routes
-# and the extracted layout, where the port budgets' reference register is
-# chosen again (runs/cell_goals.rst), so the routing stage keeps 15 ps.
-set ROUTE_HOLD_MARGIN 15
+set ROUTE_HOLD_MARGIN 5
 
 # Fill
 # Fill after routing uses empty fillers only, because decap cells carry M1

@@ -5,9 +5,6 @@ load_stage 5_3_place
 load_timing
 
 set_dont_use $DONT_USE
-if {[llength $OPT_CONFIG]} {
-  set_opt_config {*}$OPT_CONFIG
-}
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 set block [ord::get_db_block]
 

@@ -5,9 +5,6 @@ load_stage 5_3_rows
 load_timing
 
 set_dont_use $DONT_USE
-if {[llength $OPT_CONFIG]} {
-  set_opt_config {*}$OPT_CONFIG
-}
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 estimate_parasitics -placement
 

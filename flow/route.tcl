@@ -8,9 +8,6 @@ load_stage 7_cts
 load_timing
 
 set_dont_use $DONT_USE
-if {[llength $OPT_CONFIG]} {
-  set_opt_config {*}$OPT_CONFIG
-}
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 set_global_routing_layer_adjustment $SIGNAL_LAYERS $LAYER_ADJUSTMENT
 set block [ord::get_db_block]
@@ -30,7 +27,7 @@ timing_summary 8_route groute_
 # Repair timing on the global routes, listing the new hold cells
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $CTS_SETUP_MARGIN {*}$ROUTE_SETUP_REPAIR_OPTIONS
+repair_timing -setup -setup_margin $CTS_SETUP_MARGIN
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 unset_dont_use $HOLD_DELAY_CELLS

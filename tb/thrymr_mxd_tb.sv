@@ -895,6 +895,7 @@ module thrymr_mxd_tb;
     bit         done;
     bit         aborted;
     bit [31:0]  rdata;
+    bit         rdata_unknown;
     int         waits;
     int         start_hcycle;
     int         end_hcycle;
@@ -959,11 +960,12 @@ module thrymr_mxd_tb;
     if (x.write && is_ctrl(x)) enable_off = 0;
   endfunction
 
-  function automatic void ahb_complete(AhbXfer x, bit [31:0] rdata);
+  function automatic void ahb_complete(AhbXfer x, bit [31:0] rdata, bit rdata_unknown);
     if (verbose) $display("[h%0d] AHB %s %03h %08h done, %0d waits", hcycle, x.write ? "write" : "read", x.addr,
                           x.write ? x.wdata : rdata, x.waits);
     x.done = 1;
     x.rdata = rdata;
+    x.rdata_unknown = rdata_unknown;
     x.end_hcycle = hcycle;
     x.end_time = $realtime + 2.0;
     if (is_ctrl(x)) forward_ctrl_done(x);
@@ -1046,6 +1048,7 @@ module thrymr_mxd_tb;
     bit s_ready = ahb_hreadyout;
     bit s_resp = ahb_hresp;
     bit [31:0] s_rdata = ahb_hrdata;
+    bit s_rdata_unknown = $isunknown(ahb_hrdata);
     bit ready_now;
     hcycle++;
 
@@ -1087,7 +1090,7 @@ module thrymr_mxd_tb;
 
     // data phase
     if (ahb_data != null) begin
-      if (ready_now) ahb_complete(ahb_data, s_rdata);
+      if (ready_now) ahb_complete(ahb_data, s_rdata, s_rdata_unknown);
       else ahb_data.waits++;
     end
 
@@ -1148,6 +1151,7 @@ module thrymr_mxd_tb;
       x.done = 0;
       x.aborted = 0;
       x.rdata = 0;
+      x.rdata_unknown = 0;
       x.waits = 0;
       ahb_queue.push_back(x);
       return x;
@@ -1181,6 +1185,8 @@ module thrymr_mxd_tb;
       check_waits(x, resets_before, start);
     endtask
 
+    AhbXfer last_read;
+
     task automatic ahb_read(bit [11:0] addr, output bit [31:0] data);
       int      resets_before = engine_resets;
       realtime start = $realtime;
@@ -1188,6 +1194,7 @@ module thrymr_mxd_tb;
       ahb_wait(x);
       if (x.aborted) fail($sformatf("AHB read of %03h cut by hresetn", addr));
       check_waits(x, resets_before, start);
+      last_read = x;
       data = x.rdata;
     endtask
 
@@ -1213,6 +1220,14 @@ module thrymr_mxd_tb;
 
     task automatic htick(int count);
       repeat (count) @(posedge hclk);
+    endtask
+
+    // Fail a counter read on any unknown bit. The read data is kept in two
+    // states, where a floating counter would read as 0.
+    task automatic read_counter(bit [11:0] addr, output bit [31:0] data, input string what);
+      htick(17);
+      ahb_read(addr, data);
+      if (last_read.rdata_unknown) fail($sformatf("%s: register %03h reads unknown bits", what, addr));
     endtask
 
     // wait out the snapshot bound, then read exactly
@@ -1684,10 +1699,12 @@ module thrymr_mxd_tb;
     endtask
 
     // back-to-back COMPUTEs, bursts and bank conflicts
-    task automatic compute_run(int count, bit alongside, output int pairs_x1000, output int worst_gap);
+    task automatic compute_run(int count, bit alongside, output int pairs_x1000, output int worst_gap,
+                               output int total_gaps);
       Instr computes [$];
       int   span;
       worst_gap = 0;
+      total_gaps = 0;
       for (int k = 0; k < count; k++) begin
         int src_b = (k % 3 == 2) ? 0 : 1;
         computes.push_back(push_compute(2 + (k % 4), 0, src_b));
@@ -1698,6 +1715,7 @@ module thrymr_mxd_tb;
       foreach (computes[k]) wait_for(computes[k]);
       foreach (computes[k]) begin
         if (computes[k].gaps > worst_gap) worst_gap = computes[k].gaps;
+        total_gaps += computes[k].gaps;
         if (!alongside && computes[k].gaps > computes[k].bursts_seen)
           fail($sformatf("%s stream had %0d gap cycles under %0d result bursts", computes[k].name(),
                          computes[k].gaps, computes[k].bursts_seen));
@@ -1707,26 +1725,79 @@ module thrymr_mxd_tb;
       drain("compute run");
     endtask
 
+    // BANK_STALL_COUNT over a run with every operand row in its bank and no
+    // LOAD or STORE. Result writes are then the only rivals of operand reads,
+    // so a pair is late only while one of its reads loses, and every gap cycle
+    // between pairs counts. The count rises by at most one a cycle, and the
+    // first read may be up to 16 hclk old.
+    function automatic void check_stall_rise(bit [31:0] first, bit [31:0] last, int cycles, int gaps,
+                                             int least, string what);
+      bit [31:0] rise = last - first;
+      int        low = gaps > least ? gaps : least;
+      int        high = cycles + int'($ceil(16 * 4.0 / period_ns)) + 1;
+      note($sformatf("%s: BANK_STALL_COUNT %0d to %0d, %0d stream gap cycles", what, first, last, gaps));
+      if (rise < 32'(low) || rise > 32'(high))
+        fail($sformatf("%s: BANK_STALL_COUNT rose by %0d with %0d stream gap cycles in %0d cycles, expected %0d to %0d",
+                       what, rise, gaps, cycles, low, high));
+    endfunction
+
     task automatic test_conflicts();
       int        rate;
       int        gap;
-      bit [31:0] stalls;
+      int        gaps;
+      int        phase_rate;
+      int        phase_gap;
+      int        phase_gaps;
+      int        start_cycle;
+      bit [31:0] stalls_start;
+      bit [31:0] stalls_end;
+      bit [31:0] stalls_idle;
       load_all_tiles();
       array.ready_pct = 100;
       array.latency_min = 1;
       array.latency_max = 1;
 
+      // no operand read since the engine reset
+      read_counter(REG_BANK_STALL_COUNT, stalls_start, "BANK_STALL_COUNT before any COMPUTE");
+      start_cycle = cycle;
+      if (stalls_start != 0)
+        fail($sformatf("BANK_STALL_COUNT reads %0d with only LOADs since the engine reset, expected 0",
+                       stalls_start));
+
       note("back-to-back COMPUTEs alone");
-      compute_run(12, 0, rate, gap);
+      compute_run(12, 0, rate, gap, gaps);
       note($sformatf("alone: %0d pairs per 1000 cycles, worst stream gap %0d", rate, gap));
+      read_counter(REG_BANK_STALL_COUNT, stalls_end, "BANK_STALL_COUNT after COMPUTEs alone");
+      check_stall_rise(stalls_start, stalls_end, cycle - start_cycle, gaps, 0, "COMPUTEs alone");
 
       note("back-to-back COMPUTEs with a LOAD and a STORE alongside");
       l2.latency_min = 1;
       l2.latency_max = 4;
-      compute_run(12, 1, rate, gap);
+      compute_run(12, 1, rate, gap, gaps);
       note($sformatf("with LOAD alongside: %0d pairs per 1000 cycles, worst stream gap %0d", rate, gap));
-      ahb_read(REG_BANK_STALL_COUNT, stalls);
-      note($sformatf("BANK_STALL_COUNT %0d", stalls));
+      read_counter(REG_BANK_STALL_COUNT, stalls_start, "BANK_STALL_COUNT after COMPUTEs with a LOAD alongside");
+      start_cycle = cycle;
+      note($sformatf("BANK_STALL_COUNT %0d", stalls_start));
+
+      // Result rows take the banks in turn, one a cycle, and the stream reads
+      // two neighbouring banks a cycle. Eight array latencies give every bank
+      // offset, so some result write must meet a read.
+      note("result bursts in eight phases against the next COMPUTE's stream");
+      gaps = 0;
+      for (int latency = 0; latency < 8; latency++) begin
+        array.latency_min = latency;
+        array.latency_max = latency;
+        compute_run(2, 0, phase_rate, phase_gap, phase_gaps);
+        gaps += phase_gaps;
+      end
+      read_counter(REG_BANK_STALL_COUNT, stalls_end, "BANK_STALL_COUNT after result bursts in eight phases");
+      check_stall_rise(stalls_start, stalls_end, cycle - start_cycle, gaps, 1, "result bursts in eight phases");
+
+      // no count while idle
+      tick(100);
+      read_counter(REG_BANK_STALL_COUNT, stalls_idle, "BANK_STALL_COUNT idle");
+      if (stalls_idle != stalls_end)
+        fail($sformatf("BANK_STALL_COUNT moved from %0d to %0d with the engine idle", stalls_end, stalls_idle));
 
       note("result bursts with random array latency");
       array.latency_min = 0;

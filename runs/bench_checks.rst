@@ -368,6 +368,26 @@ Cases
      - Fails in "engine reset while a B row captured ahead of its next row
        is held" with ``COMPUTE#528(seq 019c) after the engine reset sent 1
        of 64 operand pairs in 2000 cycles`` and passes on the RTL
+   * - BANK_STALL_COUNT, undriven (conflicts)
+     - ``bench_mutant_bank_stall.patch``, the counter's assignment in
+       ``rtl/mxd_mode_regs.sv:90`` removed
+     - ``make bench-bad``
+     - Fails at the first counter read with ``BANK_STALL_COUNT before any
+       COMPUTE: register 020 reads unknown bits``, and passes on the RTL
+   * - BANK_STALL_COUNT, undriven and read as 0 (conflicts)
+     - ``bench_mutant_bank_stall.patch`` and
+       ``bench_mutant_bank_stall_start.patch``
+     - ``make bench-bad``
+     - Fails in "result bursts in eight phases against the next COMPUTE's
+       stream" with ``BANK_STALL_COUNT rose by 0 with 2 stream gap cycles``
+   * - BANK_STALL_COUNT at 0 before any COMPUTE, at most one a cycle, still
+       while idle (conflicts)
+     - ``bench_bank_stall_always.patch``, ``bench_bank_stall_carry.patch``
+       and ``bench_bank_stall_sticky.patch``
+     - ``make bench-bad``
+     - Fail with ``reads 656 with only LOADs since the engine reset``,
+       ``rose by 196611 ... expected 2 to 1989`` and ``moved from 1830 to
+       1998 with the engine idle``
    * - CTRL writes near an engine reset (engine_reset)
      - None, 53 sweep points on the RTL
      - The simulator script in ``tools/`` and the sign-off bench check
@@ -688,3 +708,138 @@ with its own ``--out``, on a clean checkout of 6c49a8e (354 s):
 Its draw is the same as that of e8e79bf: 29 of 30 caught (96.7%), 2 proved
 equivalent, and 18 of 20 control mutants (90%); mutant 22 is caught by the
 forward run. The three survivors are those argued above.
+
+BANK_STALL_COUNT against the operand stream
+-------------------------------------------
+
+The conflicts run read BANK_STALL_COUNT once, into a two-state variable, and
+only printed it. A copy of the RTL without the counter's assignment
+(``rtl/mxd_mode_regs.sv:90``) therefore passed every run. Its 24 COMPUTEs at
+array latency 1 never met a bank conflict either: the stream had no gap, and
+the count stayed at 0.
+
+The run now holds the counter to the specification (AHB registers, and Array
+port, Bank conflicts) and to the arbitration order in the design document
+(Thrymr-MXD design, Bank arbitration). Each read of the counter waits out the
+16-hclk snapshot bound and fails on an unknown bit of ``ahb_hrdata`` before
+the value is converted to two states. With every operand row in its bank and
+no LOAD or STORE, result writes are the only rivals of operand reads, so each
+gap cycle between pairs is a cycle in which a read lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Point in the conflicts run
+     - Bound
+   * - After the initial tile loads
+     - Reads 0, because no operand row has been read since the engine reset
+   * - 12 COMPUTEs alone
+     - Rises by at least the stream's gap cycles, and by at most the
+       cycles between the two reads plus 16 hclk
+   * - New section, "result bursts in eight phases against the next
+       COMPUTE's stream"
+     - As above, and by at least 1
+   * - 100 idle cycles after that section
+     - Does not move
+
+The new section runs two COMPUTEs at each array latency from 0 to 7, so the
+second stream meets the first's result burst at every bank offset. Result
+rows take the banks in turn, one a cycle, and the stream reads two
+neighbouring banks a cycle, so some result write must beat a read in one of
+the eight phases. On the RTL, latencies 0 and 7 each gave one gap cycle, and
+the count rose by 3. Seeds 1 to 32 of the conflicts run gave the same and
+passed.
+
+``make bench-bad`` with 4 simulator threads ended:
+
+::
+
+   bench-bad: [18/22] mutant_bank_stall: caught (0.2 s): BENCH FAIL conflicts: BANK_STALL_COUNT before any COMPUTE: register 020 reads unknown bits
+   bench-bad: [19/22] mutant_bank_stall_two_state: caught (0.3 s): BENCH FAIL conflicts: result bursts in eight phases: BANK_STALL_COUNT rose by 0 with 2 stream gap cycles in 1928 cycles, expected 2 to 1989
+   bench-bad: [20/22] bank_stall_always: caught (0.2 s): BENCH FAIL conflicts: BANK_STALL_COUNT reads 656 with only LOADs since the engine reset, expected 0
+   bench-bad: [21/22] bank_stall_carry: caught (0.4 s): BENCH FAIL conflicts: result bursts in eight phases: BANK_STALL_COUNT rose by 196611 with 2 stream gap cycles in 1928 cycles, expected 2 to 1989
+   bench-bad: [22/22] bank_stall_sticky: caught (0.4 s): BENCH FAIL conflicts: BANK_STALL_COUNT moved from 1830 to 1998 with the engine idle
+   bench-bad: PASS 22 of 22 bad cases caught in 15 s, summary build/bench_bad/summary_bad.txt
+
+The four-state simulator leaves the undriven counter unknown, so the first
+read catches it. ``bench_mutant_bank_stall_start.patch`` ties it to 0, as a
+two-state simulator reads it, to show the bound of the new section. The
+mutant alone, built by ``verilator --binary --timing`` on a copy of ``rtl/``
+and ``tb/`` (not the sign-off's build), failed the conflicts run the same way
+(``rose by 0 with 2 stream gap cycles in 1927 cycles``). With the simulator
+script, the bench before this change passed the conflicts run on the
+mutant. ``make bench-survivors`` ended ``PASS 4 of 4 survivors cases survived
+as expected in 26 s``, and all 12 runs passed on the RTL, one at a time with
+4 threads.
+
+``signoff run signoff/thrymr_mxd.toml --only lock,design,bench -j 4`` with its
+own ``--out``, on commit 7e6e73e (101 s):
+
+::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  bench        16 of 16 items passed, 99 s
+   figures: bench_tile_load_cycles=67 bench_forward_cycles=3 bench_cycles=13039 bench_pairs_per_cycle_x1000=925
+
+Only the conflicts run changed. The figures compare as follows, seed 1. The
+Verilator figures before the change come from a build of commit e50050a made
+in the same way as the one above, not by the sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - Simulator script, before
+     - Simulator script, after
+     - Verilator, before
+     - Sign-off, after
+   * - bench_cycles (workload)
+     - 13,398
+     - 13,398
+     - 13,039
+     - 13,039
+   * - conflicts run cycles
+     - 3,618
+     - 5,833
+     - 3,695
+     - 5,996
+   * - pairs_per_cycle_x1000
+     - 925
+     - 925
+     - 925
+     - 925
+   * - tile_load_cycles
+     - 67
+     - 67
+     - 67
+     - 67
+   * - forward_cycles
+     - 3
+     - 3
+     - 3
+     - 3
+
+The conflicts run is still the shortest, so bench_min_cycles moves from
+3,695 to 5,996. The other runs are unchanged.
+
+Not checked:
+
+* The counter can count too much and still pass, up to one a cycle. A copy
+  of the RTL that counts every cycle with an operand read requested, lost or
+  not (probe, not kept), read 776 over the 12 COMPUTEs alone with no gap and
+  passed. The specification bounds the delay, not the reads that lose
+  without delaying the stream.
+* The count over the COMPUTEs with a LOAD and a STORE alongside is read and
+  printed but not bounded, and a COMPUTE whose A and B name one tile is not
+  in the new section.
+* Only the counter reads check for unknown bits, and every other AHB read
+  still converts to two states. A probe that flagged unknown read data in
+  all 12 runs found none on the RTL.
+* The older per-COMPUTE check in the compute runs allows one gap cycle for
+  each result burst, where the specification allows two. The new section
+  gave at most one per COMPUTE on the RTL, so it did not trip, and it was
+  left as it is.
+* Coverage and mutants of the sign-off were not run on this change.

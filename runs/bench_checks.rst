@@ -831,7 +831,8 @@ Not checked:
   of the RTL that counts every cycle with an operand read requested, lost or
   not (probe, not kept), read 776 over the 12 COMPUTEs alone with no gap and
   passed. The specification bounds the delay, not the reads that lose
-  without delaying the stream.
+  without delaying the stream (``tb/pending.txt``,
+  ``bank_stall_over_count``).
 * The count over the COMPUTEs with a LOAD and a STORE alongside is read and
   printed but not bounded, and a COMPUTE whose A and B name one tile is not
   in the new section.

@@ -774,11 +774,11 @@ as expected in 26 s``, and all 12 runs passed on the RTL, one at a time with
 4 threads.
 
 ``signoff run signoff/thrymr_mxd.toml --only lock,design,bench -j 4`` with its
-own ``--out``, on commit 7e6e73e (101 s):
+own ``--out``, on the testbench of commit dc16e73 (101 s). The lock
+item did not compare in that checkout and is left out here:
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 8 s
    PASS  bench        16 of 16 items passed, 99 s
    figures: bench_tile_load_cycles=67 bench_forward_cycles=3 bench_cycles=13039 bench_pairs_per_cycle_x1000=925

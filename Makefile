@@ -132,7 +132,9 @@ GDS_ALLOW_EMPTY ?= fakeram.*|fakeregfile.*
 
 INPUTS_7_cts   := $(FINISH_COMMON) flow/cts.tcl flow/scan_order.tcl $(SDC_FILES) $(FLOW_BUILD)/5_3_place.odb $(FLOW_BUILD)/5_2_scan.chains
 INPUTS_8_route := $(FINISH_COMMON) flow/route.tcl $(SDC_FILES) $(FLOW_BUILD)/7_cts.odb
-INPUTS_9_final := $(FINISH_COMMON) flow/finish.tcl flow/clock_repeaters.tcl $(SDC_FILES) $(FLOW_BUILD)/8_route.odb
+INPUTS_8_extract := flow/config.tcl flow/config_finish.tcl $(FLOW_OPTIONS_HOOK) flow/extract.tcl $(FLOW_BUILD)/8_route.def
+INPUTS_9_final := $(FINISH_COMMON) flow/finish.tcl flow/hold_eco.tcl flow/clock_repeaters.tcl $(SDC_FILES) \
+                  $(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_route.spef
 
 SCRIPT_7_cts   := flow/cts.tcl
 SCRIPT_8_route := flow/route.tcl
@@ -150,7 +152,8 @@ clock-levels: $(FLOW_BUILD)/clock_levels.txt
 
 $(FLOW_BUILD)/7_cts.hash: $(FLOW_BUILD)/5_3_place.odb
 $(FLOW_BUILD)/8_route.hash: $(FLOW_BUILD)/7_cts.odb
-$(FLOW_BUILD)/9_final.hash: $(FLOW_BUILD)/8_route.odb
+$(FLOW_BUILD)/8_extract.hash: $(FLOW_BUILD)/8_route.def
+$(FLOW_BUILD)/9_final.hash: $(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_route.spef
 
 $(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(FINISH_STAGES))): $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.hash
 	@echo "flow: stage $*"
@@ -160,7 +163,18 @@ $(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(FINISH_STAGES))): $(FLOW_BUILD)/%.
 	 echo "flow: stage $* took $$(( $$(date +%s) - start )) s, exit $$status"; \
 	 if [ $$status -ne 0 ] || [ ! -f $@ ]; then tail -20 $(FLOW_BUILD)/$*.log; rm -f $@; exit 1; fi
 
-.SECONDARY: $(addprefix $(FLOW_BUILD)/,$(addsuffix .hash,$(FINISH_STAGES)))
+.SECONDARY: $(addprefix $(FLOW_BUILD)/,$(addsuffix .hash,$(FINISH_STAGES) 8_extract))
+
+# Extract the routed layout with OpenROAD for the final stage's hold repair.
+# The layout tool's own extraction reads some clock branches faster than
+# sign-off's, which OpenROAD's matches (runs/hold_final.rst).
+$(FLOW_BUILD)/8_route.spef: $(FLOW_BUILD)/8_extract.hash
+	@echo "flow: extraction of 8_route"
+	@rm -f $@
+	@start=$$(date +%s); \
+	 openroad -no_splash -exit -threads $(LAYOUT_THREADS) flow/extract.tcl > $(FLOW_BUILD)/8_extract.log 2>&1; status=$$?; \
+	 echo "flow: extraction of 8_route took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	 if [ $$status -ne 0 ] || [ ! -s $@ ]; then tail -20 $(FLOW_BUILD)/8_extract.log; rm -f $@; exit 1; fi
 
 # Files written with the final stage
 $(FLOW_BUILD)/8_route.def $(FLOW_BUILD)/8_route.hold_cells: $(FLOW_BUILD)/8_route.odb

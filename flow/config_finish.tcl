@@ -81,6 +81,8 @@ set ANTENNA_MARGIN 10
 # congested database still reaches the final stage.
 set ROUTE_TIME_LIMIT 1500
 set ROUTE_HOLD_MARGIN 5
+# Hold margin on the routed layout's own extraction
+set FINAL_HOLD_MARGIN 5
 
 # Fill
 # Fill after routing uses empty fillers only, because decap cells carry M1

@@ -81,7 +81,8 @@ set ANTENNA_MARGIN 10
 # congested database still reaches the final stage.
 set ROUTE_TIME_LIMIT 1500
 set ROUTE_HOLD_MARGIN 5
-# Hold margin on the routed layout's own extraction
+# Hold margin of the final stage's repair, on OpenROAD's extraction of the
+# routed layout
 set FINAL_HOLD_MARGIN 5
 
 # Fill

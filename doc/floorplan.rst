@@ -378,6 +378,14 @@ The flow's final extraction gives the cut layers the kit's via resistance,
 which the technology LEF leaves out. It then reads clock slew within 2 to 7%
 of sign-off's extraction, against about 5% low without it.
 
+Before the clock repeaters, the final stage repairs hold on the routed
+layout. OpenROAD extracts ``8_route.def`` with the kit's rules and via
+resistance, as sign-off does, and the endpoints under 5 ps at FF on that
+extraction get hold cells, with only their nets routed again
+(``flow/hold_eco.tcl``). The layout tool's own extraction reads some long
+clock branches faster than sign-off's, by up to 7.4 ps of hold, so a margin
+on it would have padded over 500 endpoints (``runs/hold_final.rst``).
+
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 

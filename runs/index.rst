@@ -312,3 +312,14 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 0 router violations
      - 0 beyond stock classes
      - 17,001 + 25,366
+   * - `Hold on the routed layout, release run <hold_final.rst>`_
+     - 4515725
+     - routed, GDS; A0 SIGNOFF OPEN (two goals missed, both listed), hold
+       repaired on OpenROAD's extraction in the final stage; own checks
+       pass; B0 of this layout not signed off here
+     - +102.4 (SS)
+     - 0
+     - +5.3 (FF)
+     - 0 router violations
+     - 0 beyond stock classes
+     - 16,808 + 25,366

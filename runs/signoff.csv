@@ -3,20 +3,20 @@ thrymr_mxd,bench_cycles,13039
 thrymr_mxd,bench_forward_cycles,3
 thrymr_mxd,bench_pairs_per_cycle_x1000,925
 thrymr_mxd,bench_tile_load_cycles,67
-thrymr_mxd,cell_area_um2,17000.8
+thrymr_mxd,cell_area_um2,16807.5
 thrymr_mxd,core_area_um2,91452.8
 thrymr_mxd,die_area_um2,94247.5
 thrymr_mxd,excepted_endpoints,7146
 thrymr_mxd,exceptions,10
-thrymr_mxd,hold_slack_ns,0.009037
+thrymr_mxd,hold_slack_ns,0.005316
 thrymr_mxd,max_delays_ns,11.071
 thrymr_mxd,period_ns,1.071
-thrymr_mxd,power_mw,195.035
-thrymr_mxd,setup_slack_ns,0.035266
-thrymr_mxd,std_cell_power_mw,39.3527
+thrymr_mxd,power_mw,194.648
+thrymr_mxd,setup_slack_ns,0.102414
+thrymr_mxd,std_cell_power_mw,39.0183
 thrymr_mxd,synth_cells,65915
 thrymr_mxd,timed_endpoints,98245
-thrymr_mxd,wire_length_um,1.97575e+06
+thrymr_mxd,wire_length_um,1.96197e+06
 thrymr_mxd_b0,bench_cycles,13039
 thrymr_mxd_b0,bench_forward_cycles,3
 thrymr_mxd_b0,bench_pairs_per_cycle_x1000,925

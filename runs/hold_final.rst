@@ -156,3 +156,16 @@ hour:
 The two open goals are listed in ``signoff/pending``. The A0 rows of
 ``runs/signoff.csv`` now hold this run's figures, among them the setup slack
 of 0.1024 ns that the record of 895f4c6 (0.0353 ns) no longer matched.
+
+The run then built B0 on this layout (``build/b0/eco.summary``: 387 cells
+added, 182 resized, none moved, 0.548%) and ran its sign-off:
+
+::
+
+   PASS  slack        42 of 42 items passed, 4407 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS thrymr_mxd_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+B0 reads setup +84.5 ps at SS, hold +3.9 ps at FF with 10 ps of
+uncertainty, and 0.555% of cells changed by sign-off's count. Its rows of
+``runs/signoff.csv`` are renewed from this run too.

@@ -316,7 +316,7 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 4515725
      - routed, GDS; A0 SIGNOFF OPEN (two goals missed, both listed), hold
        repaired on OpenROAD's extraction in the final stage; own checks
-       pass; B0 of this layout not signed off here
+       pass; B0 SIGNOFF PASS (ECO 0.548%)
      - +102.4 (SS)
      - 0
      - +5.3 (FF)

@@ -21,17 +21,17 @@ thrymr_mxd_b0,bench_cycles,13039
 thrymr_mxd_b0,bench_forward_cycles,3
 thrymr_mxd_b0,bench_pairs_per_cycle_x1000,925
 thrymr_mxd_b0,bench_tile_load_cycles,67
-thrymr_mxd_b0,cell_area_um2,17009.1
+thrymr_mxd_b0,cell_area_um2,16833.2
 thrymr_mxd_b0,core_area_um2,91452.8
 thrymr_mxd_b0,die_area_um2,94247.5
-thrymr_mxd_b0,eco_cells_pct,0.348968
+thrymr_mxd_b0,eco_cells_pct,0.554871
 thrymr_mxd_b0,excepted_endpoints,7146
 thrymr_mxd_b0,exceptions,10
-thrymr_mxd_b0,hold_slack_ns,0.004037
+thrymr_mxd_b0,hold_slack_ns,0.003871
 thrymr_mxd_b0,max_delays_ns,11.071
 thrymr_mxd_b0,period_ns,1.071
-thrymr_mxd_b0,power_mw,195.04
-thrymr_mxd_b0,setup_slack_ns,0.035259
+thrymr_mxd_b0,power_mw,194.667
+thrymr_mxd_b0,setup_slack_ns,0.084543
 thrymr_mxd_b0,synth_cells,65915
 thrymr_mxd_b0,timed_endpoints,98245
-thrymr_mxd_b0,wire_length_um,1.97582e+06
+thrymr_mxd_b0,wire_length_um,1.96231e+06

@@ -663,8 +663,8 @@ Every request of an engine LOAD or STORE to line X is held while a core store
 to line X with a sequence number older than the instruction's is pending in
 the window (allocated, and its done notice not yet presented). A done notice
 presented in cycle t can release a held request from cycle t+1. With a
-request credit free, and no bank conflict on a STORE's row, the held request
-is sent no later than cycle t+8.
+request credit free, no bank conflict on a STORE's row, and its LOAD or STORE
+issued before cycle t, the held request is sent no later than cycle t+8.
 
 You can check this at every cycle with ``l2_req_valid``. For a request to line
 X from the instruction with sequence number s, every allocate notice with a
@@ -844,9 +844,9 @@ leaves reset.
 
 A CTRL write reaches the engine through a handshake. Its data phase has wait
 states while the previous CTRL write is still being delivered. While the
-engine is out of reset, the write takes effect in the engine no later than 4
-``clk`` cycles after its data phase ends, and ``disp_ready`` follows one cycle
-later.
+engine is out of reset and IN_RESET reads 0, the write takes effect in the
+engine no later than 4 ``clk`` cycles after its data phase ends, and
+``disp_ready`` follows one cycle later.
 
 While IN_RESET reads 1, CTRL accesses never wait, so that an engine reset of
 any length cannot hold the bus. A CTRL write then completes at once and its

@@ -973,8 +973,8 @@ module thrymr_mxd_tb;
     if (!engine_out_of_reset()) return;
 
     // IN_RESET can read 1 for up to 3 hclk cycles after R. A write that ends
-    // in that time only becomes the pending mode, which has no delivery bound,
-    // so skip the ENABLE timing check for it.
+    // in that time can become the pending mode, bound only to 20 hclk after
+    // R, so skip the ENABLE timing check for it.
     if ($realtime < engine_release_time + 2.0 * period_ns + 4 * 4.0) return;
     if (!x.wdata[0]) begin
       if (!enable_off) enable_off_from = $realtime + 2.0 + 6 * period_ns;

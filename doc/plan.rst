@@ -188,9 +188,18 @@ and within the lead, and is stepped over in the same way. Up to six
 entries hold rows before the command is taken and two more can be briefly
 blocked, so a forwarded row within the lead always finds an entry. The lowest
 free entry is kept for a capture in every cycle, which keeps the capture
-compares off the read request path. A row that arrives three or more rows
-ahead of its operand's next pair is read from its bank after its write. A
-single partner register forwarded only about one row in five.
+compares off the read request path.
+
+An operand's next row can also arrive while its lead is full, its three rows
+waiting for the other operand, whose rows may then follow within a few
+cycles. Read back from its bank, such a row comes too late for the pair that
+the partner's beat completes, the more so when result writes hold back its
+load write. While pairs stream and the other operand holds no row, the next
+row is therefore captured up to five rows ahead of the next pair, as long as
+four entries were free in the cycle before. The other operand captures no row
+ahead meanwhile, since the rows it would pair with are already held. A row
+that arrives further ahead is read from its bank after its write. A single
+partner register forwarded only about one row in five.
 
 The command is held back while row 0 of one source is still to come from the
 L2 and row 0 of the other waits in its bank for a read grant. It is offered

@@ -81,9 +81,12 @@ module mxd_array_seq (
   // Rows of the younger one that arrive before then are read from the banks.
   // Eight entries therefore always leave one free for a capture. Every load
   // row within the lead is captured as it passes, whether or not it is its
-  // operand's next row. A row that arrives further ahead is read from its
-  // bank after its write.
-  localparam int LEAD = 3;
+  // operand's next row. While pairs stream and the other operand holds no
+  // row, an operand's next row is captured up to BEYOND rows ahead, while
+  // four entries are free ahead of the cycle's read grants. A row that
+  // arrives further ahead is read from its bank after its write.
+  localparam int LEAD   = 3;
+  localparam int BEYOND = 5;
   localparam int ROWS = 8;
   localparam int SRC  = ROWS + 2;
   localparam int PORT = 0;
@@ -121,8 +124,8 @@ module mxd_array_seq (
   logic [6:0]  next_b;
   logic [6:0]  next_pair;
   logic [6:0]  pairs_sent;
-  logic [1:0]  a_ahead;
-  logic [1:0]  b_ahead;
+  logic [2:0]  a_ahead;
+  logic [2:0]  b_ahead;
   logic [63:0] a_rows;
   logic [63:0] b_rows;
   logic [63:0] a_rows_next;
@@ -133,7 +136,7 @@ module mxd_array_seq (
   logic [ROWS-1:0]        entry_valid;
   logic [ROWS-1:0]        entry_a;
   logic [ROWS-1:0]        entry_b;
-  logic [ROWS-1:0][1:0]   entry_offset;
+  logic [ROWS-1:0][2:0]   entry_offset;
   logic [ROWS-1:0][2:0]   entry_wait;
   logic [ROWS-1:0][1:0]   entry_release;
   logic [ROWS-1:0][511:0] entry_data;
@@ -160,6 +163,7 @@ module mxd_array_seq (
   logic         b_left;
   logic         a_room;
   logic         b_room;
+  logic         beyond_room;
   logic         a_at_pair;
   logic         b_at_pair;
   logic [ROWS-1:0] a_hit;
@@ -223,6 +227,8 @@ module mxd_array_seq (
   logic         b_advance;
   logic         active_next;
   logic [6:0]   next_a_step;
+  logic [2:0]   a_ahead_step;
+  logic [2:0]   b_ahead_step;
   logic [6:0]   next_b_step;
   logic         a_ready_hold;
   logic         a_ready_step;
@@ -230,10 +236,16 @@ module mxd_array_seq (
   logic         b_ready_step;
   logic [1:0]   two_free;
   logic [1:0]   three_free;
+  logic [1:0]   four_free;
+  logic         spare_entries;
   logic [15:0]  request_a;
   logic [15:0]  request_b;
   logic [3:0]   request_select;
   logic [ROWS-1:0] release_entries;
+  logic [2:0][2:0] a_capture_offset;
+  logic [2:0][2:0] b_capture_offset;
+  logic [2:0][2:0] a_capture_paired;
+  logic [2:0][2:0] b_capture_paired;
 
   logic         op_clock;
   logic         res_clock;
@@ -252,7 +264,7 @@ module mxd_array_seq (
   assign issuing         = cmp_issue_valid & ~active;
   assign running         = fwd_active | cmp_issue_valid;
   assign streaming       = active & ~command_wait;
-  assign command_clear   = (a_ahead != 2'd0) | (b_ahead != 2'd0) | (a_ready_hold == b_ready_hold) |
+  assign command_clear   = (a_ahead != 3'd0) | (b_ahead != 3'd0) | (a_ready_hold == b_ready_hold) |
                            cur_same_copy;
 
   always_ff @(posedge clk) begin
@@ -343,8 +355,8 @@ module mxd_array_seq (
   // Find the rows of the next pair in the partner store
   always_comb begin
     for (int e = 0; e < ROWS; e++) begin
-      a_hit[e] = entry_valid[e] & entry_a[e] & (entry_offset[e] == 2'd0);
-      b_hit[e] = entry_valid[e] & entry_b[e] & (entry_offset[e] == 2'd0);
+      a_hit[e] = entry_valid[e] & entry_a[e] & (entry_offset[e] == 3'd0);
+      b_hit[e] = entry_valid[e] & entry_b[e] & (entry_offset[e] == 3'd0);
     end
   end
 
@@ -378,10 +390,10 @@ module mxd_array_seq (
 
   assign a_left    = ~next_a[6];
   assign b_left    = ~next_b[6];
-  assign a_room    = (a_ahead != 2'(LEAD));
-  assign b_room    = (b_ahead != 2'(LEAD));
-  assign a_at_pair = (a_ahead == 2'd0);
-  assign b_at_pair = (b_ahead == 2'd0);
+  assign a_room    = (a_ahead < 3'(LEAD)) | (beyond_room & (a_ahead < 3'(BEYOND)) & (b_ahead == 3'd0));
+  assign b_room    = (b_ahead < 3'(LEAD)) | (beyond_room & (b_ahead < 3'(BEYOND)) & (a_ahead == 3'd0));
+  assign a_at_pair = (a_ahead == 3'd0);
+  assign b_at_pair = (b_ahead == 3'd0);
 
   // Capture a load row at the head of either operand, from the issue on
   assign cur_same      = fwd_active ? same : cmp_issue_same;
@@ -402,13 +414,14 @@ module mxd_array_seq (
   // after its write, which a result burst can hold back for several cycles,
   // too late for a pair that the partner's beat completes. It takes the
   // entry of its own offset within the lead, and the pointer steps over it
-  // without a read, together with the row it leaves.
+  // without a read, together with the row it leaves. None is taken while the
+  // other operand runs past its lead, whose rows already wait for these.
   assign fwd_back_one = {1'b0, fwd_row} - 7'd1;
   assign fwd_back_two = {1'b0, fwd_row} - 7'd2;
-  assign a_one_ahead  = (fwd_back_one == next_a) & ~a_ahead[1];
-  assign a_two_ahead  = (fwd_back_two == next_a) & (a_ahead == 2'd0);
-  assign b_one_ahead  = (fwd_back_one == next_b) & ~b_ahead[1];
-  assign b_two_ahead  = (fwd_back_two == next_b) & (b_ahead == 2'd0);
+  assign a_one_ahead  = (fwd_back_one == next_a) & (a_ahead < 3'd2) & ~b_ahead[2];
+  assign a_two_ahead  = (fwd_back_two == next_a) & (a_ahead == 3'd0) & ~b_ahead[2];
+  assign b_one_ahead  = (fwd_back_one == next_b) & (b_ahead < 3'd2) & ~a_ahead[2];
+  assign b_two_ahead  = (fwd_back_two == next_b) & (b_ahead == 3'd0) & ~a_ahead[2];
   assign early_a      = a_beat & (a_one_ahead | a_two_ahead);
   assign early_b      = b_beat & (b_one_ahead | b_two_ahead);
   assign early_store  = (early_a | early_b) & one_free;
@@ -526,8 +539,26 @@ module mxd_array_seq (
       end
       two_free[f]   = (free_count >= 2);
       three_free[f] = (free_count >= 3);
+      four_free[f]  = (free_count >= 4);
     end
   end
+
+  // Let one operand run past its lead while the other holds no row
+  // Its next row can then arrive while the lead is full, and its partner a
+  // few beats later, sooner than the row could come back from its bank. Such
+  // a row is captured only while four entries are free before the cycle's
+  // grants, so one is left after them and the capture, and the other operand
+  // captures no row ahead meanwhile. Its next row completes the head pair at
+  // once. The count is registered to keep it off the capture compares.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spare_entries <= 1'b0;
+    end else begin
+      spare_entries <= four_free[entry_fill];
+    end
+  end
+
+  assign beyond_room = streaming & ~cur_same_copy & spare_entries;
 
   // Register the bank read requests, chosen from the pointers of the next cycle
   // Every outcome of the grants, the pair and the capture is evaluated from
@@ -540,6 +571,8 @@ module mxd_array_seq (
   assign a_span       = a_held_step ? (a_held_two ? 2'd3 : 2'd2) : 2'd1;
   assign b_span       = cur_same ? a_span : b_held_step ? (b_held_two ? 2'd3 : 2'd2) : 2'd1;
   assign next_a_step  = next_a + 7'(a_span);
+  assign a_ahead_step = a_ahead + 3'(a_span);
+  assign b_ahead_step = b_ahead + 3'(b_span);
   assign next_b_step  = next_b + 7'(b_span);
 
   // Look the rows up in the registered copies and compare the row written in
@@ -585,8 +618,12 @@ module mxd_array_seq (
       logic       got_b;
       logic       paired;
       logic       captured;
-      logic [1:0] ahead_a;
-      logic [1:0] ahead_b;
+      logic [2:0] held_a;
+      logic [2:0] held_b;
+      logic       lead_a;
+      logic       lead_b;
+      logic       near_a;
+      logic       near_b;
       logic       read_on_a;
       logic       read_on_b;
       logic       want_a;
@@ -601,30 +638,37 @@ module mxd_array_seq (
       step_b   = cur_same_copy ? step_a : (b_skip | (grant_b & ~opb_ahead & ~match_b) | (match_b & taken));
       paired   = case_pair[{match_a, match_b}];
       captured = match_a | match_b | a_beat | b_beat;
-      ahead_a  = a_ahead + (step_a ? a_span : 2'd0) - 2'(paired);
-      ahead_b  = b_ahead + (step_b ? b_span : 2'd0) - 2'(paired);
+      held_a   = a_ahead + (step_a ? 3'(a_span) : 3'd0);
+      held_b   = b_ahead + (step_b ? 3'(b_span) : 3'd0);
+
+      // Compare the rows held before the pair, which takes one of each, so
+      // that the pair only selects
+      lead_a   = paired ? (held_a <= 3'(LEAD)) : (held_a < 3'(LEAD));
+      lead_b   = paired ? (held_b <= 3'(LEAD)) : (held_b < 3'(LEAD));
+      near_a   = paired ? (held_a <= 3'd2) : (held_a < 3'd2);
+      near_b   = paired ? (held_b <= 3'd2) : (held_b < 3'd2);
       read_on_a = step_a | ~a_ready_hold;
       read_on_b = step_b | ~b_ready_hold;
       ahead_a_case[c] = ~step_a & ~a_ready_hold;
       ahead_b_case[c] = ~step_b & ~b_ready_hold;
       if (step_a) begin
-        want_a = ~got_a & ~next_a_step[6] & (ahead_a != 2'(LEAD)) & a_ready_step;
+        want_a = ~got_a & ~next_a_step[6] & lead_a & a_ready_step;
       end else if (a_ready_hold) begin
-        want_a = ~next_a[6] & (ahead_a != 2'(LEAD));
+        want_a = ~next_a[6] & lead_a;
       end else begin
-        want_a = ~got_a & ~a_held_step & ~next_a_step[6] & ~ahead_a[1] & a_ready_step;
+        want_a = ~got_a & ~a_held_step & ~next_a_step[6] & near_a & a_ready_step;
       end
       if (step_b) begin
-        want_b = ~got_b & ~next_b_step[6] & (ahead_b != 2'(LEAD)) & b_ready_step;
+        want_b = ~got_b & ~next_b_step[6] & lead_b & b_ready_step;
       end else if (b_ready_hold) begin
-        want_b = ~next_b[6] & (ahead_b != 2'(LEAD));
+        want_b = ~next_b[6] & lead_b;
       end else begin
-        want_b = ~got_b & ~b_held_step & ~next_b_step[6] & ~ahead_b[1] & b_ready_step;
+        want_b = ~got_b & ~b_held_step & ~next_b_step[6] & near_b & b_ready_step;
       end
       want_a   = active_next & want_a & two_free[captured];
       want_b   = active_next & want_b & ~cur_same_copy & three_free[captured];
       one_bank = ((read_on_a ? next_a_step[2:0] : next_a[2:0]) == (read_on_b ? next_b_step[2:0] : next_b[2:0]));
-      favour_b = (ahead_b < ahead_a);
+      favour_b = (held_b < held_a);
       request_a[c] = want_a & ~(want_b & one_bank & favour_b);
       request_b[c] = want_b & ~(want_a & one_bank & ~favour_b);
     end
@@ -718,8 +762,10 @@ module mxd_array_seq (
       next_a    <= a_advance ? next_a_step : next_a;
       next_b    <= b_advance ? next_b_step : next_b;
       next_pair <= next_pair + 7'(pair_go);
-      a_ahead   <= a_ahead + (a_advance ? a_span : 2'd0) - 2'(pair_go);
-      b_ahead   <= b_ahead + (b_advance ? b_span : 2'd0) - 2'(pair_go);
+      a_ahead   <= a_advance ? (pair_go ? a_ahead_step - 3'd1 : a_ahead_step)
+                             : (pair_go ? a_ahead - 3'd1 : a_ahead);
+      b_ahead   <= b_advance ? (pair_go ? b_ahead_step - 3'd1 : b_ahead_step)
+                             : (pair_go ? b_ahead - 3'd1 : b_ahead);
       if (schedule[0].valid) begin
         pairs_sent <= pairs_sent + 7'd1;
       end
@@ -791,25 +837,42 @@ module mxd_array_seq (
 
   // Select each new offset first and take the pair off last, because the pair
   // is the latest of the controls
+  // The offsets of a capture are summed from the flops for each distance
+  // ahead, both with and without the pair, so the compares only select.
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      a_capture_offset[k] = a_ahead + 3'(k);
+      b_capture_offset[k] = b_ahead + 3'(k);
+      a_capture_paired[k] = a_ahead + 3'(k) - 3'd1;
+      b_capture_paired[k] = b_ahead + 3'(k) - 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ROWS; e++) begin
-      logic [1:0] offset;
-      offset = entry_offset[e];
+      logic [2:0] offset;
+      logic [2:0] paired_offset;
+      offset        = entry_offset[e];
+      paired_offset = entry_offset[e] - 3'd1;
       if (entry_fill & pick_fwd[e]) begin
-        entry_a[e] <= fwd_a | early_a | cur_same;
-        entry_b[e] <= fwd_b | early_b | cur_same;
-        offset     = (fwd_a | early_a) ? a_ahead + {a_two_ahead, a_one_ahead}
-                                       : b_ahead + {b_two_ahead, b_one_ahead};
+        entry_a[e]   <= fwd_a | early_a | cur_same;
+        entry_b[e]   <= fwd_b | early_b | cur_same;
+        offset        = (fwd_a | early_a) ? a_capture_offset[{a_two_ahead, a_one_ahead}]
+                                          : b_capture_offset[{b_two_ahead, b_one_ahead}];
+        paired_offset = (fwd_a | early_a) ? a_capture_paired[{a_two_ahead, a_one_ahead}]
+                                          : b_capture_paired[{b_two_ahead, b_one_ahead}];
       end else if (a_read & pick_a[e]) begin
-        entry_a[e] <= 1'b1;
-        entry_b[e] <= cur_same;
-        offset     = a_ahead + 2'(opa_ahead);
+        entry_a[e]   <= 1'b1;
+        entry_b[e]   <= cur_same;
+        offset        = a_ahead + 3'(opa_ahead);
+        paired_offset = offset - 3'd1;
       end else if (b_read & pick_b[e]) begin
-        entry_a[e] <= 1'b0;
-        entry_b[e] <= 1'b1;
-        offset     = b_ahead + 2'(opb_ahead);
+        entry_a[e]   <= 1'b0;
+        entry_b[e]   <= 1'b1;
+        offset        = b_ahead + 3'(opb_ahead);
+        paired_offset = offset - 3'd1;
       end
-      entry_offset[e] <= pair_go ? offset - 2'd1 : offset;
+      entry_offset[e] <= pair_go ? paired_offset : offset;
     end
   end
 

@@ -2515,8 +2515,165 @@ module thrymr_mxd_tb;
       drain("B row taken one ahead in the cycle of a bank grant");
     endtask
 
+    function automatic string cycle_offset(int value);
+      return $sformatf("%s%0d", value >= 0 ? "+" : "", value);
+    endfunction
+
+    // Tile 2 is loaded, then tile 1, for a COMPUTE of tile 5 that reads
+    // both. Tile 2's rows come first but for row 3 (and row 4 with next_rows
+    // 2), so that its rows 0 to 2 wait for their partners. Tile 2's row 3
+    // comes in cycle b and its row 4 in b+1. Tile 1's rows follow one a cycle
+    // in the order of late_rows, so that its row 3 comes gap cycles after b
+    // and completes waiting pair 3. With next_rows 2, tile 1's row 4 comes
+    // three cycles after its row 3 and completes waiting pair 4. Tile 2 is A
+    // with early_a set, B otherwise.
+    //
+    // With phase at 0 or more, a COMPUTE of tile 4 from tiles 6 and 7 is
+    // issued first, its result row phase is on arr_res_valid in cycle b, and
+    // tile 2's rows 61 to 63 come in b-3 to b-1. Load writes leave the
+    // response buffer in arrival order, so each of these rows waits in turn
+    // for the result rows in its bank pair, and tile 2's rows 3 and 4 reach
+    // their banks up to five cycles late.
+    task automatic bound_full_lead_case(bit early_a, int gap, int next_rows, int phase, output bit waiting);
+      int    late_rows [9];
+      int    late_offset [9];
+      int    pair_cycle [5];
+      int    pairs = 3 + next_rows;
+      int    tail = phase >= 0 ? 3 : 0;
+      int    first;
+      int    last;
+      int    b;
+      int    seen;
+      int    start;
+      bit    planned;
+      Instr  older;
+      Instr  load_early;
+      Instr  load_late;
+      Instr  compute;
+      string early_name = early_a ? "A" : "B";
+      string late_name = early_a ? "B" : "A";
+      string early_beats = "";
+      string late_beats = "";
+      string pair_beats = "";
+
+      // plan tile 1's beats relative to b
+      // A row of -1 leaves an idle cycle. Tile 1's rows that would share a
+      // cycle with tile 2's rows come before them instead.
+      if (next_rows == 1) late_rows = '{0, 1, 2, 4, 6, 3, 8, 9, 7};
+      else late_rows = '{0, 1, 2, 5, 6, 3, -1, -1, 4};
+      first = -tail;
+      foreach (late_offset[i]) begin
+        late_offset[i] = gap - 5 + i;
+        if (late_offset[i] >= -tail && late_offset[i] < next_rows) late_offset[i] -= tail + next_rows;
+        if (late_offset[i] < first) first = late_offset[i];
+      end
+      last = late_offset[8];
+
+      l2.in_order = 0;
+      l2.latency_min = 1;
+      l2.latency_max = 1;
+      l2.hold_from[2] = next_rows == 1 ? 64 - tail : 3;
+      l2.hold_row[2] = next_rows == 1 ? 3 : -1;
+      l2.hold_from[1] = 0;
+      array.ready_pct = 100;
+      array.latency_min = phase >= 0 ? 60 : 0;
+      array.latency_max = array.latency_min;
+      if (phase >= 0) older = push_compute(4, 6, 7);
+      load_early = push_load(2, fresh_region(), 1);
+      load_late = push_load(1, fresh_region(), 1);
+      compute = early_a ? push_compute(5, 2, 1) : push_compute(5, 1, 2);
+      start = cycle;
+
+      // answer tile 2's rows from row 5 on one at a time
+      // The L2 model holds back a single row of a tile, so with rows 3 and 4
+      // both held, tile 2 is held from row 3 on.
+      for (int row = 5; next_rows > 1 && row < 64 - tail; row++) begin
+        l2.answer_row[2] = row;
+        while (!load_early.have[row]) begin
+          @(posedge clk);
+          if (cycle - start > 2000) fail($sformatf("forward bound case: tile 2 row %0d not answered", row));
+        end
+      end
+      l2.answer_row[2] = -1;
+
+      while (!compute.commanded || load_early.n_answered < 64 - next_rows - tail || load_late.n_requested < 64) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("forward bound case: command, tile 2 rows or tile 1 requests not seen");
+      end
+
+      // line result row phase up with cycle b
+      // The older burst was delayed by 60 cycles, so that it runs once tile
+      // 1's reads are sent rather than from the command on.
+      if (phase < 0) begin
+        tick(20);
+      end else begin
+        array.latency_min = 0;
+        array.latency_max = 0;
+        if (older.n_results > phase + first)
+          fail($sformatf("forward bound case: result row %0d before tile 1's reads were sent", phase + first));
+        while (older.n_results < phase + first) begin
+          @(posedge clk);
+          if (cycle - start > 2000) fail("forward bound case: result burst not seen");
+        end
+      end
+
+      // answer one planned row a cycle
+      l2.hold_from[2] = 0;
+      l2.hold_row[2] = -1;
+      b = cycle + 1 - first;
+      note($sformatf("tile 2 as %s, its row 3 at b %0d, tile 1's row 3 at b+%0d%s", early_name, b, gap,
+                     phase >= 0 ? $sformatf(", result row %0d at b", phase) : ""));
+      seen = 0;
+      planned = 1;
+      for (int t = first; t <= last || seen < pairs; t++) begin
+        l2.answer_row[2] = -1;
+        if (t >= -tail && t < next_rows) l2.answer_row[2] = t < 0 ? 64 + t : 3 + t;
+        l2.answer_row[1] = -1;
+        foreach (late_offset[i]) if (late_offset[i] == t) l2.answer_row[1] = late_rows[i];
+        if (t > last) l2.hold_from[1] = 64;
+        @(posedge clk);
+        if (t == 0 && phase >= 0 && older.n_results != phase + 1) planned = 0;
+        if (seen < pairs && compute.n_pairs > seen) begin
+          pair_cycle[seen] = compute.last_pair_cycle;
+          seen++;
+        end
+        if (cycle - start > 2000) fail($sformatf("forward bound case: pairs 0 to %0d not sent", pairs - 1));
+      end
+      l2.answer_row[1] = -1;
+      l2.answer_row[2] = -1;
+      l2.hold_from[1] = 64;
+      l2.hold_from[2] = 64;
+
+      // check the plan
+      for (int row = 64 - tail; row < 64; row++) if (load_early.beat_cycle[row] != b + row - 64) planned = 0;
+      for (int row = 3; row < pairs; row++) begin
+        if (load_early.beat_cycle[row] != b + row - 3) planned = 0;
+        early_beats = {early_beats, " ", cycle_offset(load_early.beat_cycle[row] - b)};
+      end
+      foreach (late_rows[i])
+        if (late_rows[i] >= 0 && load_late.beat_cycle[late_rows[i]] != b + late_offset[i]) planned = 0;
+      for (int row = 0; row < pairs; row++) begin
+        late_beats = {late_beats, " ", cycle_offset(load_late.beat_cycle[row] - b)};
+        pair_beats = {pair_beats, " ", cycle_offset(pair_cycle[row] - b)};
+      end
+      waiting = 1;
+      for (int row = 3; row < pairs; row++) if (load_late.beat_cycle[row] < pair_cycle[row - 1]) waiting = 0;
+      note($sformatf("%s rows 3 to %0d at%s, %s rows 0 to %0d at%s, pairs at%s, command at %s",
+                     early_name, pairs - 1, early_beats, late_name, pairs - 1, late_beats, pair_beats,
+                     cycle_offset(compute.cmd_cycle - b)));
+      if (!planned) fail("forward bound case: beats not in the planned cycles");
+      if (compute.cmd_cycle >= load_late.first_beat_cycle)
+        fail("forward bound case: command taken after tile 1's first row");
+      if (load_late.beat_cycle[3] <= forward_off_cycle)
+        fail("forward bound case: FORWARD_ENABLE not known to be 1 at the completing beat");
+      wait_for(compute);
+      drain("next rows beside a full lead");
+    endtask
+
     task automatic forward_bound_cases();
       int ahead_leads [3] = '{1, 2, 6};
+      int full_lead_waiting;
+      bit waiting;
       note("forward bound: result burst into bank 0 in the command cycle");
       row0_waiting = 0;
       for (int left = 9; left <= 13; left++)
@@ -2553,6 +2710,41 @@ module thrymr_mxd_tb;
       note("B row taken one ahead beside A's capture and A's read ahead, B's bank writes held back by a result burst");
       for (int a_stop = 4; a_stop <= 5; a_stop++)
         for (int phase = 25; phase < 33; phase++) grant_then_capture_case(0, a_stop, 1, 1, phase);
+
+      note("forward bound: a source's row 3 answered beside its full lead, the partner's row 3 five to eight cycles later");
+      full_lead_waiting = 0;
+      for (int early_a = 0; early_a < 2; early_a++)
+        for (int gap = 5; gap <= 8; gap++) begin
+          bound_full_lead_case(early_a, gap, 1, -1, waiting);
+          if (waiting) full_lead_waiting++;
+        end
+      note($sformatf("forward bound: %0d of 8 cases with a waiting pair 3", full_lead_waiting));
+      if (full_lead_waiting == 0) fail("forward bound: no case made a waiting pair 3");
+
+      // Gap 5 is left out behind a result burst, because tile 1's row 0 then
+      // comes ahead of tile 2's rows 61 to 63 and pair 0 leaves before b.
+      note("forward bound: the same behind tile 2's rows 61 to 63, result rows of an older COMPUTE in three phases");
+      full_lead_waiting = 0;
+      for (int early_a = 0; early_a < 2; early_a++)
+        for (int gap = 6; gap <= 8; gap++)
+          for (int phase = 31; phase <= 33; phase++) begin
+            bound_full_lead_case(early_a, gap, 1, phase, waiting);
+            if (waiting) full_lead_waiting++;
+          end
+      note($sformatf("forward bound: %0d of 18 cases with a waiting pair 3", full_lead_waiting));
+      if (full_lead_waiting == 0) fail("forward bound: no case made a waiting pair 3 behind a result burst");
+
+      note("forward bound: a source's rows 3 and 4 answered beside its full lead, behind the same rows and result rows");
+      full_lead_waiting = 0;
+      for (int early_a = 0; early_a < 2; early_a++)
+        for (int gap = 6; gap <= 7; gap++)
+          for (int phase = 31; phase <= 33; phase++) begin
+            bound_full_lead_case(early_a, gap, 2, phase, waiting);
+            if (waiting) full_lead_waiting++;
+          end
+      note($sformatf("forward bound: %0d of 12 cases with waiting pairs 3 and 4", full_lead_waiting));
+      if (full_lead_waiting == 0) fail("forward bound: no case made waiting pairs 3 and 4");
+
       l2.in_order = 0;
       l2.latency_min = 2;
       l2.latency_max = 14;

@@ -133,7 +133,7 @@ set ROW_PIN_LOAD 0.6
 set ROW_MAX_PINS 600
 # A net into the moved write gates with this many loads is a bank enable
 set SELECT_MIN_LOADS 16
-set ROW_REGISTERS {(row_data|rsp_data|store_data|result_data|opa_data|opb_data|load_data|res_data|ch[12]_[abs])\\?\[\d+\\?\]}
+set ROW_REGISTERS {(row_data|rsp_data|store_data|result_data_n|opa_data|opb_data|load_data_n|res_data|ch[12]_[abs])\\?\[\d+\\?\]}
 set SELECT_REGISTERS {^u_bank_arbiter\.bank_|^u_crossbar\.ch[12]_[abs]_(read|valid)}
 set ROW_PORTS {^(l2_req_data|l2_rsp_data|arr_opa_data|arr_opb_data|arr_res_data)\[}
 set BANK_ROW_INPUTS {^wd_in\[}

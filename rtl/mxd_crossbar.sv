@@ -52,8 +52,8 @@ module mxd_crossbar (
   logic         ch2_b_valid;
   logic         ch1_s_valid;
   logic         ch2_s_valid;
-  logic [511:0] result_data;
-  logic [511:0] load_data;
+  logic [511:0] result_data_n;
+  logic [511:0] load_data_n;
   logic [511:0] ch1_a;
   logic [511:0] ch2_a;
   logic [511:0] ch1_b;
@@ -219,6 +219,10 @@ module mxd_crossbar (
   end
 
   // Carry the result row to the banks
+  // Both write rows are held inverted. The library's flops have only an
+  // inverted output, so the write multiplexers then take the true rows and
+  // map to AND-OR cells, which repair can upsize to drive the long nets to
+  // the bank pairs, where an inverting multiplexer could only be buffered.
   mxd_clock_gate u_gate_result (
     .clk         (clk),
     .enable      (res_valid),
@@ -227,7 +231,7 @@ module mxd_crossbar (
   );
 
   always_ff @(posedge result_clock) begin
-    result_data <= res_data;
+    result_data_n <= ~res_data;
   end
 
   // Carry the load row to the banks
@@ -239,7 +243,7 @@ module mxd_crossbar (
   );
 
   always_ff @(posedge load_clock) begin
-    load_data <= ld_data;
+    load_data_n <= ~ld_data;
   end
 
   // Select the write row of each bank pair
@@ -247,7 +251,7 @@ module mxd_crossbar (
   // shares one row, and the row takes the result when either bank writes one.
   for (genvar p = 0; p < 4; p++) begin : g_pair
     assign pair_write_data[p] = (bank_write_result[2 * p] | bank_write_result[2 * p + 1]) ?
-                                result_data : load_data;
+                                ~result_data_n : ~load_data_n;
   end
 
 endmodule

@@ -25,7 +25,7 @@ TAP_NAMES = re.compile(r"^TAP_TAPCELL_ROW_")
 ENDCAP_NAMES = re.compile(r"^PHY_EDGE_ROW_")
 
 # Registers, macro pins and ports of the 512-bit rows and of the bank selects
-ROW_REGISTERS = re.compile(r"(row_data|rsp_data|store_data|result_data|opa_data|opb_data|load_data|res_data"
+ROW_REGISTERS = re.compile(r"(row_data|rsp_data|store_data|result_data_n|result_data|opa_data|opb_data|load_data_n|load_data|res_data"
                            r"|ch[12]_[abs])\[\d+\]")
 SELECT_REGISTERS = re.compile(r"^u_bank_arbiter\.bank_|^u_crossbar\.ch[12]_[abs]_(read|valid)\$")
 ROW_PORTS = re.compile(r"^(l2_req_data|l2_rsp_data|arr_opa_data|arr_opb_data|arr_res_data)\[")

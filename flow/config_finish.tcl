@@ -14,7 +14,9 @@ set VIA_RESISTANCE {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 # Clock tree
 # Estimate clock wires on M5 (19 ohm/um) rather than the platform's 51 ohm/um average.
 set CTS_WIRE_LAYER M5
-set CTS_BUFFERS {BUFx12_ASAP7_75t_L}
+# BUFx8 serves the leaf clusters that BUFx12 would oversize. With BUFx12
+# alone, the tree's buffers took 361 um2 of cell area.
+set CTS_BUFFERS {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_L
 set CTS_MAX_SKEW 25
 set CTS_CLUSTER_SIZE 24

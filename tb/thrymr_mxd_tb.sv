@@ -2425,59 +2425,64 @@ module thrymr_mxd_tb;
       drain("row in its bank next to the next row");
     endtask
 
-    // B rows 3, 4 and 6 answered before the COMPUTE is issued, so that they
-    // are in their banks, then B rows 0 to 2 eight cycles apart and, gap
-    // cycles after B row 2, B row 5, with B row 7 and later rows held. A is
-    // loaded at the same time with its rows from a_stop on held, so A reads
-    // no bank from row a_stop on; with a_rest set, A row a_stop alone is
-    // held, and A's later rows lie in their banks, where the row behind A's
-    // next row can be read ahead. With a_beat set, A row a_stop is answered
-    // a cycle after B row 5, so that its beat can come in the cycle after B
-    // row 5 is taken. B row 4 is read from its bank once B's pointer has
-    // stepped over rows 2 and 3, and for one gap B row 5's beat comes in the
-    // cycle of that read's grant and is taken one ahead. B row 6 is then
-    // read from its bank. A's held rows are answered before B's, so a
-    // read of B row 7 from its bank before B row 7 is answered shows as a
-    // row read before it was written. With phase at 0 or more, a COMPUTE of
-    // tile 5 from tiles 0 and 1 is issued right before this one, and B row 2
-    // is let go once phase of its result rows have come, so that the result
-    // burst holds back the bank writes of B rows 2 and 5. For some phases B
-    // row 5 is then not yet in its bank in B's skip cycle, while A row
-    // a_stop's beat and the grant of A's read ahead come in that cycle.
-    task automatic grant_then_capture_case(int gap, int a_stop, bit a_beat, bit a_rest, int phase = -1);
-      int   ahead_rows [3] = '{3, 4, 6};
-      Instr first;
-      Instr load_a;
-      Instr load_b;
-      Instr compute;
-      int   start;
+    // Rows 3, 4 and 6 of tile 7 answered before the COMPUTE is issued, so
+    // that they are in their banks, then its rows 0 to 2 eight cycles apart
+    // and, gap cycles after row 2, its row 5, with row 7 and later rows held.
+    // Tile 6 is loaded at the same time with its rows from stop on held, so
+    // its operand reads no bank from row stop on; with stop_alone set, row
+    // stop alone is held, and tile 6's later rows lie in their banks, where
+    // the row behind its next row can be read ahead. With stop_beat set, row
+    // stop is answered a cycle after tile 7's row 5, so that its beat can
+    // come in the cycle after row 5 is taken. Tile 7's row 4 is read from its
+    // bank once its pointer has stepped over rows 2 and 3, and for one gap
+    // row 5's beat comes in the cycle of that read's grant and is taken one
+    // ahead. Row 6 is then read from its bank. Tile 6's held rows are
+    // answered before tile 7's, so a read of tile 7's row 7 from its bank
+    // before row 7 is answered shows as a row read before it was written.
+    // With phase at 0 or more, a COMPUTE of tile 5 from tiles 0 and 1 is
+    // issued right before this one, and tile 7's row 2 is let go once phase
+    // of its result rows have come, so that the result burst holds back the
+    // bank writes of rows 2 and 5. For some phases row 5 is then not yet in
+    // its bank in the skip cycle of its operand, while the beat of tile 6's
+    // row stop and the grant of tile 6's read ahead come in that cycle.
+    // Tile 7 is A with ahead_a set, B otherwise.
+    task automatic grant_then_capture_case(bit ahead_a, int gap, int stop, bit stop_beat, bit stop_alone,
+                                           int phase = -1);
+      int    ahead_rows [3] = '{3, 4, 6};
+      Instr  first;
+      Instr  load_partner;
+      Instr  load_ahead;
+      Instr  compute;
+      int    start;
+      string ahead_name = ahead_a ? "A" : "B";
+      string partner_name = ahead_a ? "B" : "A";
       l2.in_order = 0;
       l2.latency_min = 1;
       l2.latency_max = 1;
-      l2.hold_from[6] = a_rest ? 64 : a_stop;
-      l2.hold_row[6] = a_rest ? a_stop : -1;
+      l2.hold_from[6] = stop_alone ? 64 : stop;
+      l2.hold_row[6] = stop_alone ? stop : -1;
       l2.hold_from[7] = 0;
       array.ready_pct = 100;
       array.latency_min = 0;
       array.latency_max = 0;
-      load_a = push_load(6, fresh_region(), 1);
-      load_b = push_load(7, fresh_region(), 1);
+      load_partner = push_load(6, fresh_region(), 1);
+      load_ahead = push_load(7, fresh_region(), 1);
       start = cycle;
       foreach (ahead_rows[k]) begin
         l2.answer_row[7] = ahead_rows[k];
-        while (!load_b.have[ahead_rows[k]]) begin
+        while (!load_ahead.have[ahead_rows[k]]) begin
           @(posedge clk);
-          if (cycle - start > 2000) fail($sformatf("B row %0d not answered", ahead_rows[k]));
+          if (cycle - start > 2000) fail($sformatf("%s row %0d not answered", ahead_name, ahead_rows[k]));
         end
       end
       l2.answer_row[7] = -1;
-      while (!load_a.have[a_stop - 1]) begin
+      while (!load_partner.have[stop - 1]) begin
         @(posedge clk);
-        if (cycle - start > 2000) fail($sformatf("A rows 0 to %0d not answered", a_stop - 1));
+        if (cycle - start > 2000) fail($sformatf("%s rows 0 to %0d not answered", partner_name, stop - 1));
       end
       tick(10);
       if (phase >= 0) first = push_compute(5, 0, 1);
-      compute = push_compute(3, 6, 7);
+      compute = ahead_a ? push_compute(3, 7, 6) : push_compute(3, 6, 7);
       while (!compute.commanded) begin
         @(posedge clk);
         if (cycle - start > 2000) fail("COMPUTE command not taken");
@@ -2485,34 +2490,90 @@ module thrymr_mxd_tb;
       tick(4);
       for (int row = 0; row < 3; row++) begin
         l2.hold_from[7] = row + 1;
-        while (!load_b.have[row]) begin
+        while (!load_ahead.have[row]) begin
           @(posedge clk);
-          if (cycle - start > 2000) fail($sformatf("B row %0d not answered", row));
+          if (cycle - start > 2000) fail($sformatf("%s row %0d not answered", ahead_name, row));
         end
         if (row < 2) tick(8);
         if (row == 1 && phase >= 0) begin
           if (first.n_results > phase)
-            fail($sformatf("result row %0d before B row 2 was let go", phase));
+            fail($sformatf("result row %0d before %s row 2 was let go", phase, ahead_name));
           while (first.n_results < phase) @(posedge clk);
         end
       end
       tick(gap);
       l2.hold_from[7] = 6;
-      if (a_beat) begin
+      if (stop_beat) begin
         @(posedge clk);
-        l2.hold_from[6] = a_rest ? 64 : a_stop + 1;
+        l2.hold_from[6] = stop_alone ? 64 : stop + 1;
         l2.hold_row[6] = -1;
       end
-      while (!load_b.have[5]) @(posedge clk);
+      while (!load_ahead.have[5]) @(posedge clk);
       tick(12);
       l2.hold_from[6] = 64;
       l2.hold_row[6] = -1;
-      while (!load_a.have[a_stop]) @(posedge clk);
+      while (!load_partner.have[stop]) @(posedge clk);
       tick(12);
       l2.hold_from[7] = 64;
       wait_for(compute);
       if (phase >= 0) wait_for(first);
-      drain("B row taken one ahead in the cycle of a bank grant");
+      drain({ahead_name, " row taken one ahead in the cycle of a bank grant"});
+    endtask
+
+    // A rows 0 and 1 are held while B rows 0 to b_rows - 1 are answered one
+    // at a time, so that B runs ahead on forwarded rows with A's next row
+    // missing. A row 1 then lands in its bank behind A's held next row, where
+    // it can be read ahead, and A row 0 follows twelve cycles later.
+    task automatic partner_ahead_case(int b_rows, int delay);
+      Instr load_a;
+      Instr load_b;
+      Instr compute;
+      int   start;
+      l2.in_order = 0;
+      l2.latency_min = 1;
+      l2.latency_max = 1;
+      l2.hold_from[6] = 0;
+      l2.hold_from[7] = 0;
+      array.ready_pct = 100;
+      array.latency_min = 0;
+      array.latency_max = 0;
+      load_a = push_load(7, fresh_region(), 1);
+      load_b = push_load(6, fresh_region(), 1);
+      compute = push_compute(3, 7, 6);
+      start = cycle;
+      while (load_a.n_requested < 64 || load_b.n_requested < 64) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("requests of both LOADs not sent");
+      end
+      tick(4);
+
+      // answer B rows one at a time, so that their order is fixed
+      for (int row = 0; row < b_rows; row++) begin
+        l2.hold_from[6] = row + 1;
+        while (!load_b.have[row]) begin
+          @(posedge clk);
+          if (cycle - start > 2000) fail($sformatf("B row %0d not answered", row));
+        end
+      end
+
+      // answer A row 1, then A row 0
+      tick(delay);
+      l2.answer_row[7] = 1;
+      while (!load_a.have[1]) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("A row 1 not answered");
+      end
+      tick(12);
+      l2.answer_row[7] = 0;
+      while (!load_a.have[0]) @(posedge clk);
+      l2.answer_row[7] = -1;
+      l2.hold_from[6] = 64;
+      l2.hold_from[7] = 64;
+      wait_for(compute);
+      note($sformatf("B rows 0 to %0d at %0d to %0d, A row 1 at %0d, A row 0 at %0d, pair 0 at %0d", b_rows - 1,
+                     load_b.beat_cycle[0], load_b.beat_cycle[b_rows - 1], load_a.beat_cycle[1],
+                     load_a.beat_cycle[0], compute.first_pair_cycle));
+      drain("A row in its bank behind A's held next row");
     endtask
 
     function automatic string cycle_offset(int value);
@@ -2702,14 +2763,28 @@ module thrymr_mxd_tb;
 
       note("B row taken one ahead of B's next row in the cycle of a bank grant, A's later rows held");
       for (int gap = 0; gap <= 1; gap++) begin
-        for (int a_beat = 0; a_beat < 2; a_beat++)
-          for (int a_stop = 6; a_stop <= 7; a_stop++) grant_then_capture_case(gap, a_stop, a_beat, 0);
-        for (int a_stop = 5; a_stop <= 7; a_stop++) grant_then_capture_case(gap, a_stop, 1, 1);
+        for (int stop_beat = 0; stop_beat < 2; stop_beat++)
+          for (int stop = 6; stop <= 7; stop++) grant_then_capture_case(0, gap, stop, stop_beat, 0);
+        for (int stop = 5; stop <= 7; stop++) grant_then_capture_case(0, gap, stop, 1, 1);
       end
 
       note("B row taken one ahead beside A's capture and A's read ahead, B's bank writes held back by a result burst");
-      for (int a_stop = 4; a_stop <= 5; a_stop++)
-        for (int phase = 25; phase < 33; phase++) grant_then_capture_case(0, a_stop, 1, 1, phase);
+      for (int stop = 4; stop <= 5; stop++)
+        for (int phase = 25; phase < 33; phase++) grant_then_capture_case(0, 0, stop, 1, 1, phase);
+
+      note("A row taken one ahead of A's next row in the cycle of a bank grant, B's later rows held");
+      for (int gap = 0; gap <= 1; gap++) begin
+        for (int stop = 6; stop <= 7; stop++) grant_then_capture_case(1, gap, stop, gap, 0);
+        for (int stop = 5; stop <= 7; stop++) grant_then_capture_case(1, gap, stop, 1, 1);
+      end
+
+      note("A row taken one ahead beside B's capture and B's read ahead, A's bank writes held back by a result burst");
+      for (int stop = 4; stop <= 5; stop++)
+        for (int phase = 28; phase < 33; phase += 3) grant_then_capture_case(1, 0, stop, 1, 1, phase);
+
+      note("A row in its bank behind A's held next row, three to six B rows forwarded ahead");
+      for (int b_rows = 3; b_rows <= 6; b_rows++)
+        for (int delay = 0; delay <= 6; delay += 6) partner_ahead_case(b_rows, delay);
 
       note("forward bound: a source's row 3 answered beside its full lead, the partner's row 3 five to eight cycles later");
       full_lead_waiting = 0;
@@ -2757,6 +2832,9 @@ module thrymr_mxd_tb;
       bit [31:0] count_off;
       Instr      load;
       Instr      compute;
+      // raise the watchdog, because this run takes about 83,000 cycles
+      watchdog_cycles = 90000;
+
       load_all_tiles();
       array.ready_pct = 100;
 

@@ -329,9 +329,11 @@ run on it yet.
 Clock tree
 ----------
 
-The tree is built on the registers of each clock with BUFx12 buffers, wires
-estimated on M5, a skew target of 25 ps and clusters of 24 sinks within
-40 um. Clock gates are balanced with the free branches by the tree builder.
+The tree is built on the registers of each clock with BUFx8 and BUFx12
+buffers, wires estimated on M5, a skew target of 25 ps and clusters of 24
+sinks within 40 um. The tree builder puts BUFx8 on most leaf clusters, which
+BUFx12 would oversize, and BUFx12 above them. Clock gates are balanced with
+the free branches by the tree builder.
 
 Clock slew
 ~~~~~~~~~~

@@ -220,9 +220,10 @@ module mxd_crossbar (
 
   // Carry the result row to the banks
   // Both write rows are held inverted. The library's flops have only an
-  // inverted output, so the write multiplexers then take the true rows and
-  // map to AND-OR cells, which repair can upsize to drive the long nets to
-  // the bank pairs, where an inverting multiplexer could only be buffered.
+  // inverted output, so the rows then need no inverter in front of their
+  // flops, and the write multiplexers take the true rows and map to
+  // non-inverting cells that drive the long nets to the bank pairs better
+  // than the weak inverting multiplexer they replace.
   mxd_clock_gate u_gate_result (
     .clk         (clk),
     .enable      (res_valid),

@@ -323,3 +323,15 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 0 router violations
      - 0 beyond stock classes
      - 16,808 + 25,366
+   * - `Capture past a full lead, cell area, release run <lead_capture.rst>`_
+     - 9785e42
+     - routed, GDS; A0 every check passed, goals failed only on the two
+       stale pending rows of goals now met (taken off in 5441407); own
+       checks pass; B0 SIGNOFF PASS (ECO 0.335%
+       by sign-off), equivalent, own checks pass
+     - +60.5 (SS)
+     - 0
+     - +2.1 (FF); B0 +3.8 (FF)
+     - 0 router violations
+     - 0 beyond stock classes
+     - 16,608 + 25,366

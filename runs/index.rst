@@ -326,8 +326,8 @@ extracts the routed layout. Hold is not timed before the clock tree.
    * - `Capture past a full lead, cell area, release run <lead_capture.rst>`_
      - 9785e42
      - routed, GDS; A0 every check passed, goals failed only on the two
-       stale pending rows of goals now met (taken off in 5441407); own
-       checks pass; B0 SIGNOFF PASS (ECO 0.335%
+       stale pending rows of goals now met (taken off in 5441407), then A0
+       SIGNOFF PASS on c41dd1d with the same layout; own checks pass; B0 SIGNOFF PASS (ECO 0.335%
        by sign-off), equivalent, own checks pass
      - +60.5 (SS)
      - 0

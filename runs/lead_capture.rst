@@ -181,7 +181,16 @@ then passed in 652 s:
    PASS  goals        8 of 8 items passed, 0 s
    figures: ... cell_area_um2=16608 power_mw=192.86 std_cell_power_mw=37.257
 
-No whole sign-off ran on the shortened list.
+A whole A0 sign-off then ran from a checkout of c41dd1d on the same
+layout (``signoff run signoff/thrymr_mxd.toml -j 14``, its own output
+folder, about 7,800 s):
+
+::
+
+   PASS  ir           2 of 2 items passed, 6935 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS thrymr_mxd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

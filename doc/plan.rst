@@ -178,7 +178,8 @@ is still loading runs at one pair a cycle. The plan sized the store at five
 rows, one for each stage of the operand path. It holds eight as built. Captures
 start in the COMPUTE's issue cycle, before the command handshake, and each
 operand may run at most three rows ahead of the next pair. A load row is
-captured when it is its operand's next row or one or two rows beyond it.
+captured when it is its operand's next row or one or two rows beyond it,
+and in the case below three or four rows beyond it.
 The operand's pointer steps over such a row without a bank read, in the
 same step that leaves the row before it, so the read of the row beyond the
 captured ones is requested at once. While the pointer's own row is not yet
@@ -201,11 +202,31 @@ ahead meanwhile, since the rows it would pair with are already held. A row
 that arrives further ahead is read from its bank after its write. A single
 partner register forwarded only about one row in five.
 
-The command is held back while row 0 of one source is still to come from the
-L2 and row 0 of the other waits in its bank for a read grant. It is offered
-two cycles after that grant, so a row-0 beat in or after the command cycle
-finds its partner's read granted and pair 0 leaves within four cycles of the
-beat, also when the read first lost to a result write.
+A row can also arrive three or four rows ahead of its operand's next row
+while that next row is the one the head pair misses. Its bank write can land
+late, behind a queue of load writes or a result burst, and by then the pairs
+before it may have left, so the pair that the partner's beat completes would
+wait for the bank read. Such rows are captured while the other operand
+holds its head row and none of them, while two entries are free ahead of
+the cycle's grants and none is still closed after a pair. The operand then
+holds up to four rows besides its next one, one more than its lead, and the
+other operand its lead of three, which leaves one entry free. A row further
+ahead is read from its bank.
+
+A read of the head pair's missing row needs two free entries, its own and
+the one kept for a capture, or only its own while its operand holds the two
+rows behind it and the other operand its full lead, since no capture can
+come then. Any other read needs three when both operands request. The rows
+that either operand holds ahead therefore never keep the head pair's rows
+from their banks, whether FORWARD_ENABLE is 0 or 1.
+
+The command is held back until row 0 of one source is captured or granted,
+or both rows 0 wait in their banks. A row-0 beat that passed the west input
+register before the COMPUTE issued, and whose write has not landed, then
+counts as still to come. The command is offered two cycles after the grant,
+so a row-0 beat in or after the command cycle finds its partner held or its
+read granted, and pair 0 leaves within four cycles of the beat, also when
+the read first lost to a result write.
 
 Tile load
 ~~~~~~~~~

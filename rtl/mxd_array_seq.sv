@@ -73,18 +73,22 @@ module mxd_array_seq (
   // obtained or captured for a pair that is not yet scheduled holds the
   // entry of its own offset, so at most 2 * LEAD entries are valid before
   // the command is taken and 2 * LEAD - 1 while pairs stream, because a
-  // complete head pair is scheduled at once. A released entry stays closed
-  // to captures while its slot may still read it, at most two entries
-  // released with a delay of 3 in the previous cycle. A compute is taken,
-  // and starts to capture, only in the cycle after the older one has
-  // scheduled its last pair, so the two never hold entries at the same time.
-  // Rows of the younger one that arrive before then are read from the banks.
-  // Eight entries therefore always leave one free for a capture. Every load
-  // row within the lead is captured as it passes, whether or not it is its
-  // operand's next row. While pairs stream and the other operand holds no
-  // row, an operand's next row is captured up to BEYOND rows ahead, while
-  // four entries are free ahead of the cycle's read grants. A row that
-  // arrives further ahead is read from its bank after its write.
+  // complete head pair is scheduled at once. The rows captured three and
+  // four ahead of a missing head row can make that 2 * LEAD + 1, but they
+  // are taken only while no entry is closed, and no pair can follow before
+  // the head row. A released entry stays closed to captures while its slot
+  // may still read it, at most two entries released with a delay of 3 in the
+  // previous cycle. A compute is taken, and starts to capture, only in the
+  // cycle after the older one has scheduled its last pair, so the two never
+  // hold entries at the same time. Rows of the younger one that arrive
+  // before then are read from the banks. Eight entries therefore always
+  // leave one free for a capture. Every load row within the lead is captured
+  // as it passes, whether or not it is its operand's next row. While pairs
+  // stream and the other operand holds no row, an operand's next row is
+  // captured up to BEYOND rows ahead, while four entries are free ahead of
+  // the cycle's read grants. A row further ahead is read from its bank after
+  // its write. A read of a head pair's missing row needs only its own entry
+  // and the one kept for a capture, whatever rows the operands hold ahead.
   localparam int LEAD   = 3;
   localparam int BEYOND = 5;
   localparam int ROWS = 8;
@@ -190,6 +194,14 @@ module mxd_array_seq (
   logic [1:0]   b_span;
   logic         early_a;
   logic         early_b;
+  logic [6:0]   a_distance;
+  logic [6:0]   b_distance;
+  logic         a_far_ahead;
+  logic         b_far_ahead;
+  logic         far_a;
+  logic         far_b;
+  logic [4:3]   a_far_rows;
+  logic [4:3]   b_far_rows;
   logic         early_store;
   logic         a_skip;
   logic         b_skip;
@@ -234,7 +246,9 @@ module mxd_array_seq (
   logic         a_ready_step;
   logic         b_ready_hold;
   logic         b_ready_step;
+  logic [1:0]   any_free;
   logic [1:0]   two_free;
+  logic         entry_closed;
   logic [1:0]   three_free;
   logic [1:0]   four_free;
   logic         spare_entries;
@@ -253,18 +267,19 @@ module mxd_array_seq (
   logic [2:0]   last_tile;
 
   // Accept a compute and offer its command
-  // Hold the command back while row 0 of one source is still to come from
-  // the L2 and row 0 of the other waits in its bank for a read grant. The
-  // command is then offered two cycles after the grant, so a row-0 beat in
-  // or after the command cycle always finds its partner read granted at
-  // least one cycle earlier and pair 0 leaves within four cycles of the
+  // Hold the command back until row 0 of one source is captured or granted,
+  // or both wait in their banks. A row-0 beat that passed before the issue,
+  // whose write has not landed, then also counts as still to come. The
+  // command is offered two cycles after the grant, so a row-0 beat in or
+  // after the command cycle always finds its partner held or read granted
+  // at least one cycle earlier and pair 0 leaves within four cycles of the
   // beat. Until the command is taken each ahead count equals its pointer, so
   // a nonzero count means row 0 is held.
   assign cmp_issue_ready = ~active;
   assign issuing         = cmp_issue_valid & ~active;
   assign running         = fwd_active | cmp_issue_valid;
   assign streaming       = active & ~command_wait;
-  assign command_clear   = (a_ahead != 3'd0) | (b_ahead != 3'd0) | (a_ready_hold == b_ready_hold) |
+  assign command_clear   = (a_ahead != 3'd0) | (b_ahead != 3'd0) | (a_ready_hold & b_ready_hold) |
                            cur_same_copy;
 
   always_ff @(posedge clk) begin
@@ -422,9 +437,24 @@ module mxd_array_seq (
   assign a_two_ahead  = (fwd_back_two == next_a) & (a_ahead == 3'd0) & ~b_ahead[2];
   assign b_one_ahead  = (fwd_back_one == next_b) & (b_ahead < 3'd2) & ~a_ahead[2];
   assign b_two_ahead  = (fwd_back_two == next_b) & (b_ahead == 3'd0) & ~a_ahead[2];
-  assign early_a      = a_beat & (a_one_ahead | a_two_ahead);
-  assign early_b      = b_beat & (b_one_ahead | b_two_ahead);
+  assign early_a      = a_beat & (a_one_ahead | a_two_ahead | a_far_ahead);
+  assign early_b      = b_beat & (b_one_ahead | b_two_ahead | b_far_ahead);
   assign early_store  = (early_a | early_b) & one_free;
+
+  // Capture load rows three and four rows ahead of a missing head row
+  // Such a row's bank write can land after the pairs before it have gone,
+  // when a queue of load writes or a result burst holds it back. Only the
+  // operand whose head row is missing takes these rows, while the other
+  // holds its own and none of them, and only while two entries are free
+  // ahead of the cycle's grants and none is closed.
+  assign a_distance  = {1'b0, fwd_row} - next_a;
+  assign b_distance  = {1'b0, fwd_row} - next_b;
+  assign a_far_ahead = (a_distance >= 7'd3) & (a_distance <= 7'd4) & (a_ahead == 3'd0) & (b_ahead != 3'd0) &
+                       ~b_ahead[2] & (b_far_rows == '0) & two_free[0] & ~entry_closed;
+  assign b_far_ahead = (b_distance >= 7'd3) & (b_distance <= 7'd4) & (b_ahead == 3'd0) & (a_ahead != 3'd0) &
+                       ~a_ahead[2] & (a_far_rows == '0) & two_free[0] & ~entry_closed;
+  assign far_a       = early_store & a_beat & a_far_ahead;
+  assign far_b       = early_store & b_beat & b_far_ahead;
 
   always_comb begin
     new_delay = min_delay;
@@ -493,22 +523,31 @@ module mxd_array_seq (
 
   // Keep the lowest free entry for a capture whether or not one comes, so
   // that the read entries do not wait for the capture compares. A read is
-  // requested only while two entries are free (three for B), so the read
-  // still finds its own.
+  // requested only while two entries are free, three when both operands
+  // request, so the read still finds its own. A head row's read that may
+  // take the last entry takes the one kept for a capture, since none can
+  // come then.
   assign pick_fwd       = free_entry & (~free_entry + ROWS'(1));
   assign free_after_fwd = free_entry & ~pick_fwd;
-  assign pick_a         = free_after_fwd & (~free_after_fwd + ROWS'(1));
+  assign pick_a         = (free_after_fwd != '0) ? free_after_fwd & (~free_after_fwd + ROWS'(1)) : pick_fwd;
 
   always_comb begin
     pick_b = '0;
     for (int e = 0; e < ROWS; e++) begin
-      if (free_after_fwd[e]) begin
+      if (free_entry[e]) begin
         pick_b = ROWS'(1) << e;
       end
     end
   end
 
   assign one_free = |free_entry;
+
+  always_comb begin
+    entry_closed = 1'b0;
+    for (int e = 0; e < ROWS; e++) begin
+      entry_closed = entry_closed | (entry_release[e] != 2'd0);
+    end
+  end
 
   // Count the entries free in the next cycle ahead, taking every request of
   // this cycle as granted and no entry as released. The count is low by at
@@ -537,6 +576,7 @@ module mxd_array_seq (
                      ~(opa_valid & taken_a[e]) & ~(opb_valid & taken_b[e]);
         free_count = free_count + int'(stays_free);
       end
+      any_free[f]   = (free_count >= 1);
       two_free[f]   = (free_count >= 2);
       three_free[f] = (free_count >= 3);
       four_free[f]  = (free_count >= 4);
@@ -628,6 +668,11 @@ module mxd_array_seq (
       logic       read_on_b;
       logic       want_a;
       logic       want_b;
+      logic       head_a;
+      logic       head_b;
+      logic       b_first;
+      logic       a_full;
+      logic       b_full;
       logic       one_bank;
       logic       favour_b;
       {match_a, match_b, grant_a, grant_b} = 4'(c);
@@ -652,21 +697,38 @@ module mxd_array_seq (
       ahead_a_case[c] = ~step_a & ~a_ready_hold;
       ahead_b_case[c] = ~step_b & ~b_ready_hold;
       if (step_a) begin
-        want_a = ~got_a & ~next_a_step[6] & lead_a & a_ready_step;
+        want_a = ~got_a & ~next_a_step[6] & lead_a & a_ready_step & ~(a_held_step & a_held_two & a_far_rows[3]);
       end else if (a_ready_hold) begin
         want_a = ~next_a[6] & lead_a;
       end else begin
         want_a = ~got_a & ~a_held_step & ~next_a_step[6] & near_a & a_ready_step;
       end
       if (step_b) begin
-        want_b = ~got_b & ~next_b_step[6] & lead_b & b_ready_step;
+        want_b = ~got_b & ~next_b_step[6] & lead_b & b_ready_step & ~(b_held_step & b_held_two & b_far_rows[3]);
       end else if (b_ready_hold) begin
         want_b = ~next_b[6] & lead_b;
       end else begin
         want_b = ~got_b & ~b_held_step & ~next_b_step[6] & near_b & b_ready_step;
       end
-      want_a   = active_next & want_a & two_free[captured];
-      want_b   = active_next & want_b & ~cur_same_copy & three_free[captured];
+
+      // Keep an entry for each read and one for a capture
+      // A read of a head pair's missing row goes first, so that it is never
+      // held back by rows that the other operand holds ahead.
+
+      // Let the head row's read take the last entry while no capture can
+      // come: its operand holds both rows behind it, and the other operand
+      // its whole lead
+      a_full   = a_held_step & a_held_two & (b_ahead >= 3'(LEAD));
+      b_full   = b_held_step & b_held_two & (a_ahead >= 3'(LEAD));
+      head_a   = a_at_pair & ~step_a & a_ready_hold;
+      head_b   = b_at_pair & ~step_b & b_ready_hold;
+      want_a   = active_next & want_a;
+      want_b   = active_next & want_b & ~cur_same_copy;
+      b_first  = want_b & head_b & ~head_a;
+      {want_a, want_b} = {want_a & (three_free[captured] | (two_free[captured] & ~b_first) |
+                                    (any_free[captured] & head_a & a_full)),
+                          want_b & (three_free[captured] | (two_free[captured] & (~want_a | b_first)) |
+                                    (any_free[captured] & head_b & b_full))};
       one_bank = ((read_on_a ? next_a_step[2:0] : next_a[2:0]) == (read_on_b ? next_b_step[2:0] : next_b[2:0]));
       favour_b = (held_b < held_a);
       request_a[c] = want_a & ~(want_b & one_bank & favour_b);
@@ -781,24 +843,39 @@ module mxd_array_seq (
     logic a_two;
     logic b_one;
     logic b_two;
-    a_one = a_held_step | (early_store & early_a & ~a_two_ahead) | (opa_grant & opa_ahead);
-    a_two = a_held_two | (early_store & early_a & a_two_ahead);
-    b_one = b_held_step | (early_store & early_b & ~b_two_ahead) | (opb_grant & opb_ahead);
-    b_two = b_held_two | (early_store & early_b & b_two_ahead);
+    logic [4:0] a_far;
+    logic [4:0] b_far;
+    logic [4:0] a_far_left;
+    logic [4:0] b_far_left;
+    a_one = a_held_step | (early_store & a_beat & a_one_ahead) | (opa_grant & opa_ahead);
+    a_two = a_held_two | (early_store & a_beat & a_two_ahead);
+    b_one = b_held_step | (early_store & b_beat & b_one_ahead) | (opb_grant & opb_ahead);
+    b_two = b_held_two | (early_store & b_beat & b_two_ahead);
+
+    // Shift the rows held further ahead by the step, and hand those that come
+    // within two rows of the pointer to the flags above
+    a_far = {a_far_rows, 3'b000} | (far_a ? 5'(1) << a_distance[2:0] : 5'd0);
+    b_far = {b_far_rows, 3'b000} | (far_b ? 5'(1) << b_distance[2:0] : 5'd0);
+    a_far_left = a_advance ? a_far >> a_span : a_far;
+    b_far_left = b_advance ? b_far >> b_span : b_far;
     if (~running | cmp_reads_done) begin
       a_skip      <= 1'b0;
       a_held_step <= 1'b0;
       a_held_two  <= 1'b0;
+      a_far_rows  <= '0;
       b_skip      <= 1'b0;
       b_held_step <= 1'b0;
       b_held_two  <= 1'b0;
+      b_far_rows  <= '0;
     end else begin
-      a_skip      <= a_advance & (a_held_step ? ~a_held_two & a_two : a_one);
-      a_held_step <= a_advance ? ~a_held_step & a_two : a_one;
-      a_held_two  <= ~a_advance & a_two;
-      b_skip      <= b_advance & (b_held_step ? ~b_held_two & b_two : b_one);
-      b_held_step <= b_advance ? ~b_held_step & b_two : b_one;
-      b_held_two  <= ~b_advance & b_two;
+      a_skip      <= (a_advance & (a_held_step ? ~a_held_two & a_two : a_one)) | (a_advance & a_far_left[0]);
+      a_held_step <= (a_advance ? ~a_held_step & a_two : a_one) | (a_advance & a_far_left[1]);
+      a_held_two  <= (~a_advance & a_two) | (a_advance & a_far_left[2]);
+      a_far_rows  <= a_far_left[4:3];
+      b_skip      <= (b_advance & (b_held_step ? ~b_held_two & b_two : b_one)) | (b_advance & b_far_left[0]);
+      b_held_step <= (b_advance ? ~b_held_step & b_two : b_one) | (b_advance & b_far_left[1]);
+      b_held_two  <= (~b_advance & b_two) | (b_advance & b_far_left[2]);
+      b_far_rows  <= b_far_left[4:3];
     end
   end
 
@@ -861,6 +938,10 @@ module mxd_array_seq (
                                           : b_capture_offset[{b_two_ahead, b_one_ahead}];
         paired_offset = (fwd_a | early_a) ? a_capture_paired[{a_two_ahead, a_one_ahead}]
                                           : b_capture_paired[{b_two_ahead, b_one_ahead}];
+        if (far_a | far_b) begin
+          offset        = far_a ? a_distance[2:0] : b_distance[2:0];
+          paired_offset = offset - 3'd1;
+        end
       end else if (a_read & pick_a[e]) begin
         entry_a[e]   <= 1'b1;
         entry_b[e]   <= cur_same;

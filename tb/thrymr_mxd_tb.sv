@@ -2330,11 +2330,11 @@ module thrymr_mxd_tb;
       l2.hold_from[7] = 64;
     endfunction
 
-    // Rows one and two beyond B's next row are taken from the forward path,
-    // and a row three beyond it is read from its bank after its write
+    // Rows one to three beyond B's next row are taken from the forward path,
+    // the third because A holds its own rows while B's next row is missing
     // (Thrymr-MXD design, Forwarding and the partner store).
     task automatic forward_count_ahead_case();
-      int        taken [4] = '{0, 1, 1, 0};
+      int        taken [4] = '{0, 1, 1, 1};
       bit [31:0] count_before;
       bit [31:0] count_after;
       Instr      load_b;
@@ -2731,9 +2731,318 @@ module thrymr_mxd_tb;
       drain("next rows beside a full lead");
     endtask
 
+    // answer rows of a LOAD one after another, each as soon as it can go
+    task automatic answer_rows(Instr load, int rows [$]);
+      int start = cycle;
+      foreach (rows[k]) begin
+        l2.answer_row[load.tile] = rows[k];
+        while (!load.have[rows[k]]) begin
+          @(posedge clk);
+          if (cycle - start > 2000) fail($sformatf("%s row %0d not answered", load.name(), rows[k]));
+        end
+      end
+      l2.answer_row[load.tile] = -1;
+    endtask
+
+    // A COMPUTE of tile 4 from tiles 5 and 6 is issued first, then tiles 0
+    // and 7 are loaded for a COMPUTE of tile 3 that reads both. Tile 0's rows
+    // 0 to 3 and 5 to 12 are answered first and tile 7's rows 0, 2, 3 and 5
+    // once the command is taken, so that pair 0 leaves and tile 7's operand
+    // holds rows 2 and 3 with its next row 1 missing. The other rows follow,
+    // but for tile 0's rows 4, 56, 58, 60 and 62 and tile 7's rows 1, 4 and
+    // 6. Tile 0's even rows then come one a cycle in b-5 to b-2, tile 7's
+    // rows 6, 4 and 1 in b-1 to b+1 and tile 0's row 4 in b+delay, where it
+    // completes pair 4. Tile 7's row 4 comes three rows ahead of its
+    // operand's next row. Tile 7 is A with ahead_a set, B otherwise.
+    //
+    // The older COMPUTE's result row phase is on arr_res_valid in cycle b.
+    // Load writes leave the response buffer in arrival order, and tile 0's
+    // even rows wait in turn for the result rows in their bank pairs, so that
+    // tile 7's row 4 reaches its bank four to six cycles after its beat.
+    task automatic bound_three_ahead_case(bit ahead_a, int phase, int delay, output bit waiting);
+      int    plan_tile [8] = '{0, 0, 0, 0, 7, 7, 7, 0};
+      int    plan_row [8] = '{56, 58, 60, 62, 6, 4, 1, 4};
+      int    plan_offset [8];
+      int    first = -5;
+      int    rows [$];
+      int    pair_cycle [5];
+      int    seen;
+      int    b;
+      int    start;
+      bit    planned;
+      Instr  older;
+      Instr  load_partner;
+      Instr  load_ahead;
+      Instr  compute;
+      string ahead_name = ahead_a ? "A" : "B";
+      string pair_beats = "";
+      plan_offset = '{-5, -4, -3, -2, -1, 0, 1, delay};
+      l2.in_order = 0;
+      l2.latency_min = 1;
+      l2.latency_max = 1;
+      l2.hold_from[0] = 0;
+      l2.hold_from[7] = 0;
+      array.ready_pct = 100;
+      array.latency_min = 100;
+      array.latency_max = 100;
+      older = push_compute(4, 5, 6);
+      load_partner = push_load(0, fresh_region(), 1);
+      load_ahead = push_load(7, fresh_region(), 1);
+      compute = ahead_a ? push_compute(3, 7, 0) : push_compute(3, 0, 7);
+      start = cycle;
+
+      // answer every row outside the plan
+      rows = '{0, 1, 2, 3, 5, 6, 7, 8, 9, 10, 11, 12};
+      answer_rows(load_partner, rows);
+      while (!compute.commanded) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("forward bound case: command not taken");
+      end
+      array.latency_min = 0;
+      array.latency_max = 0;
+      rows = '{0, 2, 3, 5};
+      answer_rows(load_ahead, rows);
+      rows.delete();
+      for (int row = 13; row < 64; row++) if (row < 56 || row % 2) rows.push_back(row);
+      answer_rows(load_partner, rows);
+      rows.delete();
+      for (int row = 7; row < 64; row++) rows.push_back(row);
+      answer_rows(load_ahead, rows);
+
+      // line result row phase up with cycle b
+      if (older.n_results > phase + first)
+        fail($sformatf("forward bound case: result row %0d before the rows outside the plan were answered", phase + first));
+      while (older.n_results < phase + first) begin
+        @(posedge clk);
+        if (cycle - start > 3000) fail("forward bound case: result burst not seen");
+      end
+
+      // answer one planned row a cycle
+      b = cycle + 1 - first;
+      note($sformatf("tile 7 as %s, its row 4 at b %0d, tile 0's row 4 at b%s, result row %0d at b", ahead_name, b,
+                     cycle_offset(delay), phase));
+      seen = compute.n_pairs;
+      planned = seen == 1;
+      for (int t = first; t <= delay || seen < 5; t++) begin
+        l2.answer_row[0] = -1;
+        l2.answer_row[7] = -1;
+        foreach (plan_offset[i]) if (plan_offset[i] == t) l2.answer_row[plan_tile[i]] = plan_row[i];
+        @(posedge clk);
+        if (t == 0 && older.n_results != phase + 1) planned = 0;
+        if (seen < 5 && compute.n_pairs > seen) begin
+          pair_cycle[seen] = compute.last_pair_cycle;
+          seen++;
+        end
+        if (cycle - start > 4000) fail("forward bound case: pairs 1 to 4 not sent");
+      end
+      l2.answer_row[0] = -1;
+      l2.answer_row[7] = -1;
+      l2.hold_from[0] = 64;
+      l2.hold_from[7] = 64;
+
+      // check the plan
+      foreach (plan_offset[i]) begin
+        Instr load = load_ahead;
+        if (plan_tile[i] == 0) load = load_partner;
+        if (load.beat_cycle[plan_row[i]] != b + plan_offset[i]) planned = 0;
+      end
+      pair_cycle[0] = compute.first_pair_cycle;
+      foreach (pair_cycle[i]) pair_beats = {pair_beats, " ", cycle_offset(pair_cycle[i] - b)};
+      waiting = load_partner.beat_cycle[4] >= pair_cycle[3];
+      note($sformatf("pairs 0 to 4 at%s, command at %s", pair_beats, cycle_offset(compute.cmd_cycle - b)));
+      if (!planned) fail("forward bound case: beats not in the planned cycles");
+      if (load_partner.beat_cycle[4] <= forward_off_cycle)
+        fail("forward bound case: FORWARD_ENABLE not known to be 1 at the completing beat");
+      wait_for(compute);
+      drain("row three ahead of the next row");
+    endtask
+
+    // A COMPUTE of tile 5 from tiles 6 and 7 is issued first, then tile 4 is
+    // loaded once and tile 1 twice, for a COMPUTE of tile 2 that reads tiles
+    // 4 and 1. The second LOAD of tile 1 waits for the first to finish, and
+    // the COMPUTE issues right behind it, six cycles after the beat of the
+    // first LOAD's last row when that row's write is not held back. Tile 4's
+    // odd rows and its even rows up to 64-2*gap are answered first, and the
+    // first LOAD of tile 1 but for one row. That row comes in b-gap, tile
+    // 4's other even rows one a cycle after it, and tile 4's row 0 in b, from
+    // three cycles before the issue (gap 3) to one after it (gap 7). The
+    // second LOAD of tile 1 has its row 0 answered first, delay cycles after
+    // the command, where it completes pair 0. Tile 4 is A with early_a set, B
+    // otherwise.
+    //
+    // The older COMPUTE's result row phase is on arr_res_valid in cycle b,
+    // and tile 4's even rows wait in turn for the result rows in their bank
+    // pairs, so that tile 4's row 0 reaches its bank late. The first LOAD's
+    // last row is taken from the bank pair opposite the result row of its
+    // write cycle, so that neither its write nor the issue is held back.
+    task automatic bound_issue_case(bit early_a, int gap, int phase, int delay, output bit waiting);
+      int    first = -gap;
+      int    last_row = 56 + (phase - gap + 4) % 8;
+      int    rows [$];
+      int    b;
+      int    start;
+      bit    planned;
+      Instr  older;
+      Instr  load_early;
+      Instr  load_first;
+      Instr  load_late;
+      Instr  compute;
+      string early_name = early_a ? "A" : "B";
+      string late_name = early_a ? "B" : "A";
+      l2.in_order = 0;
+      l2.latency_min = 1;
+      l2.latency_max = 1;
+      l2.hold_from[1] = 0;
+      l2.hold_from[4] = 0;
+      array.ready_pct = 100;
+      array.latency_min = 100;
+      array.latency_max = 100;
+      older = push_compute(5, 6, 7);
+      load_early = push_load(4, fresh_region(), 1);
+      load_first = push_load(1, fresh_region(), 1);
+      load_late = push_load(1, fresh_region(), 1);
+      compute = early_a ? push_compute(2, 4, 1) : push_compute(2, 1, 4);
+      start = cycle;
+
+      // answer every row outside the plan
+      for (int row = 1; row < 64; row++) if (row < 66 - 2 * gap || row % 2) rows.push_back(row);
+      answer_rows(load_early, rows);
+      rows.delete();
+      for (int row = 0; row < 64; row++) if (row != last_row) rows.push_back(row);
+      answer_rows(load_first, rows);
+      while (older.n_pairs < 64) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("forward bound case: older COMPUTE's pairs not sent");
+      end
+      array.latency_min = 0;
+      array.latency_max = 0;
+
+      // line result row phase up with cycle b
+      if (older.n_results > phase + first)
+        fail($sformatf("forward bound case: result row %0d before the rows outside the plan were answered", phase + first));
+      while (older.n_results < phase + first) begin
+        @(posedge clk);
+        if (cycle - start > 3000) fail("forward bound case: result burst not seen");
+      end
+
+      // answer the first LOAD's last row, tile 4's even rows and its row 0
+      b = cycle + 1 - first;
+      note($sformatf("tile 4 as %s, its row 0 at b %0d, the first LOAD of tile 1 ended with its row %0d at b-%0d, result row %0d at b",
+                     early_name, b, last_row, gap, phase));
+      planned = 1;
+      for (int t = first; t <= 0; t++) begin
+        l2.answer_row[1] = t == first ? last_row : -1;
+        l2.answer_row[4] = t == 0 ? 0 : t > first ? 64 + 2 * t : -1;
+        @(posedge clk);
+        if (t == 0 && older.n_results != phase + 1) planned = 0;
+      end
+      l2.answer_row[1] = -1;
+      l2.answer_row[4] = -1;
+
+      // answer the second LOAD's row 0 after the command
+      while (!compute.commanded) begin
+        @(posedge clk);
+        if (cycle - start > 4000) fail("forward bound case: command not taken");
+      end
+      while (cycle < compute.cmd_cycle + delay - 1) @(posedge clk);
+      l2.answer_row[1] = 0;
+      while (!load_late.have[0]) begin
+        @(posedge clk);
+        if (cycle - start > 4000) fail($sformatf("forward bound case: %s row 0 not answered", late_name));
+      end
+      l2.answer_row[1] = -1;
+      l2.hold_from[1] = 64;
+      l2.hold_from[4] = 64;
+      wait_for(compute);
+
+      // check the plan
+      if (load_first.beat_cycle[last_row] != b + first || load_early.beat_cycle[0] != b ||
+          load_late.beat_cycle[0] != compute.cmd_cycle + delay)
+        planned = 0;
+      for (int t = first + 1; t < 0; t++) if (load_early.beat_cycle[64 + 2 * t] != b + t) planned = 0;
+      waiting = load_late.beat_cycle[0] >= compute.cmd_cycle;
+      note($sformatf("command at %s, %s row 0 at %s, pair 0 at %s", cycle_offset(compute.cmd_cycle - b), late_name,
+                     cycle_offset(load_late.beat_cycle[0] - b), cycle_offset(compute.first_pair_cycle - b)));
+      if (!planned) fail("forward bound case: beats not in the planned cycles");
+      if (load_late.beat_cycle[0] <= forward_off_cycle)
+        fail("forward bound case: FORWARD_ENABLE not known to be 1 at the completing beat");
+      drain("row 0 beat just before the issue");
+    endtask
+
+    // One source's row 0 first, then the other's rows 1 to 3, which are
+    // taken one, two and three ahead of its next row. Row 3 lands in its
+    // bank before row 0 comes, so the step over rows 0 to 2 lands on a row
+    // held in the partner store, which must not be read again. Any read in
+    // the following cycles would be of that row, since the next rows of
+    // both sources are still held, and an older COMPUTE's result rows take
+    // bank 3 once in every eight cycles, so in one of eight phases such a
+    // read would lose a cycle and raise BANK_STALL_COUNT.
+    task automatic far_row_landing_case(bit far_a, int phase);
+      Instr      older;
+      Instr      load_far;
+      Instr      load_other;
+      Instr      compute;
+      bit [31:0] stalls_before;
+      bit [31:0] stalls_after;
+      int        far_tile = far_a ? 0 : 7;
+      int        other_tile = far_a ? 7 : 0;
+      int        start;
+      l2.in_order = 0;
+      l2.latency_min = 1;
+      l2.latency_max = 1;
+      l2.hold_from[0] = 0;
+      l2.hold_from[7] = 0;
+      array.ready_pct = 100;
+      array.latency_min = 300;
+      array.latency_max = 300;
+      older = push_compute(4, 5, 6);
+      load_far = push_load(far_tile, fresh_region(), 1);
+      load_other = push_load(other_tile, fresh_region(), 1);
+      compute = push_compute(3, 0, 7);
+      wait_taken(compute);
+      start = cycle;
+      while (older.n_pairs < 64 || load_far.n_requested < 4 || load_other.n_requested < 4) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("far row case: older COMPUTE's pairs or the LOADs' requests not seen");
+      end
+      tick(20);
+
+      // the other source's row 0, then rows 1 to 3
+      answer_rows(load_other, '{0});
+      tick(4);
+      answer_rows(load_far, '{1, 2, 3});
+      tick(12);
+      read_counter(REG_BANK_STALL_COUNT, stalls_before, "BANK_STALL_COUNT before the step onto a held row");
+
+      // row 0 in the given phase of the older result burst
+      array.latency_min = 0;
+      array.latency_max = 0;
+      if (older.n_results > 8 + phase) fail("far row case: result burst started before its phase");
+      while (older.n_results < 8 + phase) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("far row case: result burst not seen");
+      end
+      answer_rows(load_far, '{0});
+      tick(16);
+      read_counter(REG_BANK_STALL_COUNT, stalls_after, "BANK_STALL_COUNT after the step onto a held row");
+      note($sformatf("%s row 0 at %0d, %s rows 1 to 3 at %0d to %0d, row 0 at %0d with result row %0d, BANK_STALL_COUNT %0d to %0d",
+                     far_a ? "B" : "A", load_other.beat_cycle[0], far_a ? "A" : "B", load_far.beat_cycle[1],
+                     load_far.beat_cycle[3], load_far.beat_cycle[0], 8 + phase, stalls_before, stalls_after));
+      if (compute.n_pairs != 1) fail($sformatf("far row case: %0d pairs sent with only row 0 of both sources", compute.n_pairs));
+      if (stalls_after != stalls_before)
+        fail($sformatf("far row case: BANK_STALL_COUNT rose by %0d after the step onto a row held in the partner store, with no row in a bank to read",
+                       stalls_after - stalls_before));
+      l2.hold_from[0] = 64;
+      l2.hold_from[7] = 64;
+      wait_for(compute);
+      drain("row three ahead in its bank when the step lands on it");
+    endtask
+
     task automatic forward_bound_cases();
       int ahead_leads [3] = '{1, 2, 6};
       int full_lead_waiting;
+      int three_ahead_waiting;
+      int issue_waiting;
       bit waiting;
       note("forward bound: result burst into bank 0 in the command cycle");
       row0_waiting = 0;
@@ -2820,6 +3129,33 @@ module thrymr_mxd_tb;
       note($sformatf("forward bound: %0d of 12 cases with waiting pairs 3 and 4", full_lead_waiting));
       if (full_lead_waiting == 0) fail("forward bound: no case made waiting pairs 3 and 4");
 
+      note("forward bound: a source's row 4 answered three rows ahead of its next row, the partner's row 4 around pair 3, result rows in three phases");
+      three_ahead_waiting = 0;
+      for (int ahead_a = 1; ahead_a >= 0; ahead_a--)
+        for (int phase = 22; phase <= 24; phase++)
+          for (int delay = 5; delay <= 7; delay++) begin
+            bound_three_ahead_case(ahead_a, phase, delay, waiting);
+            if (waiting) three_ahead_waiting++;
+          end
+      note($sformatf("forward bound: %0d of 18 cases with a waiting pair 4", three_ahead_waiting));
+      if (three_ahead_waiting == 0) fail("forward bound: no case made a waiting pair 4 behind a row three ahead");
+
+      note("forward bound: a source's row 0 answered three cycles before to one after the COMPUTE issues, the partner's row 0 after the command, result rows in three phases");
+      issue_waiting = 0;
+      for (int early_a = 1; early_a >= 0; early_a--)
+        for (int gap = 3; gap <= 7; gap++)
+          for (int phase = 20; phase <= 22; phase++)
+            for (int delay = 5; delay <= 6; delay++) begin
+              bound_issue_case(early_a, gap, phase, delay, waiting);
+              if (waiting) issue_waiting++;
+            end
+      note($sformatf("forward bound: %0d of 60 cases with a waiting row 0", issue_waiting));
+      if (issue_waiting == 0) fail("forward bound: no case made a waiting row 0 beside a row 0 beat before the issue");
+
+      note("a source's rows 1 to 3 taken ahead of its next row, row 3 in its bank when row 0 comes");
+      for (int far_a = 0; far_a < 2; far_a++)
+        for (int phase = 0; phase < 8; phase++) far_row_landing_case(far_a, phase);
+
       l2.in_order = 0;
       l2.latency_min = 2;
       l2.latency_max = 14;
@@ -2827,13 +3163,153 @@ module thrymr_mxd_tb;
       array.latency_max = 6;
     endtask
 
+    // Tiles 0 and 7 are loaded for a COMPUTE of tile 3 with A = tile 0 and
+    // B = tile 7, and every answer is held until the command is taken in
+    // cycle c. Tile 0 is answered in order in c+4 to c+67 with tile 7 held,
+    // so that A takes five rows ahead of its next pair from the forward
+    // path. FORWARD_ENABLE is then cleared, and tile 7's row 1 comes 49
+    // cycles after tile 0's last row and its row 0 22 cycles later. B reads
+    // its row 1 from its bank ahead of its next row 0 and must still find an
+    // entry for row 0.
+    //
+    // With captured set, the answers start once tile 7's rows 0 to 3 have
+    // been requested, with tile 7's row 0, tile 0's row 0 and tile 7's row 3,
+    // which B takes two ahead of its next row before A holds four rows. Tile
+    // 0's other rows follow in order. With forwarding off, tile 7's row 2
+    // comes 49 cycles after tile 0's last row, its rows 4 to 63 from 22
+    // cycles later and its row 1 last.
+    task automatic forward_off_lead_case(bit captured);
+      int    lead_tiles [3] = '{7, 0, 7};
+      int    lead_rows [3] = '{0, 0, 3};
+      int    ahead_row = captured ? 2 : 1;
+      int    next_row = captured ? 1 : 0;
+      int    c;
+      int    first;
+      int    last;
+      int    written;
+      int    start;
+      bit    planned;
+      Instr  load_a;
+      Instr  load_b;
+      Instr  compute;
+      note(captured ? "B row 3 taken two ahead, then B rows 2, 4 to 63 and 1 with forwarding off"
+                    : "B rows 1, 0 and 2 to 63 with forwarding off");
+      l2.in_order = 1;
+      l2.latency_min = 1;
+      l2.latency_max = 1;
+      l2.hold = 1;
+      l2.hold_from[7] = 0;
+      array.ready_pct = 100;
+      load_a = push_load(0, fresh_region(), 1);
+      load_b = push_load(7, fresh_region(), 1);
+      compute = push_compute(3, 0, 7);
+      start = cycle;
+
+      // hold the L2 until the command is taken, or until tile 0's requests
+      // are all sent while the command waits for a row 0
+      while (!(compute.commanded || load_a.n_requested == 64) || (captured && load_b.n_requested < 4)) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("forward-off case: command or tile 7's requests not seen");
+      end
+      c = compute.commanded ? compute.cmd_cycle : cycle;
+
+      // answer tile 0 in order, behind tile 7's rows 0 and 3 with captured set
+      if (!captured) while (cycle < c + 3) @(posedge clk);
+      first = cycle + 1;
+      l2.hold = 0;
+      if (captured) begin
+        l2.in_order = 0;
+        l2.hold_from[0] = 0;
+        foreach (lead_rows[k]) begin
+          l2.answer_row[lead_tiles[k]] = lead_rows[k];
+          @(posedge clk);
+          l2.answer_row[lead_tiles[k]] = -1;
+        end
+        l2.hold_from[0] = 64;
+        l2.in_order = 1;
+      end
+      while (load_a.n_answered < 64) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("forward-off case: tile 0 not answered");
+      end
+      last = load_a.beat_cycle[63];
+
+      // clear FORWARD_ENABLE
+      ahb_write(REG_CTRL, 32'h1);
+      written = cycle;
+
+      // answer tile 7 with forwarding off, B's next row last
+      l2.in_order = 0;
+      while (cycle < last + 48) @(posedge clk);
+      l2.answer_row[7] = ahead_row;
+      while (!load_b.have[ahead_row]) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail($sformatf("forward-off case: tile 7 row %0d not answered", ahead_row));
+      end
+      l2.answer_row[7] = -1;
+      while (cycle < last + 70) @(posedge clk);
+      if (captured) begin
+        l2.hold_row[7] = next_row;
+        l2.hold_from[7] = 64;
+        while (load_b.n_answered < 63) begin
+          @(posedge clk);
+          if (cycle - start > 2000) fail("forward-off case: tile 7's rows 4 to 63 not answered");
+        end
+      end
+      l2.answer_row[7] = next_row;
+      while (!load_b.have[next_row]) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail($sformatf("forward-off case: tile 7 row %0d not answered", next_row));
+      end
+      l2.answer_row[7] = -1;
+      l2.hold_row[7] = -1;
+      l2.hold_from[7] = 64;
+      l2.in_order = 1;
+
+      // check the plan
+      planned = 1;
+      if (captured) begin
+        if (load_b.beat_cycle[0] != first || load_a.beat_cycle[0] != first + 1 || load_b.beat_cycle[3] != first + 2)
+          planned = 0;
+        for (int row = 1; row < 64; row++) if (load_a.beat_cycle[row] != first + 2 + row) planned = 0;
+        if (load_b.beat_cycle[1] != load_b.last_answer_cycle) planned = 0;
+        note($sformatf("L2 held to c %0d, command at c%s, tile 7 rows 0 and 3 at c%s and c%s, tile 0 rows 0 to 63 at c%s to c%s, CTRL written by c%s, tile 7 row 2 at c%s, rows 4 to 63 from c%s, row 1 at c%s",
+                       c, cycle_offset(compute.cmd_cycle - c), cycle_offset(load_b.beat_cycle[0] - c), cycle_offset(load_b.beat_cycle[3] - c),
+                       cycle_offset(load_a.beat_cycle[0] - c), cycle_offset(last - c), cycle_offset(written - c),
+                       cycle_offset(load_b.beat_cycle[2] - c), cycle_offset(last + 71 - c),
+                       cycle_offset(load_b.beat_cycle[1] - c)));
+      end else begin
+        if (first != c + 4) planned = 0;
+        for (int row = 0; row < 64; row++) if (load_a.beat_cycle[row] != first + row) planned = 0;
+        if (load_b.beat_cycle[0] != last + 71) planned = 0;
+        note($sformatf("L2 held to c %0d, command at c%s, tile 0 rows 0 to 63 at c%s to c%s, CTRL written by c%s, tile 7 row 1 at c%s, row 0 at c%s",
+                       c, cycle_offset(compute.cmd_cycle - c), cycle_offset(first - c), cycle_offset(last - c), cycle_offset(written - c),
+                       cycle_offset(load_b.beat_cycle[1] - c), cycle_offset(load_b.beat_cycle[0] - c)));
+      end
+      if (load_b.beat_cycle[ahead_row] != last + 49) planned = 0;
+      if (!planned) fail("forward-off case: beats not in the planned cycles");
+      if (written + 20 >= load_b.beat_cycle[ahead_row])
+        fail("forward-off case: CTRL write not done 20 cycles before tile 7's first row with forwarding off");
+
+      // wait for every pair
+      start = cycle;
+      while (compute.n_pairs < 64 && cycle - start < 400) @(posedge clk);
+      if (compute.n_pairs < 64)
+        fail($sformatf("forward-off case: %s sent %0d of 64 pairs in the %0d cycles since B row %0d was answered at %0d, with FORWARD_ENABLE at 0",
+                       compute.name(), compute.n_pairs, cycle - load_b.beat_cycle[next_row], next_row,
+                       load_b.beat_cycle[next_row]));
+      wait_for(compute);
+      set_ctrl(2'b11);
+      drain("FORWARD_ENABLE cleared beside a full A lead");
+    endtask
+
     task automatic test_forward();
       bit [31:0] count_on;
       bit [31:0] count_off;
       Instr      load;
       Instr      compute;
-      // raise the watchdog, because this run takes about 83,000 cycles
-      watchdog_cycles = 90000;
+      // raise the watchdog, because this run takes about 125,000 cycles
+      watchdog_cycles = 140000;
 
       load_all_tiles();
       array.ready_pct = 100;
@@ -2871,6 +3347,9 @@ module thrymr_mxd_tb;
       expect_reg(REG_CTRL, 32'h3, '1, "CTRL after toggling");
       ahb_read(REG_FORWARD_COUNT, count_off);
       note($sformatf("FORWARD_COUNT %0d", count_off));
+
+      note("FORWARD_ENABLE cleared while A holds rows ahead of its next pair and B's next row is missing");
+      for (int captured = 0; captured < 2; captured++) forward_off_lead_case(captured);
 
       forward_count_ahead_case();
       finish_checks(2'b11);

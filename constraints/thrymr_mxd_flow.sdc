@@ -17,5 +17,6 @@ budget scan_en $engine 0
 
 # scan_en changes only between modes, but here it reaches both clock
 # domains. Bound it to one engine period rather than to the nearest edges
-# of two asynchronous clocks.
-set_max_delay $engine_period -ignore_clock_latency -from [get_ports scan_en]
+# of two asynchronous clocks. Its budget starts at the mean clock arrival,
+# so the bound counts the tree's latency at the flops as well.
+set_max_delay $engine_period -from [get_ports scan_en]

@@ -131,9 +131,9 @@ PYTHON_EXE     ?= python3
 GDS_ALLOW_EMPTY ?= fakeram.*|fakeregfile.*
 
 INPUTS_7_cts   := $(FINISH_COMMON) flow/cts.tcl flow/scan_order.tcl $(SDC_FILES) $(FLOW_BUILD)/5_3_place.odb $(FLOW_BUILD)/5_2_scan.chains
-INPUTS_8_route := $(FINISH_COMMON) flow/route.tcl $(SDC_FILES) $(FLOW_BUILD)/7_cts.odb
+INPUTS_8_route := $(FINISH_COMMON) flow/route.tcl flow/clock_repeaters.tcl $(SDC_FILES) $(FLOW_BUILD)/7_cts.odb
 INPUTS_8_extract := flow/config.tcl flow/config_finish.tcl $(FLOW_OPTIONS_HOOK) flow/extract.tcl $(FLOW_BUILD)/8_route.def
-INPUTS_9_final := $(FINISH_COMMON) flow/finish.tcl flow/hold_eco.tcl flow/clock_repeaters.tcl $(SDC_FILES) \
+INPUTS_9_final := $(FINISH_COMMON) flow/finish.tcl flow/hold_eco.tcl $(SDC_FILES) \
                   $(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_route.spef
 
 SCRIPT_7_cts   := flow/cts.tcl

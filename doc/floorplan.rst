@@ -363,30 +363,31 @@ their groups' middles moved the long wire to their common input. A net with
 fewer than four loads is left alone for the same reason. An SRAM pin's own
 buffer at BUFx24 is moved halfway to its pin instead.
 
-A net that this leaves over the target is repeated on the routed layout. The
-final stage extracts the routed wires, and each pin of a clock net of fewer
-than four loads that reads over 80 ps at SS (90 ps less the 8% that the B0
-ECO keeps for the extractions' difference) gets a repeater of its driver's
-size halfway from the driver, or the tree's root buffer where the driver is
-a clock gate. Only the repeaters are legalized, and only the touched nets
-are routed again (``flow/clock_repeaters.tcl``). On the release run of
-commit e446190 no such pin read over 80 ps and the step added no repeater;
-the worst clock pin read 81.9 ps at SS and 75.7 ps at FF on sign-off's
-parasitics (own checks). The step was made for a feed of 160 um from a
-BUFx24 to an SRAM clock buffer, which read 109.5 ps at SS on an earlier
-layout (``runs/area_recovery.rst``, section Clock repeater).
+A net that this leaves over the target is repeated on the routed layout.
+Once detailed routing ends, the route stage extracts the routed wires, and
+each pin of a clock net of fewer than four loads that reads over 80 ps at SS
+(90 ps less the 8% that the B0 ECO keeps for the extractions' difference)
+gets a repeater of its driver's size halfway from the driver, or the tree's
+root buffer where the driver is a clock gate. Only the repeaters are
+legalized, and only the touched nets are routed again
+(``flow/clock_repeaters.tcl``). On the release run of commit e446190 no such
+pin read over 80 ps and the step added no repeater; the worst clock pin read
+81.9 ps at SS and 75.7 ps at FF on sign-off's parasitics (own checks). The
+step was made for a feed of 160 um from a BUFx24 to an SRAM clock buffer,
+which read 109.5 ps at SS on an earlier layout (``runs/area_recovery.rst``,
+section Clock repeater).
 
 The flow's final extraction gives the cut layers the kit's via resistance,
 which the technology LEF leaves out. It then reads clock slew within 2 to 7%
 of sign-off's extraction, against about 5% low without it.
 
-Before the clock repeaters, the final stage repairs hold on the routed
-layout. OpenROAD extracts ``8_route.def`` with the kit's rules and via
-resistance, as sign-off does, and the endpoints under 5 ps at FF on that
-extraction get hold cells, with only their nets routed again
-(``flow/hold_eco.tcl``). The layout tool's own extraction reads some long
-clock branches faster than sign-off's, by up to 7.4 ps of hold, so a margin
-on it would have padded over 500 endpoints (``runs/hold_final.rst``).
+After the clock repeaters, the final stage repairs hold on the routed
+layout. OpenROAD extracts ``8_route.def``, repeaters included, with the
+kit's rules and via resistance, as sign-off does, and the endpoints under
+5 ps at FF on that extraction get hold cells, with only their nets routed
+again (``flow/hold_eco.tcl``). The layout tool's own extraction reads some
+long clock branches faster than sign-off's, by up to 7.4 ps of hold, so a
+margin on it would have padded over 500 endpoints (``runs/hold_final.rst``).
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~

@@ -16,9 +16,9 @@ set slow [lindex $CORNERS 0]
 # Time the routed wires as the final extraction will
 set_via_resistance
 extract_parasitics -ext_model_file $RC_RULES -allow_connection_faults
-write_spef [stage_path 9_clock.spef]
+write_spef [stage_path 8_clock.spef]
 foreach corner $CORNERS {
-  read_spef -corner $corner [stage_path 9_clock.spef]
+  read_spef -corner $corner [stage_path 8_clock.spef]
 }
 set_max_transition $CLOCK_REPEATER_SLEW [current_design]
 with_output_to_variable text {report_check_types -max_slew -violators -corner $slow}
@@ -111,20 +111,20 @@ global_route -end_incremental -allow_congestion
 set violations 0
 if {[llength $repeaters]} {
   detailed_route \
-    -output_drc [stage_path 9_clock.drc.rpt] \
+    -output_drc [stage_path 8_clock.drc.rpt] \
     -bottom_routing_layer $ROUTE_BOTTOM_LAYER \
     -top_routing_layer $ROUTE_TOP_LAYER \
     -droute_time_limit $ROUTE_TIME_LIMIT \
     -verbose 1
-  if {[file exists [stage_path 9_clock.drc.rpt]]} {
-    set report [open [stage_path 9_clock.drc.rpt]]
+  if {[file exists [stage_path 8_clock.drc.rpt]]} {
+    set report [open [stage_path 8_clock.drc.rpt]]
     foreach line [split [read $report] \n] {
       if {[string match "violation type*" $line]} { incr violations }
     }
     close $report
   }
 }
-set summary [open [stage_path 9_final.summary] a]
+set summary [open [stage_path 8_route.summary] a]
 puts $summary "clock_repeaters [llength $repeaters]"
 puts $summary "clock_route_violations $violations"
 close $summary

@@ -8,11 +8,8 @@ load_stage 8_route
 load_timing
 file delete [stage_path 9_final.summary]
 
-# Repair the hold misses that detailed routing left
+# Repair the hold misses that detailed routing and the clock repeaters left
 source [file join [file dirname [info script]] hold_eco.tcl]
-
-# Repeat the clock nets that the tree stage left over its slew target
-source [file join [file dirname [info script]] clock_repeaters.tcl]
 
 # Fill the rows
 filler_placement $FILL_CELLS

@@ -75,4 +75,8 @@ puts $summary "antenna_nets $antenna_nets"
 close $summary
 puts "flow: $violations routing violations, $antenna_nets nets over the antenna rules"
 
+# Repeat the clock nets that the tree stage left over its slew target, ahead
+# of the final stage's extraction and hold repair
+source [file join [file dirname [info script]] clock_repeaters.tcl]
+
 save_stage 8_route

@@ -339,10 +339,11 @@ extracts the routed layout. Hold is not timed before the clock tree.
      - 84ae19b
      - routed, GDS; A0 every check passed, goals failed on standard-cell
        power alone (38.124 mW, goal 37.9), OPEN once listed; own checks
-       pass; B0 ECO 0.315%, its sign-off then running
+       pass; B0 SIGNOFF PASS (ECO 0.320% by sign-off), equivalent, own
+       checks pass
      - +75.9 (SS)
      - 0
-     - +5.2 (FF); B0 +3.5 (FF, ECO's reading)
+     - +5.2 (FF); B0 +4.0 (FF)
      - 0 router violations
      - 0 beyond stock classes
      - 16,664 + 25,366

@@ -61,8 +61,8 @@ COMPUTE issues, with its write held back the same way; the forward-off case
 in two variants (B's row 1 read ahead, and B's rows 3 and 2 ahead of its
 next row), where the L2 holds its answers until the command is taken or,
 since the mended sequencer holds the command for a row 0, until tile 0's
-requests are sent; and 16 cases in which a source's rows 1 to 3 are taken ahead of
-its next row and row 3 lies in its bank when row 0 comes. Without the
+requests are sent; and 16 cases in which a source's rows 1 to 3 are taken
+ahead of its next row and row 3 lies in its bank when row 0 comes. Without the
 result rows the bench's load write lands two cycles after its beat, and
 neither bound case is late.
 
@@ -95,26 +95,30 @@ with each mend undone (cases ``far_capture``, ``command_hold`` and
    after its completing beat at 79693, at most 4 allowed
    BENCH FAIL forward: COMPUTE#1101(seq 03e8) not finished after 20000 cycles
 
-A first version of the mend, which let either operand capture rows three to
-seven ahead while entries allowed, hung the forward run with seed 11: the
-rows taken ahead filled all eight entries while A's head row waited in its
-bank. The rows three and four ahead are therefore taken only by the operand
-whose head row is missing, while the other holds its own rows and none of
-these, and the head row's read was given its priority. A later version hung
-in the row-0 cases, where a head row's read took the last entry but found
-no entry to write, since the reads took only entries other than the one
-kept for a capture; the reads now fall back on that entry.
+A first version of the mend let either operand capture rows three to seven
+ahead while entries allowed. Those rows took the entries that a capture
+past the lead needed, and pair 12 of an older forward-run case left 6
+cycles after its beat. With rows three and four alone it hung the forward
+run with seed 11, the rows taken ahead filling all eight entries while A's
+head row waited in its bank. The rows three and four ahead are therefore
+taken only by the operand whose head row is missing, while the other holds
+its own rows and none of these, and the head row's read has its priority.
+A later version hung in the row-0 cases, where a head row's read took the
+last entry but found no entry to write, since the reads took only entries
+other than the one kept for a capture; the reads now fall back on that
+entry.
 
 Beyond the bench's own runs, the forward, random and stress runs passed
 with 163 other seeds on the simulator of ``tools/`` (forward 100 to 140,
 random and stress 100 to 160), and all 12 runs of the bench passed.
 
 What the mend does not cover: a row that arrives five or more rows ahead of
-its operand's next row, or three or four ahead while the other operand's
-head row is missing too, still reaches its pair through its bank, and is
-late if its load write is held back for longer than the pairs before it
-take. No case of the bench or of the seeds above made such a pair late; it
-was not searched for with directed cases.
+its operand's next row, or three or four ahead when it cannot be taken (the
+other operand's head row missing too, the other operand holding such rows,
+or fewer than two entries free), still reaches its pair through its bank,
+and is late if its load write is held back for longer than the pairs
+before it take. No case of the bench or of the seeds above made such a pair
+late; no directed case looked for one.
 
 Mutants
 -------
@@ -286,14 +290,15 @@ design,bench,size,placement,power,goals``), looked at the power:
      - 38.124
      - 193.85
      - +64.3, +4.5
-   * - P1: ``repair_timing -recover_power 100`` after the tree's setup repair
+   * - P1: ``repair_timing -recover_power 100`` after the tree's setup
+       repair in ``flow/cts.tcl``
      - 102,314
      - 16,630.1
      - 38.073
      - 193.80
      - +9.6, +4.2
-   * - P2: ``-skip_pin_swap`` on the three setup repairs (placement, tree,
-       global routes), which then rebuild no logic
+   * - P2: ``-skip_pin_swap`` on the setup repairs of ``flow/place.tcl``,
+       ``flow/cts.tcl`` and ``flow/route.tcl``, which then rebuild no logic
      - 103,296
      - 16,581.5
      - 37.654
@@ -304,15 +309,30 @@ P1 gave the flow's setup slack away for 0.051 mW. P2 met all four goals on
 the goals check. By cause it kept the synthesized cells, which spent
 16.604 mW, 0.904 more, rebuilt nothing (0.831 mW less), and its clock tree
 spent 5.620 mW, 0.325 less, which is as much a different tree as a cause;
-the margin of 0.246 mW under the goal may not hold on another netlist. P2
-was not taken through a whole sign-off, and the flow of the tree is still
-that of the release run; its layout is the candidate for the next release
-run.
+the margin of 0.246 mW under the goal may not hold on another netlist. On
+P2's layout sign-off's timing checks alone (``--only
+design,parasitics,slack,electrical,corners``, 2,342 s) passed, with setup
++21.6 ps at SS and hold +5.3 ps at FF. P2 was not taken through a whole
+sign-off, and the flow of the tree is still that of the release run; its
+layout is the candidate for the next release run.
 
 B0 on this A0 layout (``make b0`` from the same checkout: extraction of
 the A0 layout 2,320 s, beside A0's sign-off, and the ECO 78 s) took two
 rounds and added 225 cells, 149 of them for hold, and resized 98, none
 moved (0.315% by the ECO's count). On sign-off's extraction the ECO read
 setup +64.2 ps at SS and hold +3.5 ps at FF with B0's 10 ps of
-uncertainty, and no net over 90 ps. B0's sign-off was running when this
-record was written.
+uncertainty, and no net over 90 ps. ``make signoff`` with B0's steps
+then ran from the same checkout, its sign-off with ``SIGNOFF_JOBS=8``:
+
+::
+
+   PASS  routing      5 of 5 items passed, 9813 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: ... cell_area_um2=16680 power_mw=193.86 setup_slack_ns=0.075805 hold_slack_ns=0.004044 eco_cells_pct=0.31951
+   SIGNOFF PASS thrymr_mxd_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Hold was +4.0 ps at FF with 10 ps of uncertainty and setup +75.8 ps at SS;
+the worst pin of any net read 86.7 ps at SS, an SRAM clock pin (limit 90).
+B0 was proved equivalent to the RTL (``make equiv-b0``), its 16 chains
+shifted, and its own checks passed on sign-off's parasitics: hold buffers
+1.34% of cell area, clock pins at most 86.7 ps at SS and 74.6 ps at FF.
